@@ -97,3 +97,8 @@ max = 8
 [[goal]]
 figure = "bench_min_distinct_bank_triangles_per_kcycle"
 min = 1000
+
+# Four partitions at their 53% outline, channels of at most 12 um and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 75000

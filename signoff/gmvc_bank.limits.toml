@@ -36,3 +36,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the 53% starting utilization, for the estimated 24,000 cells and three SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 11000
