@@ -1,7 +1,7 @@
 // Cache bank partition
 
 module gmvc_bank #(
-  parameter int MSHR_COUNT = 8
+  parameter int MSHR_COUNT = 12
 ) (
   input  logic         clk,
   input  logic         ring_clk,

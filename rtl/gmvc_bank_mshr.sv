@@ -1,7 +1,7 @@
 // Bank miss registers
 
 module gmvc_bank_mshr #(
-  parameter int MSHR_COUNT = 8
+  parameter int MSHR_COUNT = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,
