@@ -11,9 +11,9 @@ gmvc_bank     22,227   3,834   0            3        -27 ps
 gmvc (own)    34,082   9,844   74           10       -134 ps
 ============  =======  ======  ===========  =======  ==============
 
-With ``MSHR_COUNT`` at 8 the bank comes to 22,227 cells, the nearest count
-to the plan's 24,000 in the accepted range, so the count stays at 8.  The
-fill decoder alone is 8,500 of those cells.
+With ``MSHR_COUNT`` at 8 the bank comes to 22,227 cells.  This run kept the
+count at 8 without synthesizing any other count; run S2 did, and set it to
+12.  The fill decoder alone is 8,500 of those cells.
 
 The top's own logic is 34,082 cells against an estimate of 15,000.  The
 response assembly takes 18,900 of them, because four banks can write any of
