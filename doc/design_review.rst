@@ -26,21 +26,21 @@ Findings on the plan
      - The tag word is formed in the write cycle.  A miss register allocated
        in the cycle of a fill to its set takes the other way's tag from that
        fill's write data.  A stalled lookup is replayed from its tag read.
-     - bank pipeline model; bench run ``fills``
+     - bank pipeline model; bench run ``fill_hazards``
    * - R2
      - Two neighbours walk a shared edge in opposite directions and form
        different keys for one point.
      - high
      - The request carries a direction bit for each edge.  Keys and the
        fill's endpoint order use the canonical direction.
-     - bench run ``edges``
+     - bench run ``mesh``
    * - R3
      - No rule keyed on one edge end lets every triangle around a corner
        share one key.
      - medium
      - A corner has one entry for each edge that starts at it.  Its fill uses
        only the corner's own data, so all copies have identical bits.
-     - bench run ``edges``
+     - bench run ``mesh``
    * - R4
      - A fill reads a descriptor while it is reloaded beat by beat, and lines
        built from the old descriptor stay valid.
@@ -68,30 +68,33 @@ Findings on the plan
    * - R7
      - The ten top SRAMs (297.6 um stacked) do not fit the planned spine.
      - high
-     - Spine about 110 um wide with two facing pairs of columns, each at most
-       84.1 um tall (two SRAMs and the gap that the M4 rule needs), set back
-       about 8 um from the spine walls.
+     - A spine 108.8 um wide (108.852 um in run P3) with two facing pairs of
+       columns, each at most 84.096 um tall (two 256x64 and the 0.096 um gap
+       that the M4 rule needs), set back 8 um from the spine walls.
      - floorplan check in CI; top layout picture
    * - R8
      - Four miss registers a bank cannot keep the fill server busy over the
        miss path, and a count that changes the register number's width
        reopens the top.
      - medium
-     - The register number is 4 bits everywhere.  The count is set after the
-       first synthesis, no lower than 5.
-     - synthesis record; bench run ``misses``
+     - The register number is 4 bits everywhere.  The count was set after
+       the bank was synthesized at 8 to 16 registers: 12, nearest the
+       24,000-cell estimate and above the 5 that the fill path needs.
+     - synthesis run S2; bench run ``misses``
    * - R9
      - The top's own logic is estimated low.
      - medium
-     - The measured count replaces the estimate and sizes the spine.
+     - The measured count (34,082 cells, run S1) replaces the estimate.  The
+       spine, whose width the SRAM columns set, holds the cells at 39.6% of
+       its rows (run P3).
      - cell counts in the run records
    * - R10
      - The IR-drop split and point sources put the top over its share.
      - medium
      - 0.5% in the partition and 2.5% at the top, fed from pad-sized areas on
        M9 at 50 um or less.  The full macro power figures are added.
-     - sign-off ``ir``: 0.43% in the bank (R1), 1.72% at the top after denser
-       M7 straps (partial run after T1)
+     - sign-off ``ir``: 0.43% in the bank (R1); 1.72% on VDD and 1.89% on
+       VSS at the top after denser M7 straps (partial run after T1)
    * - R11
      - A miss register is reused before its completion reaches the response
        assembly, which then gives the old vertex to the new waiter.

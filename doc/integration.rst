@@ -5,54 +5,227 @@ Guardant-MVC is delivered as one assembled top, ``gmvc``, that holds four
 copies of one hardened bank partition, ``gmvc_bank``.  This page tells you
 what the chip integration needs from the block and what it must give it.  The
 ports and their behaviour are in the interface specification (Guardant-MVC
-interface specification), and the floorplan and clocking in the plan
-(Guardant-MVC design plan).
+interface specification), and the floorplan, clocking and the derivation of
+every size below in the plan (Guardant-MVC design plan).
 
-Hand-off views
+Pins and sides
 --------------
 
-``make`` builds every view from a clean checkout.  Nothing below is
-committed, because each view is generated.
+The top's requests and responses enter from the south, its loads from the
+north, and its ring, scan and reset pins from the west, through the channel
+between the two west partitions.  Pins on the south and north edges are on M5
+and M7, those on the west edge on M4 and M6.
 
-================================  ===========================================
-View                              Where ``make`` leaves it
-================================  ===========================================
-partition LEF abstract            ``build/gmvc_bank/views/gmvc_bank.lef``
-partition Liberty, SS, TT, FF     ``build/gmvc_bank/views/gmvc_bank_{ss,tt,ff}.lib``
-partition budgets (SDC)           ``constraints/gmvc_bank.func.sdc``, ``.shift.sdc``
-partition GDS, netlist, SPEF      ``build/gmvc_bank/6_final.{gds,v,spef}``
-top GDS, netlist, SPEF            ``build/gmvc/6_final.{gds,v,spef}``
-top SDC, by mode                  ``constraints/gmvc.func.sdc``, ``.shift.sdc``
-================================  ===========================================
+=====  ================================================  ======  ==================================
+Side   Ports                                             Pins    Place
+=====  ================================================  ======  ==================================
+south  ``clk``                                           1       spine centre line, M5
+south  ``req_*``, ``rsp_*``                              332     under the spine, 8 um in from
+                                                                 each spine wall
+north  ``ld_*``                                          141     over the spine, 2 um in from
+                                                                 each spine wall
+west   ``ring_clk``                                      1       middle of the west channel, M4
+west   ``ring_in``, ``ring_out``, ``rst_n``,             72      west channel, 1 um clear of each
+       ``ring_rst_n``, ``scan_*``                                partition
+=====  ================================================  ======  ==================================
 
-Each partition Liberty file is written in a session that has only its own
-corner loaded, from the partition SDC without its driving-cell lines.  A view
-written with several corners loaded would carry the slow clock-to-output into
-the fast view and hide hold misses at the top.
+The partition's 693 pins all lie on the east edge of the drawn master (R0).
+The 636 functional pins (``clk``, ``lk_``, ``rs_``, ``ms_``, ``fl_``) run down
+from 1 um below the north corner, with ``clk`` first.  After a 2 um gap the 57
+ring, reset and scan pins follow.  Pins use every other M4 track and both
+partition tracks of each M6 group.  In the partition's floorplan at
+``MSHR_COUNT`` 12 (run S2) the functional pins span y 103.256 to 70.304 um and
+the others end at y 65.280 um.
 
 Placing the partition
 ---------------------
 
-The drawn master is the south-west copy (R0).  Its pins all lie on its east
-edge, with ``clk`` first at the north corner, so the MY, MX and R180 copies
-all face the spine.  The partition uses M1 to M6 and leaves the middle M6
-track of every group of three (0.096 um plus a multiple of 0.192 um from its
-lower-left corner) to the top.  Place each copy with its lower-left corner on
-a multiple of 0.048 um in x and 0.192 um in y of the top's track grid, or the
-M4 pins and the M6 straps will fall off the top's tracks.
+Place the copies as the plan's floorplan shows: R0 in the south-west, MY in
+the south-east, MX in the north-west and R180 in the north-east, so that every
+copy faces the spine.  The partition is 103.728 x 104.256 um (run S2).
 
-VDD and VSS are each one pin that holds all their M6 straps.  The straps are
-symmetric about the partition's centre lines, at a pitch of 2.688 um, so M7
-straps of the top land on them in every orientation.
+The partition uses M1 to M6.  Of every group of three M6 tracks (0.192 um) it
+leaves the middle one, at 0.096 um plus a multiple of 0.192 um from its
+lower-left corner, to the top.  Place each copy in y where its M4 pins fall on
+the top's M4 tracks (0.048 um pitch) and its M6 straps and pins on the top's
+M6 tracks (0.064 um pitch).  Such places repeat every 0.192 um, and the top
+takes its M6 track offset from the south-west copy.  In x the top puts each
+copy on its own site grid.  Keep the channel between two copies of one side at
+12 um or less.
 
-Clocks and resets
------------------
+Clocks
+------
 
-Give every copy ``clk`` at the same mirrored place and balance the top's tree
-against the partition's insertion delay, which its Liberty view gives.  The
-partition's ``rst_n`` and ``ring_rst_n`` are synchronized resets that the
+============  =========  ==========================  ==========================================
+Clock         Period     Pin                         Feeds
+============  =========  ==========================  ==========================================
+``clk``       1.000 ns   south edge, spine centre    top registers, top SRAMs and the four
+                                                     partition ``clk`` pins
+``ring_clk``  10.000 ns  west edge, west channel     the five ring nodes only
+============  =========  ==========================  ==========================================
+
+In shift mode both clocks run at 10 ns.  The two clocks are asynchronous, and
+every crossing is synchronized inside the block.  Give every copy ``clk`` at
+the same mirrored place and balance the top's tree against the partition's own insertion delay, which each Liberty
+view of the partition gives as minimum and maximum clock-tree arcs of its
+``clk`` pin.  In run F1, with the earlier partition, the clock reached the
+top's registers at 296.8 ps and the banks' registers at 295.4 to 297.9 ps at
+SS, and the skew over both levels was 54.4 ps at SS and 30.1 ps at FF.  The
+closing run gives the figures for the current partition.
+
+Resets
+------
+
+Drive ``rst_n`` and ``ring_rst_n`` from any source.  Each enters one
+synchronizer at the top, which asserts its reset at once and releases it on the
+third rising edge of its clock after the input rises.  In shift mode
+``scan_mode`` bypasses both synchronizers, so the tester drives the resets
+straight.
+
+=================  ==============================================================
+Domain             Behaviour
+=================  ==============================================================
+core (``rst_n``)   The top's units leave reset one ``clk`` cycle after the
+                   synchronizer, each bank three cycles after it.  ``req_ready``,
+                   ``ld_ready`` and ``rsp_valid`` fall as soon as ``rst_n``
+                   falls, within one ``clk`` period.  They rise again only
+                   after the last bank has left reset.  The ring keeps running.
+ring               All five ring nodes leave reset in one ``ring_clk`` cycle,
+(``ring_rst_n``)   three cycles after the synchronizer.  ``ring_out`` falls to 0
+                   as soon as ``ring_rst_n`` falls, within one ``ring_clk``
+                   period.  The core keeps running.
+=================  ==============================================================
+
+The partition's ``rst_n`` and ``ring_rst_n`` are synchronized resets that the
 top pipelines and times like data, so never drive them from an asynchronous
-source.
+source.  What each reset does at the ports, in mid-traffic as well, is in the
+interface specification (sections Resets and Where requests meet).
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers.  Every input
+is driven by a ``BUFx4_ASAP7_75t_R`` and every port carries 4 fF, and the
+``ld_`` ports 10 fF for the wire across the core.
+
+======================================  ======  ==============  ==============
+Top ports                               Mode    Input delay     Output delay
+======================================  ======  ==============  ==============
+``req_*``, ``rsp_*``                    func    400 ps          400 ps
+``ld_*``                                func    550 ps          550 ps
+``ring_in``, ``ring_out``               func    4 ns            4 ns
+``scan_in``, ``scan_out``, even bits    func    400 ps          400 ps
+``scan_in``, ``scan_out``, odd bits     func    4 ns            4 ns
+every port                              shift   4 ns            4 ns
+======================================  ======  ==============  ==============
+
+The partition has one set of budgets for all four copies, because every port
+is registered on both sides of the boundary.  They are given as SDC, one file
+a mode, and as a table in the hand-off views.
+
+======================================================  ======  ==============
+Partition ports                                         Mode    In and out
+======================================================  ======  ==============
+``lk_*``, ``rs_*``, ``ms_*``, ``fl_*``, ``rst_n``,      func    550 ps
+``scan_in[0]``, ``scan_out[0]``
+``ring_*``, ``ring_rst_n``, ``scan_in[1]``,             func    4 ns
+``scan_out[1]``
+every port                                              shift   4 ns
+======================================================  ======  ==============
+
+The top's issue and capture flops for the partition sit at the die centre, so
+the 550 ps cover the top's flop and its leg to the farthest copy.
+
+Power
+-----
+
+The partition's grid has M1 and M2 rails, M5 straps running north to south and
+M6 straps running east to west.  On both layers VDD and VSS straps alternate
+every 2.688 um, symmetric about the partition's centre lines with a VDD strap
+on each.  VDD and VSS are each one pin that holds all of their M6 straps.
+
+=========  =======  =======  ===================  =======================
+Layer      Width    Step     First strap          Straps (VDD, VSS)
+=========  =======  =======  ===================  =======================
+M5         0.216    2.688    x 3.480 um, VDD      37 (19, 18)
+M6         0.160    2.688    y 3.744 um, VDD      37 (19, 18)
+=========  =======  =======  ===================  =======================
+
+The first strap is counted from the partition's lower-left corner in the R0
+copy (run S2).  Every M6 strap lies on a top M6 track, in every orientation.
+
+The top's grid lands M7 straps on the partitions' M6 straps and feeds them
+from a mesh on M8 and M9.  The grid reaches no die edge and has no supply
+pins.  It is fed from bumps over the M9 straps.
+
+=========  =======  ==================  ============================================
+Layer      Width    Pitch (VDD, VSS)    Use
+=========  =======  ==================  ============================================
+M7         0.544    3.52                over the whole die, joined to every M6
+                                        strap of the partitions
+M8, M9     1.6      12.48               mesh, at least one M9 strap of each net
+                                        under every bump pad
+=========  =======  ==================  ============================================
+
+The bumps form a checkerboard of VDD and VSS at 25 um, so each supply has a
+bump every 50 um along both axes.  Each bump is a 16 um pad, and sign-off
+feeds every M9 strap of the bump's net under the pad at points 2 um apart.  A
+package with a coarser bump pitch must be checked again.
+
+The specification's static drop of 3% per rail is shared as 0.5% inside the
+partition and 2.5% at the top, because the two levels' drops add.  The
+partition measured 0.43% (run R1) and the top 1.72% on VDD and 1.89% on VSS
+(partial run after T1).  Sign-off adds 4 mW to each 256x64 and 3 mW to each
+128x64 on top of its Liberty power.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views below into ``build/handoff/`` from the
+routed databases of both levels, together with ``MANIFEST.csv``, which lists
+every file with its level and corner and the run and commit it came from.
+``make handoff-check`` reads every view of the manifest back.  Nothing below
+is committed, because each view is generated.
+
+=============  =============================================  ====================
+Level          View                                           Corners or modes
+=============  =============================================  ====================
+``gmvc_bank``  LEF abstract
+``gmvc_bank``  Liberty                                        SS, TT, FF
+``gmvc_bank``  port budgets, as SDC and as a table            ``func``, ``shift``
+``gmvc_bank``  GDS and netlist
+``gmvc_bank``  SPEF                                           each extraction
+                                                              corner
+``gmvc``       GDS with the partitions merged
+``gmvc``       LEF abstract
+``gmvc``       Liberty                                        SS, TT, FF
+``gmvc``       netlist, with the partition's netlist beside
+``gmvc``       SPEF of the top and of the partition
+``gmvc``       SDC                                            ``func``, ``shift``
+=============  =============================================  ====================
+
+Each Liberty view is written in a session that has only its own corner loaded,
+from the SDC without its driving-cell lines.  A view written with several
+corners loaded would carry the slow clock-to-output into the fast view and hide
+hold misses at the top.  The kit has one set of extraction rules, so one
+extraction serves the slow and the fast corner.
+
+Estimates
+---------
+
+The kit's SRAM models are typical-only, and 22 of them sit in the block.  The
+figures and views below rest on them and are estimates:
+
+* The power, 31.0 mW for the partition (run R1) and 205.8 mW for the top
+  (run T1), which rests mostly on the SRAMs' typical power and the
+  specification's adders.
+* The static drop at both levels.
+* Every Liberty view, at SS and FF as well as TT, because the SRAM arcs
+  inside it are the typical arcs with a 10% derate.
+
+Timing at the top with the partitions' Liberty views, rather than their
+netlists and SPEF, rests on those abstracts as well.  The flat timing of run F1
+reads both levels' netlists and parasitics instead.
 
 Loading the block
 -----------------
@@ -62,11 +235,3 @@ Invalidate-all): a slot that was reloaded is named again only after
 invalidate-all, and a slot is overwritten only when no response that names it
 is outstanding.  The block does not check either rule, and a broken rule
 gives wrong geometry without an error.
-
-Power
------
-
-The IR-drop limit of 3% per rail is shared as 0.5% inside the partition and
-2.5% at the top.  The top's M9 mesh is fed from bumps at a 25 um pitch, each a
-pad-sized area of feed points.  A package with a coarser bump pitch must be
-checked again.

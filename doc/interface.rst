@@ -145,6 +145,24 @@ edge       ``(edge[1:0] + t[1:0] + t[3:2] + t[5:4]) mod 4``    ``edge[7:0] ^ {t,
 Here ``edge`` and ``t`` are the key's fields.  The three vertices of a
 micro-triangle whose vertices are all interior fall in three different banks.
 
+Lines and replacement
+~~~~~~~~~~~~~~~~~~~~~
+
+Each set of a bank holds two lines.  A lookup hits when a valid line of its
+set holds its key and the stored word has even parity.  A lookup that misses
+while a fill for its key is in flight, not yet written and not closed by
+invalidate-all, joins that fill and starts none of its own.  Any other miss
+takes one of the bank's 12 miss registers and a victim line for its fill: an
+invalid line first (either one when both are invalid), otherwise the least
+recently used line, and never a line whose miss register is still busy.  A miss register is busy from the lookup that takes it until
+its completion has been sent, also after invalidate-all has closed it.  A hit
+and an installed fill make their line the most recently used.
+
+A bank takes lookups in the order received.  When a lookup misses and finds
+every miss register busy, or both lines of its set held by busy registers, the
+bank stops and reads that lookup again after its next completion has been
+sent.  The lookups behind it wait, hits included.
+
 Response
 --------
 
@@ -378,19 +396,89 @@ lost.  The core keeps running, and its counters keep counting.
 Where requests meet
 -------------------
 
-===============================================  =====================================================
-Case                                             Outcome
-===============================================  =====================================================
-two requests with one key                        each receives the same vertex; order between them free
-a hit beside a pending miss to the same key      the lookup joins the miss and answers with the fill
-both ways of a set pending, third key            the bank stalls until a fill completes, then replays
-every miss register busy                         the bank stalls until a completion has been sent
-a load beside a fill read of the same memory     the load takes the cycle; the read waits one cycle
-invalidate-all beside a fill                     the fill is delivered and not installed
-a request right after invalidate-all             misses, and starts a new fill
-a ring read during a core reset                  ``STATUS`` bit 1 is 1; a snapshot gives zeros
-two vertices of one request in one bank          looked up in successive cycles
-===============================================  =====================================================
+The table gives the outcome wherever two requests, loads, fills or ring
+accesses can meet on one key, set, memory or register.  Where it says that the
+order is free, a testbench must accept either result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - one key in flight twice (two requests, or two vertices of one request)
+     - Both receive the same vertex.  A lookup whose key has a fill in flight
+       joins that fill and counts as a miss, up to the cycle in which the
+       fill is written.  Later lookups find the installed line.  One fill
+       therefore serves both, unless the line is evicted or invalidated in
+       between.  The two responses leave by the ordering rule of section
+       Response.
+   * - a hit on another key while a fill is in flight in the same bank
+     - The hit answers without waiting for the fill.
+   * - a lookup and a fill on one set
+     - The fill's write takes the bank's read cycle, and the lookup is read
+       one cycle later.  A lookup of the fill's key joins the fill or hits the
+       new line.  The write changes only the fill's own line, and a lookup of
+       another key sees the set's other line as it was.
+   * - a hit and a fill that overlap on one set
+     - Both make their line the most recently used.  Which of the two updates
+       comes last is free.
+   * - both lines of a set held by busy miss registers, and a third key
+     - The bank stalls until its next completion has been sent, then reads
+       the lookup again.  Every lookup behind it waits, hits included.
+   * - every miss register of a bank busy, and a new key
+     - The bank stalls in the same way.
+   * - two vertices of one request in one bank
+     - They are looked up in successive cycles.
+   * - a load and a fill read of the same memory
+     - The load takes the memory's cycle and the read waits one cycle.
+   * - a descriptor or displacement load and a fill that reads the same
+       descriptor or word
+     - The read returns the whole descriptor or word as one write left it,
+       either the old or the new one, never part of each.  Which one is free,
+       and one fill can combine an old descriptor with a new displacement
+       word.  The loading rules of section Invalidate-all keep both cases out
+       of every response.
+   * - invalidate-all and misses in flight
+     - Every miss register that is live when the banks receive invalidate-all
+       is closed and takes no further lookups.  Its fill is delivered and
+       counted but not installed, and its line stays out of victim choice
+       until its completion has been sent.  A fill written in the cycle in
+       which invalidate-all arrives is not installed either.
+   * - a request and invalidate-all
+     - A request accepted in any cycle after the one in which invalidate-all
+       is accepted is handled as section Invalidate-all states.  A request
+       accepted in that cycle or earlier may hit an old line or join an old
+       fill, or may not.  Which one is free.
+   * - a ring read during a core reset
+     - ``STATUS`` bit 1 reads 1, ``CTRL`` keeps its value and the ``COUNT``
+       registers keep their last snapshot.
+   * - a snapshot and a core reset
+     - A snapshot started while ``STATUS`` bit 1 reads 1 completes at once
+       (section Control ring).  One in progress when the core reset starts
+       also completes, and busy clears.  Its ``COUNT`` registers then hold
+       either the counts that the core side copied or zeros.  Which one is
+       free.
+
+Resets in mid-traffic
+~~~~~~~~~~~~~~~~~~~~~
+
+A core reset ends every request in flight.  No response is sent for a request
+accepted before ``rst_n`` falls, and a response on offer is withdrawn, so the
+requester can treat every outstanding tag as free.  A load is carried out in
+the cycle after it is accepted, so every load accepted before ``rst_n`` falls
+takes effect.  Only a partly gathered descriptor is lost: a beat 2 accepted
+after the release without new beats 0 and 1 writes zeros in their place.
+Fills in flight are dropped and nothing is installed.  After the release, the
+first request and the first load offered while ``req_ready`` or ``ld_ready``
+is high are accepted and handled like any other, and every lookup misses
+until lines are installed again.
+
+A ring reset ends every frame in flight, and a read caught by it returns no
+frame.  Requests, loads and responses go on undisturbed, and the counters keep
+counting.  Frames that enter ``ring_in`` from the eighth rising edge of
+``ring_clk`` after ``ring_rst_n`` rises are handled like any other, and an
+earlier one may be lost.
 
 Scan
 ----
@@ -490,14 +578,17 @@ Every key maps to exactly one bank, so no other bank can match it.
 
 Protocol between the banks and the top:
 
-* The crossbar holds a credit for each entry of a bank's input queue and sends
-  a lookup only with a credit in hand.  ``lk_credit`` returns one.  The bank's
-  fill-server queue works the same way with ``ms_credit``.
+* The crossbar holds a credit for each of the 8 entries of a bank's input
+  queue and sends a lookup only with a credit in hand.  ``lk_credit`` returns
+  one.  The bank's queue of 4 entries in the fill server works the same way
+  with ``ms_credit``.
 * A bank answers each lookup once on ``rs_``: a hit, or a miss that names the
-  miss register whose completion will carry the vertex.  A completion is sent
+  miss register whose completion will carry the vertex.  ``rs_mshr`` and
+  ``ms_mshr`` carry the register's number, 0 to 11.  A completion is sent
   exactly once for each miss register that was allocated.
 * One bank's results reach the top in the order sent.  A miss register is
   reused only after its completion has been sent.
 * Invalidate-all clears every valid bit of the bank and closes every live miss
   register.  A closed register takes no secondary miss, and its fill is
-  delivered but not written.
+  delivered but not written.  Its line stays out of victim choice until its
+  completion has been sent.

@@ -60,7 +60,7 @@ Unit                     Function
 =======================  ===============================================================
 ``gmvc_bank_lookup``     input queue, tag and vertex SRAM reads, compare, parity, valid
                          and LRU bits, fill writes
-``gmvc_bank_mshr``       miss registers (``MSHR_COUNT``), victim choice, secondary
+``gmvc_bank_mshr``       12 miss registers (``MSHR_COUNT``), victim choice, secondary
                          misses, stall and replay
 ``gmvc_fill_decoder``    blends base position and direction, adds the scaled
                          displacement (three stages)
@@ -97,11 +97,50 @@ sides of the boundary.  The partition's port budgets are therefore the same
 in all four placements, and the farthest bank answers in the same cycle count
 as the nearest.
 
-The miss path is about 17 cycles (est.): miss register, fill-server queue and
-arbiter, descriptor read, displacement address, displacement read, record
-build, broadcast register, bank capture, three decoder stages, SRAM write and
-completion.  At least 5 miss registers a bank are needed to keep one fill a
-cycle going over that path with four banks, so ``MSHR_COUNT`` is at least 5.
+A miss passes through the miss register, the miss request, the fill server's
+capture, queue and arbiter, the descriptor read, the sample index, the
+displacement address and read, the record build and broadcast, the bank's
+capture, three decoder stages, the write stage, the SRAM write and the
+completion.  Counted through
+the RTL's registers with empty queues, the fill is written 17 cycles after the
+compare that allocates its register, and its completion leaves in the cycle
+after the write.  The register can be allocated again 19 cycles after that
+compare.
+
+Miss registers
+--------------
+
+A bank has ``MSHR_COUNT`` miss registers.  The register number is 4 bits on
+every port and in the fill record, so any count from 4 to 16 leaves the top
+unchanged.  The fill server sends at most one record a cycle.  To keep it busy
+with four banks sharing it, each bank must start a fill every 4 cycles on
+average, and a register can start its next fill 19 cycles after its last
+one:
+
+::
+
+    19 / 4 = 4.75, so at least 5 registers a bank
+
+Within the accepted range of 4 to 16 the count was chosen by size.  The bank
+was synthesized alone at five counts (run S2, the project's synthesis script).
+Cells include the three SRAMs, the area is the synthesis report's area with
+the SRAMs, and the slack is the worst setup slack at synthesis, before repair.
+
+=============  ======  ==================  ======  ===========  =================
+MSHR_COUNT     Cells   Cell area (um2)     Flops   Slack (ps)   Against 24,000
+=============  ======  ==================  ======  ===========  =================
+8              22,227  5,145.1             3,834   -26.9        1,773 under (7.4%)
+10             22,531  5,225.2             4,034   -62.6        1,469 under (6.1%)
+12             23,780  5,383.8             4,234   -33.9        220 under (0.9%)
+14             24,925  5,512.8             4,434   -57.6        925 over (3.9%)
+16             25,571  5,648.8             4,634   -25.8        1,571 over (6.5%)
+=============  ======  ==================  ======  ===========  =================
+
+``MSHR_COUNT`` is 12, the count nearest the specification's estimate of 24,000
+cells for the partition.  Each register adds 100 flops.  The slack does not
+follow the count.  At 8, timing repair at placement turned -26.9 ps into
++49.9 ps (run P2), a larger gain than the worst figure of any count, so slack
+did not weigh in the choice.
 
 Memories
 --------
@@ -140,9 +179,13 @@ Each domain has one reset synchronizer at the top, with asynchronous assertion
 and synchronous release.  Every other register uses a synchronous reset,
 because ASAP7's scan flops have no asynchronous reset.  The synchronized
 resets are pipelined to the partitions, which receive them as timed inputs.
-Ready outputs are held low until the last copy of the core reset has been
-released, so that no port accepts a transfer while the logic behind it is in
-reset.
+The core reset reaches the top's units one ``clk`` cycle after the
+synchronizer and each bank's logic three cycles after it (two top registers
+and the bank's own input register).  The ring reset reaches all five ring
+nodes three ``ring_clk`` cycles after its synchronizer, node 0 being delayed
+to match the banks, so the whole ring leaves reset in one cycle.  Ready
+outputs are held low until the last copy of the core reset has been released,
+so that no port accepts a transfer while the logic behind it is in reset.
 
 In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at
 10 ns.  The chains are kept apart by clock domain and by level: each bank has
@@ -151,10 +194,11 @@ one chain a clock domain, and so has the top.
 Floorplan
 ---------
 
-The die is about 320 x 220 um (est.).  A central spine about 110 um wide runs
-from north to south.  The four partitions sit on either side of it, two to the
-west and two to the east, with a 10 um channel between the two on one side
-(the limit is 12 um).  The spine is the top's own placement region.
+A central spine about 109 um wide runs from north to south.  The four
+partitions sit on either side of it, two to the west and two to the east,
+with a channel of about 10 um between the two on one side.  The spine is the
+top's own placement region.  The section Sizes and margins below derives each
+figure.
 
 ::
 
@@ -172,64 +216,235 @@ west and two to the east, with a 10 um channel between the two on one side
                south: req_, rsp_, clk
       west: ring_, scan_, ring_clk, resets
 
-The partition is near-square, about 100 x 100 um (est.), sized so that cells,
-taps and macros fill 53% of the core at synthesis.  The drawn master is the
-south-west copy (R0).  Its functional pins lie on its east edge, so that the
+The partition is near-square.  The drawn master is the south-west copy (R0).
+Its pins lie on its east edge, the functional ones from the north corner down
+with ``clk`` first and the ring, reset and scan pins below them, so that the
 mirrored copies (MY, MX, R180) all face the spine.  Its three SRAMs stand
-against its outer edges with their pins toward the logic.
+against its west and south edges with their pins toward the logic: the two
+vertex ways one above the other on the west edge, so that their read data meet
+at the way select, and the tag SRAM on the south edge east of them.
 
 The top SRAMs stand in the north of the spine, near the ``ld_`` pins, in two
-facing pairs of columns.  A pair is a column, a pin channel of 12 to 14 um and
-a column whose pins face the first.  No column is taller than 84.1 um (two
-256x64 or three 128x64, with a 0.096 um gap between stacked SRAMs that the
-M4 spacing rule needs), and the columns are set back about 8 um from the
-spine walls, so that the north banks' pins stay reachable.  The fill server
-sits between and below the columns.  The intake and the response assembly sit
-at the south end, near the ``req_`` and ``rsp_`` pins.
+facing pairs of columns.  A pair is a column, a pin channel and a column whose
+pins face the first.  The 128x64 pair holds the descriptor table and the
+256x64 pair the displacement store.  The columns are set back from the spine
+walls, so that the north banks' pins stay reachable.  The fill server sits
+between and below the columns.  The intake and the response assembly sit at
+the south end, near the ``req_`` and ``rsp_`` pins.
 
-Routing layers and power
-------------------------
+Sizes and margins
+-----------------
 
-The partitions route M2 to M6 and use only two M6 tracks in three.  The third
-track belongs to the top in every orientation, so the pattern and the
-partition height are symmetric under mirroring.  The top routes signals up to
-M7.
+Each figure below is derived from the current netlists and the kit's grids.
+The partition's figures and the top's die come from the floorplans at
+``MSHR_COUNT`` 12 (run S2, commit fbbe6c4).  The top's other figures come from
+run P3, which placed the top around the earlier partition (99.36 um core).
+The closing runs of both levels replace them.
 
-The partition grid has M1 and M2 rails, M5 vertical straps and M6 horizontal
-straps.  VDD and VSS are each one pin that holds all of their M6 strap shapes.
-Strap pitch and offset are symmetric about the partition's centre lines and
-lie on the top's track grid, so every mirrored copy meets the top grid.  The
-top grid has rails and M5 and M6 straps in the spine, M7 straps that join M8
-to the partitions' M6 straps, and the main mesh on M8 and M9.
+Partition outline
+~~~~~~~~~~~~~~~~~
 
-The static IR-drop limit of 3% per rail is shared out as 0.5% inside the
-partition and 2.5% at the top, because the top's grid carries all the current
-over the longer distance and the drops of the two levels add.  The supplies are
-fed from pad-sized areas of points on the M9 straps, at a bump pitch of 50 um.
+The partition's core is sized so that its cells, taps and SRAMs fill 53% of it
+at synthesis, and is made as near square as whole rows and sites allow.  Cell
+area here is the standard cells' LEF area, 3,319.9 um2, which is 1.3% above
+the synthesis report's area for the same cells (5,383.8 - 2,106.7 =
+3,277.1 um2).  A tap is 0.108 x 0.270 um.
+
+::
+
+    cells + SRAMs + taps   3,319.9 + 3 x 702.24 + 1,493 x 0.0292 = 5,470.1 um2
+    core at 53%            5,470.1 / 0.53 = 10,321 um2, side 101.59 um
+    rows                   101.59 / 0.270 = 376.3, so 376 rows = 101.520 um
+    sites                  10,321 / 101.520 / 0.054 = 1,882.7, so 1,883 = 101.682 um
+    utilization            5,470.1 / (101.682 x 101.520) = 52.99%
+
+The core stands at least 1 um inside the die.  In x that is 19 sites
+(1.026 um).  In y it is 6 rows (1.620 um), the first whole number of rows of
+at least 1 um that puts the pins of an SRAM standing on the core's south edge
+on M4 tracks (pin centre 0.060 um above the SRAM's edge, so 1.620 + 0.060 =
+35 x 0.048).  The die then grows past the upper margins to an odd number of M5
+pitches in width and of M6 groups in height, so that a strap lies on each
+centre line (section Power grid):
+
+::
+
+    width    1.026 + 101.682 + 1.0 = 103.708, so 2,161 x 0.048 = 103.728 um
+    height   1.620 + 101.520 + 1.0 = 104.140, so 543 x 0.192 = 104.256 um
+    die      103.728 x 104.256 = 10,814 um2 (the specification's goal: 11,000)
+
+The way-0 SRAM stands at the core's corner (1.026, 1.620).  Way 1 stands above
+it at the first place at least 1 um higher that keeps both rows and pins on
+grid, which repeats every 2.16 um (the least common multiple of the row height
+and the M4 pitch): 1.620 + 20 x 2.16 = 44.820 um.  The tag SRAM stands on the
+south edge 20 um east of the way column, 680 sites from the core edge, at
+(37.746, 1.620).  All three are mirrored (MY), so that their pins face east.
+
+Spine
+~~~~~
+
+The spine's width is set by its SRAM columns.  A column holds two 256x64 or
+three 128x64, stacked two M4 tracks (0.096 um) apart, which is the least gap
+that keeps the pins on tracks and the M4 spacing rule met.  Each pin channel is
+240 sites (12.96 um), which leaves 10.8 um of rows for the fill server's
+registers between the 1.08 um halos.  An 8 um set-back from each wall keeps
+the north banks' pin fields and the wires that leave them clear.
+
+::
+
+    column of 256x64       2 x 42.00 + 0.096 = 84.096 um
+    column of 128x64       3 x 21.60 + 2 x 0.096 = 64.992 um
+    spine                  2 x 8.0 + 4 x 16.72 + 2 x 12.96 = 108.80 um
+
+The east partitions snap to the site grid, which adds less than one site
+(108.852 um in run P3).  The cells fit with room to spare.  In run P3 the
+top's 36,537 standard cells (6,379 um2) filled 39.6% of the spine's rows, and
+49.1% with the SRAMs, which leaves room for the clock tree and hold buffers.
+A spine that held the same cells and SRAMs at the partition's 53% would be
+(6,379 + 4,976) / 0.53 / 214.92 = 99.7 um wide, so the columns and not the
+cells set the width.
+
+Channels and die
+~~~~~~~~~~~~~~~~
+
+The two partitions of one side stand 10 um apart, under the specification's
+12 um.  The west channel takes the 73 ring, scan, reset and ``ring_clk`` pins
+in its middle 8 um, on M4 and M6 tracks (about 170 and 127 of them in that
+span), and keeps rows for taps and for the buffers that repair puts on those
+wires.
+The north partitions then move up by the least amount that puts their M4 pins
+and M6 straps on the top's tracks.  That place repeats every 0.192 um (the
+least common multiple of the 0.048 and 0.064 um pitches), so the channel comes
+out between 10.000 and 10.192 um: 10.176 um in run P3, 10.18 um measured in
+run F1.
+
+An outer margin of 4.32 um (16 rows and 90 M4 pitches, so that the core's
+origin lies on both grids) surrounds the partitions and the spine.  The top's
+floorplan takes the partition's outline from its abstract, and with the
+partition at 103.728 x 104.256 um it gives (run S2):
+
+::
+
+    width    4.32 + 103.728 + 108.816 + 103.728 + 4.32, with the core
+             rounded up to whole sites = 324.918 um
+    height   4.332 + 104.256 + 10.176 + 104.256 + 4.32 = 227.340 um
+    die      324.918 x 227.340 = 73,867 um2 (the specification's goal: 75,000)
+
+The south partitions stand 0.012 um above the margin to meet the top's M4
+tracks.  Around the earlier partition the die was 320.382 x 223.560 um
+(71,625 um2, run T1).
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The partitions route M2 to M6 and the top routes signals up to M7.  M6 tracks
+are 0.064 um apart and are taken in groups of three (0.192 um).  The
+partition uses the first and third track of each group, and the middle one
+(0.096 um plus a multiple of 0.192 um from the partition's lower-left corner)
+belongs to the top.  Because the partition is an odd number of groups high
+(543), a mirrored copy maps the top's tracks onto themselves, and the pattern
+holds in every orientation.  A partition's M6 strap (0.160 um on a top track)
+covers one whole group.  Across each partition, therefore:
+
+::
+
+    top's M6 tracks          543 groups - 37 under straps = 506
+    partition's M6 tracks    2 x 506 = 1,012
+
+The partition's M6 pins take both partition tracks of a group, except the
+tracks within 0.130 um of a strap centre.  Its M4 pins take every other M4
+track.
+
+Power grid
+~~~~~~~~~~
+
+The partition grid has M1 and M2 rails, M5 vertical straps 0.216 um wide and
+M6 horizontal straps 0.160 um wide.  On both layers VDD and VSS straps
+alternate every 2.688 um, with a VDD strap on the partition's centre line.
+The step is a whole number of tracks of both layers and of M6 groups:
+
+::
+
+    2.688 = 56 x 0.048 (M5) = 42 x 0.064 (M6) = 14 x 0.192 (M6 groups)
+
+The die is an odd number of M5 pitches wide and of M6 groups high, so the
+vertical centre line lies on an M5 track (51.864 = 0.024 + 1,080 x 0.048) and
+the horizontal one on a top M6 track (52.128 = 0.096 + 271 x 0.192).  Every
+strap at a whole number of steps from a centre line keeps that property, and
+the whole set maps onto itself under MX and MY.  The straps that fit inside
+the core are 37 on each layer: M5 from x 3.480 and M6 from y 3.744, 19 of VDD
+and 18 of VSS.  The count is odd, so mirroring maps each strap onto one of the
+same net.  VDD and VSS are each one pin that holds all of their M6 straps (19
+and 18 shapes).
+
+The top places each copy in y where its M4 pins fall on the top's M4 tracks
+and its M6 straps on the top's M6 tracks, and takes its M6 track offset from
+the south-west copy.  The top grid has rails and M5 and M6 straps in the spine,
+M7 straps over the whole die, and the main mesh on M8 and M9.  The M7 straps
+(0.544 um wide, a VDD and VSS pair every 3.52 um, which is 55 tracks) run
+north to south, so each of them crosses every M6 strap of every copy and lands
+on those of its own net.  The M8 and M9 straps are 1.6 um wide, a pair every
+12.48 um, so that every 16 um bump pad covers at least one M9 strap of each
+net.  The bumps form a checkerboard of VDD and VSS at 25 um, so each rail has a
+bump every 50 um along both axes.
+
+IR-drop split
+~~~~~~~~~~~~~
+
+The static drops of the two levels add at every cell of a partition, so the
+specification's 3% per rail is shared out.  The design review (item R10) put
+them, at about 2 W/mm2, at about 0.2% inside the partition, whose grid carries
+only its own current to M7 landings spread over its whole area, and about
+3.4% at the top with point sources, because the top's grid carries the current
+of every level from the bumps.  The top needs the larger share.  The partition
+takes 0.5%, two and a half times its estimate, and the top the remaining 2.5%,
+with pad-sized sources in place of points.  The partition's margin was needed.
+Its first whole run read 0.53%, because its SRAMs draw 20.6 of its 31.0 mW and
+sign-off feeds that current at each macro's centre, and wider M5 straps over
+the SRAMs brought it to 0.43% (run R1).  The measured power densities are
+3.0 W/mm2 in the partition (run R1) and 2.9 W/mm2 over the top (run T1).
+
+==================  ================  ===============================  ==========================
+Level               Share             Measured, worst rail             Run
+==================  ================  ===============================  ==========================
+gmvc_bank           0.5%              0.43%                            R1
+gmvc                2.5%              1.89% (VSS), 1.72% (VDD)         partial run after T1
+both                3%                at most 2.32%
+==================  ================  ===============================  ==========================
+
 Sign-off adds 4 mW to each 256x64 and 3 mW to each 128x64 on top of its
-Liberty power.
+Liberty power.  The SRAMs have typical-only models, so the power and drop
+figures are estimates.  The partition's figures are for the earlier partition
+and are measured again at ``MSHR_COUNT`` 12.
 
 Miss protocol rules
 -------------------
 
 The protocol models (Protocol models) settled these rules, which the interface
-specification leaves to the implementation.
+specification leaves to the implementation.  Where the RTL carries a rule out
+in another way, the rule says how.
 
 * The top sends no lookup of a request accepted after invalidate-all until it
-  has broadcast the invalidate record.  A bank applies the record in its
-  capture cycle, ahead of a lookup captured in the same cycle.
+  has broadcast the invalidate record.  The RTL keeps this by latency: the
+  record leaves the fill server in the cycle after the load is accepted,
+  ahead of any fill, and reaches the banks two cycles before the first lookup
+  of a request accepted after it.  A bank applies the record in its capture
+  cycle, ahead of a lookup captured in the same cycle.
 * Invalidate-all wins at its edge.  It clears a valid bit that a fill sets in
   the same cycle and closes a miss register allocated in the same cycle.
-* A closed register releases its victim way.  Its fill still takes its write
-  cycle, with the write and the other-way tag update suppressed, and sends its
-  completion.  A register closed before sending its miss request still sends
-  it.
+* A closed register keeps its victim way out of victim choice until its
+  completion has been sent.  (The models release the way at once.  The RTL's
+  rule allows fewer choices and can stall a lookup that the models would
+  place.)  Its fill still takes its write cycle, with the write and the
+  other-way tag update suppressed, and sends its completion.  A register
+  closed before sending its miss request still sends it.
 * A completion leaves on ``rs_`` one cycle after its write cycle, in the result
   slot that the write cycle left empty.  The register can be allocated again
   from the next cycle.
 * A register takes secondary misses up to and including its write cycle.
 * Valid, pending and LRU bits and the miss registers are read in the compare
-  cycle, not with the tag read.
+  cycle, not with the tag read.  The RTL reads the line bits in the tag-read
+  cycle and applies every update that lands before the compare, which gives
+  the same values.
 * The victim is a way without a pending fill, an empty way first (invalid, or
   this lookup's parity way), and the LRU way among equals.  A parity way with
   a pending fill is not taken.
@@ -238,8 +453,10 @@ specification leaves to the implementation.
 * A stall ends in the cycle in which a completion is sent.  The stalled lookup
   and the one behind it are both read again.  A lookup keeps its input-queue
   entry until it leaves compare, and ``lk_credit`` is returned then.
-* A hit makes its way the most recently used, and a fill write in the same
-  cycle wins.
+* A hit makes its way the most recently used.  In the RTL the update lands in
+  the cycle after the compare, where a fill written to the same set wins.  A
+  hit compared in a fill's write cycle therefore wins over that fill.  (The
+  models let the fill win there.)
 * No pending-reader bit is needed, because the vertex SRAMs are read in the
   tag-read cycle and a write never shares a cycle with a read.
 * Tags of invalid ways are never compared, so a register may carry an unknown
@@ -251,30 +468,30 @@ Size and threshold voltage
 ===========  ============  =====================  ======  ================
 Level        Cells (est.)  Cells at synthesis     Macros  Ceiling (cells)
 ===========  ============  =====================  ======  ================
-gmvc_bank    24,000        22,227                 3       48,000
-gmvc (own)   15,000        34,082                 10      30,000
+gmvc_bank    24,000        23,780 (run S2)        3       48,000
+gmvc (own)   15,000        34,082 (run S1)        10      30,000
 ===========  ============  =====================  ======  ================
 
-Cells are placed standard cells without fill, tap or decap cells.  The counts
-at synthesis are from run S1.  ``MSHR_COUNT`` stays at 8, which brings the bank
-nearest its estimate within the accepted range of 5 to 16.  The top's own
-logic is more than twice its estimate, mostly in the response assembly, where
-four banks can write any of 48 vertex entries (18,900 cells).  The sign-off
-size bar allows 1.5 times the planned 30,000 cells, and the spine was sized
-from the measured count: it is 108.9 um wide, and its rows are 40% full after
-placement (run P3).  SLVT cells
-are at most 25% of the cells at each level.  Synthesis maps with RVT and LVT
-only, and SLVT is allowed in timing repair.
+The estimates and ceilings count placed standard cells without fill, tap or
+decap cells.  The counts at synthesis also include the SRAMs.  The bank's
+count is at ``MSHR_COUNT`` 12 (section Miss registers).  The top's own logic is
+more than twice its estimate, mostly in the response assembly, where four banks can write any of
+48 vertex entries (18,900 cells).  The sign-off size bar allows 1.5 times the
+planned 30,000 cells, so the measured count stands, and the spine has room for
+it (section Spine).  SLVT cells are at most 25% of the cells at each level.
+Synthesis maps with RVT and LVT only, and SLVT is allowed in timing repair.
 
 Constraints
 -----------
 
 Each level has one SDC for each mode.  At the top, the budgets are 400 ps of
 input and output delay on ``req_`` and ``rsp_``, 550 ps on ``ld_``, 4 ns on
-``ring_`` in ``func`` and on every port in ``shift``.  Budgets count from the
-mean clock arrival at the registers.  Uncertainty is 30 ps for setup and 8 ps
-for hold, with 5% OCV derates, and setup is timed at SS 0.63 V 100 C, hold at
-SS and FF.
+``ring_`` in ``func`` and on every port in ``shift``.  The partition's ports
+in the ``clk`` domain take 550 ps each way, because the top's issue and
+capture flops sit at the die centre, and its ring ports take 4 ns.  Budgets
+count from the mean clock arrival at the registers.  Uncertainty is 30 ps for
+setup and 8 ps for hold, with 5% OCV derates, and setup is timed at SS 0.63 V
+100 C, hold at SS and FF.
 
 Verification
 ------------
@@ -292,4 +509,5 @@ The RTL is frozen at commit 698d5ee, after the bench reached 100% of lines
 and at least 99.7% of branches at both levels and the mutant bars at both
 levels.  From this commit on, every RTL change names the report, review
 finding or failing test that calls for it, and goes through the same review
-as the plan.
+as the plan.  ``MSHR_COUNT`` was raised from 8 to 12 at commit fbbe6c4 for the
+reason given in section Miss registers (run S2).

@@ -26,8 +26,8 @@ Model              Entries  Queues                               States    Check
 ``bank_pipeline``  5        input queue 3, decoder 1             52,036    18 s
 =================  =======  ===================================  ========  ==========
 
-An entry is one vertex of one request.  Generating and compiling both
-verifiers adds about 20 s to the check times.
+An entry is one vertex of one request.  The figures are from run V1.
+Generating and compiling both verifiers adds about 20 s to the check times.
 
 Message model
 -------------
@@ -161,6 +161,26 @@ readings, and each one is needed by a check.
    tag-read cycle and a write never shares a cycle with a read.
 #. The tag of an invalid way is never compared.  A register can carry an
    unknown other-way tag for an invalid way, and its fill writes it back.
+
+The models and the RTL
+----------------------
+
+The bank's RTL follows these decisions, with the differences below.  They
+were found by reading the RTL after the models had been run, and neither of
+the first two has been checked in a model.  Both change only which way is
+replaced or when a lookup waits, never which vertex a result carries, and the
+bench passes on the RTL at both levels with them (run V2).
+
+* A closed register keeps its victim way pending until its completion has
+  been sent, where decision 3 releases the way at once.  No new register can
+  take that way in the meantime, and a lookup whose set has both ways held
+  this way stalls until a completion.
+* A hit's LRU update lands in the cycle after its compare, where a fill
+  written to the same set wins.  A hit compared in a fill's write cycle
+  therefore wins over that fill, where decision 10 lets the fill win.
+* The valid, pending and LRU bits are read in the tag-read cycle, and every
+  update that lands before the compare is applied to them there.  This gives
+  the values that decision 6 asks for.
 
 Counterexamples
 ---------------

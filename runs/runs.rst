@@ -5,19 +5,22 @@ Each row is one run that decided something.  Setup figures are at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, with
 ideal clocks in the rows before the clock tree.  Hold is the worst over the
 corners.  T1's DRC count is of markers in rules that stock blocks keep clean.  A dash means that the stage did not give
-the figure.  The record of each run is in this folder under its name.
+the figure.  In the S1 rows the area is that of the synthesized netlist: the
+bank's standard cells alone, and the top's standard cells with its ten SRAMs.
+The other rows give the die area.  The record of each run is in this folder
+under its name.
 
-=====  ==========  ==================  ========  ===========  ======  ========  ===  ================
+=====  ==========  ==================  ========  ===========  ======  ========  ===  ===================
 Run    Level       Stage reached       WNS (ps)  TNS (ps)     Hold    Overflow  DRC  Area (um2)
-=====  ==========  ==================  ========  ===========  ======  ========  ===  ================
-S1     gmvc_bank   synthesis           -27       -317         \-      \-        \-   3,081 cells
-S1     gmvc        synthesis           -134      -829         \-      \-        \-   10,181 cells
+=====  ==========  ==================  ========  ===========  ======  ========  ===  ===================
+S1     gmvc_bank   synthesis           -27       -317         \-      \-        \-   3,081 std cells
+S1     gmvc        synthesis           -134      -829         \-      \-        \-   10,181 cells, SRAMs
 P1     gmvc_bank   placement           -3,283    -6,407       \-      \-        \-   10,379 die
 P2     gmvc_bank   placement           +49.9     0            \-      \-        \-   10,379 die
 P3     gmvc        placement           +118.9    0            \-      \-        \-   71,626 die
 R1     gmvc_bank   sign-off, PASS      +46.2     0            +6.6    0         0    10,379 die
 T1     gmvc        sign-off, FAIL      +89.5     0            +8.8    0         130  71,625 die
-=====  ==========  ==================  ========  ===========  ======  ========  ===  ================
+=====  ==========  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
 
