@@ -1,10 +1,11 @@
-# Scan simulation, flat timing and measurements
+# Scan simulation, flat timing, measurements and the four-state reset check
 
 CHECKS_DIR := build/scripts
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
 FLAT_TIMER ?= $(PNR)
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
+BANK_INSTANCES := u_bank0 u_bank1 u_bank2 u_bank3
 FLAT_TIME_LIMIT := 1800
 
 # Netlists: the final one of each level once routed, else the placed one
@@ -17,6 +18,8 @@ TOP_FINAL_NETLIST ?= $(TOP_DIR)/6_final.v
 BANK_FINAL_DEF ?= $(BANK_DIR)/6_final.def
 TOP_FINAL_DEF ?= $(TOP_DIR)/6_final.def
 BANK_ABSTRACT ?= $(BANK_DIR)/views/gmvc_bank.lef
+BANK_FLOORPLAN_LOG ?= $(BANK_DIR)/2_floorplan.log
+TOP_FLOORPLAN_LOG ?= $(TOP_DIR)/logs/2_floorplan.log
 
 # Extracted parasitics, max RC for SS and min RC for FF
 # The kit has one set of extraction rules, so the routed level's one SPEF serves both corners.
@@ -28,7 +31,7 @@ BANK_SPEF_FF ?= $(BANK_DIR)/6_final.spef
 SCAN_SIM_FILES := scripts/scan_shift.py tb/scan_shift_tb.sv tb/cells/asap7_seq.v $(wildcard tb/macros/*.v)
 VERILATOR_VERSION := $(shell verilator --version 2>/dev/null)
 
-.PHONY: scan-sim-bank scan-sim-top flat-timing measure
+.PHONY: scan-sim-bank scan-sim-top flat-timing measure xcheck xcheck-rtl xcheck-netlist
 
 # Scan shift through the bank's chains
 SCAN_BANK_INPUTS := $(BANK_SCAN_NETLIST) $(BANK_CHAINS) $(SCAN_SIM_FILES)
@@ -58,7 +61,7 @@ $(CHECKS_DIR)/scan_top.pass: $(CHECKS_DIR)/scan_top.sum
 
 scan-sim-top: $(CHECKS_DIR)/scan_top.pass
 
-# Flat timing of both levels, one session for each corner and mode
+# Flat timing of both levels, one session for each corner and mode, then the table of boundary paths
 FLAT_INPUTS := scripts/flat_timing.tcl $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST) $(TOP_SDC) $(TOP_SHIFT_SDC) \
   $(foreach corner,$(FLAT_CORNERS),$(TOP_SPEF_$(corner)) $(BANK_SPEF_$(corner)))
 
@@ -72,15 +75,18 @@ $(CHECKS_DIR)/flat_timing.pass: $(CHECKS_DIR)/flat_timing.sum
 	  $(corner):$(mode):$(TOP_SPEF_$(corner)):$(BANK_SPEF_$(corner)))); do \
 	  IFS=: read corner mode top_spef bank_spef <<< "$$session"; \
 	  echo "flat timing: $$corner $$mode"; \
-	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(FLAT_DIR) \
+	  FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(FLAT_DIR) FLAT_INSTANCES="$(BANK_INSTANCES)" \
 	    FLAT_TOP_NETLIST=$(TOP_FINAL_NETLIST) FLAT_BLOCK_NETLIST=$(BANK_FINAL_NETLIST) \
 	    FLAT_TOP_SPEF=$$top_spef FLAT_BLOCK_SPEF=$$bank_spef \
 	    timeout $(FLAT_TIME_LIMIT) $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_DIR)/$${corner}_$$mode.log 2>&1; \
 	  code=$$?; \
-	  grep '^flat_timing:' $(FLAT_DIR)/$${corner}_$$mode.log | grep -v ' boundary '; \
+	  grep '^flat_timing:' $(FLAT_DIR)/$${corner}_$$mode.log | grep -v -e ' boundary ' -e ' ports '; \
 	  if [ $$code -eq 124 ]; then echo "flat timing: FAIL, $$corner $$mode did not finish within $(FLAT_TIME_LIMIT) s"; fi; \
 	  if [ $$code -ne 0 ]; then echo "flat timing: $$corner $$mode exit $$code"; status=1; fi; \
-	done; test $$status -eq 0
+	done; \
+	FLAT_STEP=table FLAT_OUT=$(FLAT_DIR) FLAT_MODES="$(FLAT_MODES)" FLAT_INSTANCES="$(BANK_INSTANCES)" \
+	  tclsh scripts/flat_timing.tcl || status=1; \
+	test $$status -eq 0
 	@touch $@
 
 flat-timing: $(CHECKS_DIR)/flat_timing.pass
@@ -88,7 +94,7 @@ flat-timing: $(CHECKS_DIR)/flat_timing.pass
 # SLVT share, utilization, channels and clock latency of both levels
 # The latency comes from the flat timing summaries, so run flat-timing first.
 MEASURE_INPUTS := scripts/measure.py scripts/count_slvt.py $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
-  $(BANK_FINAL_DEF) $(TOP_FINAL_DEF) $(BANK_ABSTRACT) \
+  $(BANK_FINAL_DEF) $(TOP_FINAL_DEF) $(BANK_ABSTRACT) $(BANK_FLOORPLAN_LOG) $(TOP_FLOORPLAN_LOG) \
   $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner)_func_summary.txt)
 
 $(CHECKS_DIR)/measure.sum: content-check
@@ -98,6 +104,32 @@ $(CHECKS_DIR)/measure.txt: $(CHECKS_DIR)/measure.sum
 	@rm -f $@
 	python3 scripts/measure.py --bank-netlist $(BANK_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
 	  --bank-def $(BANK_FINAL_DEF) --top-def $(TOP_FINAL_DEF) --bank-lef $(BANK_ABSTRACT) --flat $(FLAT_DIR) \
+	  --bank-floorplan-log $(BANK_FLOORPLAN_LOG) --top-floorplan-log $(TOP_FLOORPLAN_LOG) \
 	  > $@.new 2>&1; status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
 measure: $(CHECKS_DIR)/measure.txt
+
+# Four-state reset check on the RTL and on the routed netlists of both levels
+XCHECK_INPUTS := tools/xcheck.sh tb/gmvc_xcheck_tb.sv $(wildcard tb/macros/*.v)
+
+$(CHECKS_DIR)/xcheck_rtl.sum: content-check
+	$(call content_stamp,$(XCHECK_INPUTS) $(wildcard rtl/*.sv),$(SIM_VERSION))
+
+$(CHECKS_DIR)/xcheck_rtl.pass: $(CHECKS_DIR)/xcheck_rtl.sum
+	@rm -f $@
+	THREADS=$(THREADS) tools/xcheck.sh rtl
+	@touch $@
+
+xcheck-rtl: $(CHECKS_DIR)/xcheck_rtl.pass
+
+$(CHECKS_DIR)/xcheck_netlist.sum: content-check
+	$(call content_stamp,$(XCHECK_INPUTS) $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST),$(SIM_VERSION))
+
+$(CHECKS_DIR)/xcheck_netlist.pass: $(CHECKS_DIR)/xcheck_netlist.sum
+	@rm -f $@
+	THREADS=$(THREADS) tools/xcheck.sh netlist $(TOP_FINAL_NETLIST) $(BANK_FINAL_NETLIST)
+	@touch $@
+
+xcheck-netlist: $(CHECKS_DIR)/xcheck_netlist.pass
+
+xcheck: xcheck-rtl xcheck-netlist

@@ -3,9 +3,10 @@
 .PHONY: signoff
 
 # Build the partition before the top, which reads its abstract, timing views and GDS
+# The project's own checks at the end keep going past a failure, so that one run gives every figure.
 signoff:
 	$(MAKE) --no-print-directory bank-gds bank-views
 	$(MAKE) --no-print-directory bank-signoff
 	$(MAKE) --no-print-directory top-gds
 	$(MAKE) --no-print-directory top-signoff
-	$(MAKE) --no-print-directory scan-sim-bank scan-sim-top flat-timing measure
+	$(MAKE) --no-print-directory -k scan-sim-bank scan-sim-top flat-timing measure xcheck

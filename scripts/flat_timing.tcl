@@ -66,6 +66,147 @@ proc read_paths {file} {
   return $paths
 }
 
+# Return the registers on the port paths of a bank instance, found by walking its netlist
+# from each port through the logic up to the first registers. Clock and scan ports are left out,
+# because scan_en reaches every register of the partition. The walk stays inside the instance and
+# stops at the SRAMs.
+proc port_registers {instance registers} {
+  set found [dict create]
+  set forward {}
+  set backward {}
+  foreach pin [get_pins $instance/*] {
+    set port [get_property $pin name]
+    if {$port in {clk ring_clk} || [string match scan_* $port]} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend forward [get_nets $instance/$port]
+    } else {
+      lappend backward [get_nets $instance/$port]
+    }
+  }
+  foreach {nets direction next} [list $forward input output $backward output input] {
+    set seen [dict create]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne $direction} continue
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        if {[dict exists $registers $name]} {
+          dict set found $name 1
+          continue
+        }
+        if {[get_property [get_lib_cells -of_objects $cell] is_memory]} continue
+        foreach other [get_pins -of_objects $cell -filter "direction == $next"] {
+          set other_net [get_nets -of_objects $other]
+          if {$other_net ne ""} {
+            lappend nets $other_net
+          }
+        }
+      }
+    }
+  }
+  return [lsort [dict keys $found]]
+}
+
+# Read the result lines of one session's summary
+proc read_summary {file} {
+  if {![file readable $file]} {
+    fail "missing $file"
+  }
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $lines
+}
+
+# Write the table of boundary paths from the sessions' summaries
+# Setup counts at SS and hold at FF. Every placement must have both directions in every mode, and
+# a negative slack fails.
+proc write_table {} {
+  set out_dir [setting FLAT_OUT build/scripts/flat_timing]
+  set instances [setting FLAT_INSTANCES "u_bank0 u_bank1 u_bank2 u_bank3"]
+  set labels {in "top to bank" out "bank to top"}
+  set rows {}
+  set problems {}
+  foreach mode [setting FLAT_MODES "func shift"] {
+    set worst [dict create]
+    foreach {check corner} {setup SS hold FF} {
+      foreach line [read_summary $out_dir/${corner}_${mode}_summary.txt] {
+        if {[regexp {^\S+ \S+ boundary (\S+) (in|out) (setup|hold) (\S+) slack (-?[0-9.]+) .* from (\S+) to (\S+)$} \
+              $line -> instance direction line_check group slack start end] && $line_check eq $check} {
+          set key "$instance $direction $check"
+          if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 1]} {
+            dict set worst $key [list $group $slack $start $end]
+          }
+        }
+      }
+    }
+    foreach instance $instances {
+      foreach direction {in out} {
+        foreach {check corner} {setup SS hold FF} {
+          set key "$instance $direction $check"
+          set path [dict get $labels $direction]
+          if {![dict exists $worst $key]} {
+            lappend problems "no $check path $instance $path in $corner $mode"
+            lappend rows [list $mode $instance $path "$check $corner" "no path" "" "" ""]
+            continue
+          }
+          lassign [dict get $worst $key] group slack start end
+          if {$slack < 0} {
+            lappend problems "$check slack $slack ps on $instance $path in $corner $mode"
+          }
+          lappend rows [list $mode $instance $path "$check $corner" [format %+.1f $slack] $group $start $end]
+          puts [format "flat_timing: %s %s %s %s %s %+.1f ps" $mode $instance $path $check $corner $slack]
+        }
+      }
+    }
+  }
+
+  # Lay the rows out as a simple table
+  set header {Mode Instance Path Check "Slack (ps)" Clock Startpoint Endpoint}
+  set widths {}
+  for {set column 0} {$column < [llength $header]} {incr column} {
+    set width [string length [lindex $header $column]]
+    foreach row $rows {
+      set width [expr {max($width, [string length [lindex $row $column]])}]
+    }
+    lappend widths $width
+  }
+  set rule [join [lmap width $widths { string repeat = $width }] "  "]
+  set table [open $out_dir/boundary_paths.rst w]
+  puts $table "Worst boundary paths of each placement, setup at SS and hold at FF"
+  puts $table ""
+  puts $table $rule
+  foreach row [concat [list $header] [list {}] $rows] {
+    if {![llength $row]} {
+      puts $table $rule
+      continue
+    }
+    set cells {}
+    foreach cell $row width $widths {
+      lappend cells [format "%-*s" $width $cell]
+    }
+    puts $table [string trimright [join $cells "  "]]
+  }
+  puts $table $rule
+  close $table
+  puts "flat_timing: wrote $out_dir/boundary_paths.rst"
+
+  if {[llength $problems]} {
+    fail [join $problems ", "]
+  }
+  puts "flat_timing: boundary paths PASS"
+}
+
+if {[setting FLAT_STEP time] eq "table"} {
+  if {[catch write_table message]} {
+    fail $message
+  }
+  exit 0
+}
+
 if {[catch {
   set corner [string toupper [setting FLAT_CORNER SS]]
   set mode [setting FLAT_MODE func]
@@ -149,6 +290,10 @@ if {[catch {
   if {![llength $instances]} {
     fail "$top holds no instance of $block"
   }
+  set expected [lsort [setting FLAT_INSTANCES $instances]]
+  if {$instances ne $expected} {
+    fail "$top holds the instances $instances of $block, not $expected"
+  }
   puts "flat_timing: [llength $instances] instances of $block: $instances"
 
   # Read the parasitics of each level
@@ -189,6 +334,7 @@ if {[catch {
   }
 
   # Time the boundary paths, top register to bank register and back
+  set missing {}
   foreach instance $instances {
     if {![dict exists $registers $instance]} {
       fail "$instance has no registers"
@@ -201,6 +347,7 @@ if {[catch {
         set paths [read_paths $file]
         if {![llength $paths]} {
           lappend results "boundary $instance $direction $check none"
+          lappend missing "$instance $direction $check"
         }
         foreach path $paths {
           lassign $path group slack skew launch capture start end
@@ -216,10 +363,12 @@ if {[catch {
   # because the tree builder balances them apart from the registers.
   set macro_cells {fakeram*}
   set latencies [dict create]
+  set clock_pins [dict create]
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell [get_cells -of_objects $pin]
     set cell_name [get_property $cell ref_name]
     if {[string match $macro_cells $cell_name]} continue
+    dict set clock_pins [get_full_name $cell] $pin
     set clocks [get_property $pin clocks]
     if {![llength $clocks]} continue
     set early [get_property $pin arrival_min_rise]
@@ -234,6 +383,38 @@ if {[catch {
     lappend results [format "latency %s min %.1f mean %.1f max %.1f registers %d" $key \
       [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] [llength $values]]
   }
+
+  # Measure the clock arrival at the registers behind the partition ports of each placement
+  # Each register counts midway between its early and late arrival, as above.
+  set port_report [open ${prefix}_port_registers.rpt w]
+  puts $port_report "# instance clock register early late (ps)"
+  foreach instance $instances {
+    set cells [port_registers $instance $clock_pins]
+    set arrivals [dict create]
+    foreach cell $cells {
+      set pin [dict get $clock_pins $cell]
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1} continue
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {![string is double -strict $early] || ![string is double -strict $late]} continue
+      set clock [get_full_name $clocks]
+      dict lappend arrivals $clock [expr {($early + $late) / 2.0}]
+      puts $port_report [format "%s %s %s %.1f %.1f" $instance $clock $cell $early $late]
+    }
+    if {![dict exists $arrivals clk]} {
+      fail "$instance shows no port registers on clk"
+    }
+    foreach clock [lsort [dict keys $arrivals]] {
+      set values [dict get $arrivals $clock]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+      lappend results [format "ports %s %s registers %d min %.1f mean %.1f max %.1f skew %.1f" \
+        $instance $clock [llength $values] $low $mean $high [expr {$high - $low}]]
+    }
+  }
+  close $port_report
 
   # Write and judge the results
   set summary [open ${prefix}_summary.txt w]
@@ -250,6 +431,9 @@ if {[catch {
   }
   if {[llength $failed]} {
     fail "$corner $mode: worst [join $failed {, }] (paths in ${prefix}_setup.rpt and ${prefix}_hold.rpt)"
+  }
+  if {[llength $missing]} {
+    fail "$corner $mode: no boundary path for [join $missing {, }]"
   }
   puts "flat_timing: $corner $mode PASS"
 } message]} {

@@ -124,9 +124,51 @@ def channel(components, first, second, sizes, path):
     raise MeasureError(f"{first} and {second} do not face each other")
 
 
+def read_bank_floorplan(path):
+    """Return the bank's utilization at synthesis from its floorplan log, in percent."""
+    match = re.search(rf"^floorplan: .*utilization at synthesis ({NUMBER})%", read_text(path), re.M)
+    if not match:
+        raise MeasureError(f"{path} gives no utilization at synthesis")
+    return float(match.group(1))
+
+
+def read_top_floorplan(path):
+    """Return the top's utilization at its floorplan, over the core and over the core outside the partitions."""
+    text = read_text(path)
+    design = re.search(rf"^Design area ({NUMBER}) um\^2 ({NUMBER})% utilization", text, re.M)
+    core = re.search(rf"^floorplan: die \S+ x \S+ um, core ({NUMBER}) ({NUMBER}) ({NUMBER}) ({NUMBER})$", text, re.M)
+    block = re.search(rf"^floorplan: partition \S+: ({NUMBER}) x ({NUMBER}) um$", text, re.M)
+    places = re.findall(r"^floorplan: (u_bank\d+) \S+ at ", text, re.M)
+    if not (design and core and block and places):
+        raise MeasureError(f"{path} lacks the design area, the core, the partition size or the partition places")
+    x0, y0, x1, y1 = map(float, core.groups())
+    core_area = (x1 - x0) * (y1 - y0)
+    blocks_area = len(places) * float(block.group(1)) * float(block.group(2))
+    outside = 100.0 * (float(design.group(1)) - blocks_area) / (core_area - blocks_area)
+    return float(design.group(2)), outside, len(places)
+
+
+def macro_gap(components, block, sizes, path):
+    """Return the horizontal gap in um from a partition to the nearest top macro beside it."""
+    if block not in components:
+        raise MeasureError(f"{path} has no instance {block}")
+    a = box_of(components[block], sizes, path)
+    gaps = []
+    for name, component in components.items():
+        if name == block or not component[0].startswith("fakeram"):
+            continue
+        b = box_of(component, sizes, path)
+        if min(a[3], b[3]) > max(a[1], b[1]):
+            gaps.append(max(b[0] - a[2], a[0] - b[2]))
+    if not gaps:
+        raise MeasureError(f"{path}: no SRAM of the top stands beside {block}")
+    return min(gaps)
+
+
 def read_flat_summary(path):
-    """Return the latency lines and the boundary skews of one flat timing session."""
+    """Return the latency lines, the port register arrivals and the boundary skews of one flat timing session."""
     latency = {}
+    ports = {}
     skews = []
     for line in read_text(path).splitlines():
         words = line.split()
@@ -138,6 +180,13 @@ def read_flat_summary(path):
                 raise MeasureError(f"{path}: cannot read {line!r}")
             clock, level, low, mean, high, _ = match.groups()
             latency[(clock, level)] = (float(low), float(mean), float(high))
+        elif words[2] == "ports":
+            match = re.match(rf"\S+ \S+ ports (\S+) (\S+) registers (\d+) min ({NUMBER}) mean ({NUMBER}) "
+                             rf"max ({NUMBER}) skew ({NUMBER})$", line)
+            if not match:
+                raise MeasureError(f"{path}: cannot read {line!r}")
+            instance, clock, count, low, mean, high, skew = match.groups()
+            ports[(instance, clock)] = (int(count), float(low), float(mean), float(high), float(skew))
         elif words[2] == "boundary" and words[-1] != "none":
             match = re.search(rf" skew ({NUMBER}) ", line)
             if not match:
@@ -147,7 +196,9 @@ def read_flat_summary(path):
             raise MeasureError(f"{path}: cannot read {line!r}")
     if not latency:
         raise MeasureError(f"{path} holds no clock latency")
-    return latency, skews
+    if not ports:
+        raise MeasureError(f"{path} holds no port register arrivals")
+    return latency, ports, skews
 
 
 def main():
@@ -157,21 +208,29 @@ def main():
     parser.add_argument("--bank-def", default="build/gmvc_bank/6_final.def")
     parser.add_argument("--top-def", default="build/gmvc/6_final.def")
     parser.add_argument("--bank-lef", default="build/gmvc_bank/views/gmvc_bank.lef", help="the bank's abstract")
+    parser.add_argument("--bank-floorplan-log", default="build/gmvc_bank/2_floorplan.log")
+    parser.add_argument("--top-floorplan-log", default="build/gmvc/logs/2_floorplan.log")
     parser.add_argument("--flat", default="build/scripts/flat_timing", help="folder of the flat timing summaries")
     parser.add_argument("--corners", default="SS FF")
     parser.add_argument("--mode", default="func", help="mode whose flat timing gives the clock latency")
     parser.add_argument("--channel", action="append", default=None,
                         help="pair of facing blocks, FIRST:SECOND (default u_bank0:u_bank2 and u_bank1:u_bank3)")
+    parser.add_argument("--spine", action="append", default=None,
+                        help="pair of blocks across the spine, WEST:EAST (default u_bank0:u_bank1 and u_bank2:u_bank3)")
+    parser.add_argument("--setback", action="append", default=None,
+                        help="partition beside the spine's SRAMs (default u_bank2 and u_bank3)")
     args = parser.parse_args()
     pairs = args.channel or ["u_bank0:u_bank2", "u_bank1:u_bank3"]
+    spine_pairs = args.spine or ["u_bank0:u_bank1", "u_bank2:u_bank3"]
+    setbacks = args.setback or ["u_bank2", "u_bank3"]
 
     rows = []
     problems = []
 
-    def record(measure, level, value, target="", passed=None):
+    def record(measure, level, value, source, target="", passed=None):
         verdict = "" if passed is None else ("pass" if passed else "FAIL")
-        rows.append((measure, level, value, target, verdict))
-        print(f"measure: {measure}, {level}: {value} {verdict}".rstrip())
+        rows.append((measure, level, value, target, verdict, str(source)))
+        print(f"measure: {measure}, {level}: {value}{' ' + verdict if verdict else ''} ({source})")
         if passed is False:
             problems.append(f"{measure} of {level} is {value}, target {target}")
 
@@ -187,9 +246,26 @@ def main():
             problems.append(f"{path} holds no standard cell")
             continue
         share = 100.0 * slvt / total
-        record("SLVT share", level, f"{share:.1f}% of {total}", f"<= {SLVT_LIMIT_PCT:.0f}%", share <= SLVT_LIMIT_PCT)
+        record("SLVT share", level, f"{share:.1f}% of {total} cells", path, f"<= {SLVT_LIMIT_PCT:.0f}%",
+               share <= SLVT_LIMIT_PCT)
 
-    # Measure each core's utilization and the channels between the banks
+    # Read the starting utilization of each level from its floorplan log
+    print(f"measure: reading {args.bank_floorplan_log}")
+    try:
+        share = read_bank_floorplan(args.bank_floorplan_log)
+        record("utilization at synthesis", "gmvc_bank", f"{share:.2f}%", args.bank_floorplan_log, "53%")
+    except MeasureError as error:
+        problems.append(str(error))
+    print(f"measure: reading {args.top_floorplan_log}")
+    try:
+        whole, outside, count = read_top_floorplan(args.top_floorplan_log)
+        record("utilization at synthesis, whole core", "gmvc", f"{whole:.0f}% with {count} partitions",
+               args.top_floorplan_log)
+        record("utilization at synthesis, outside the partitions", "gmvc", f"{outside:.1f}%", args.top_floorplan_log)
+    except MeasureError as error:
+        problems.append(str(error))
+
+    # Measure each core's final utilization, the channels, the spine and the set-backs
     try:
         sizes = read_lef_sizes(KIT_LEFS)
     except MeasureError as error:
@@ -202,13 +278,21 @@ def main():
             if extra:
                 level_sizes.update(read_lef_sizes(extra))
             share, area, components = utilization(path, level_sizes)
-            record("core utilization", level, f"{share:.1f}% of {area:.0f} um2")
-            if level == "gmvc":
-                for pair in pairs:
-                    first, _, second = pair.partition(":")
-                    gap = channel(components, first, second, level_sizes, path)
-                    record(f"channel {first} to {second}", level, f"{gap:.2f} um", f"<= {CHANNEL_LIMIT_UM:.0f} um",
-                           0 <= gap <= CHANNEL_LIMIT_UM)
+            record("final utilization", level, f"{share:.1f}% of {area:.0f} um2", path)
+            if level != "gmvc":
+                continue
+            for pair in pairs:
+                first, _, second = pair.partition(":")
+                gap = channel(components, first, second, level_sizes, path)
+                record(f"channel {first} to {second}", level, f"{gap:.3f} um", path, f"<= {CHANNEL_LIMIT_UM:.0f} um",
+                       0 <= gap <= CHANNEL_LIMIT_UM)
+            for pair in spine_pairs:
+                first, _, second = pair.partition(":")
+                gap = channel(components, first, second, level_sizes, path)
+                record(f"spine {first} to {second}", level, f"{gap:.3f} um", path)
+            for block in setbacks:
+                gap = macro_gap(components, block, level_sizes, path)
+                record(f"set-back {block} to the nearest SRAM", level, f"{gap:.3f} um", path)
         except MeasureError as error:
             problems.append(str(error))
 
@@ -217,7 +301,7 @@ def main():
         path = Path(args.flat) / f"{corner}_{args.mode}_summary.txt"
         print(f"measure: reading {path}")
         try:
-            latency, skews = read_flat_summary(path)
+            latency, ports, skews = read_flat_summary(path)
         except MeasureError as error:
             problems.append(str(error))
             continue
@@ -229,18 +313,26 @@ def main():
             spread = max(values[2] for values in levels.values()) - min(values[0] for values in levels.values())
             top = levels.pop("gmvc")
             bank_means = [values[1] for values in levels.values()]
-            record(f"{clock} insertion delay at {corner}", "gmvc", f"{top[1]:.1f} ps (from {top[0]:.1f} to {top[2]:.1f})")
+            record(f"{clock} insertion delay at {corner}", "gmvc", f"{top[1]:.1f} ps (from {top[0]:.1f} to {top[2]:.1f})",
+                   path)
             record(f"{clock} insertion delay at {corner}", "gmvc_bank",
-                   f"{min(bank_means):.1f} to {max(bank_means):.1f} ps over {len(bank_means)} instances")
+                   f"{min(bank_means):.1f} to {max(bank_means):.1f} ps over {len(bank_means)} instances", path)
             offset = max((mean - top[1] for mean in bank_means), key=abs)
-            record(f"{clock} bank minus top latency at {corner}", "both", f"{offset:.1f} ps")
-            record(f"{clock} skew over both levels at {corner}", "both", f"{spread:.1f} ps")
+            record(f"{clock} bank minus top latency at {corner}", "both", f"{offset:.1f} ps", path)
+            record(f"{clock} skew over both levels at {corner}", "both", f"{spread:.1f} ps", path)
+
+        # Report the registers behind the partition ports of each placement
+        for instance, clock in sorted(ports):
+            count, low, mean, high, skew = ports[(instance, clock)]
+            record(f"{clock} insertion delay at port registers, {corner}", instance,
+                   f"{mean:.1f} ps (from {low:.1f} to {high:.1f}, {count} registers)", path)
+            record(f"{clock} skew at port registers, {corner}", instance, f"{skew:.1f} ps", path)
         if skews:
-            record(f"worst boundary path skew at {corner}", "both", f"{max(skews, key=abs):.1f} ps")
+            record(f"worst boundary path skew at {corner}", "both", f"{max(skews, key=abs):.1f} ps", path)
 
     # Print the table
-    rows.insert(0, ("Measure", "Level", "Value", "Target", "Result"))
-    widths = [max(len(row[column]) for row in rows) for column in range(5)]
+    rows.insert(0, ("Measure", "Level", "Value", "Target", "Result", "Source"))
+    widths = [max(len(row[column]) for row in rows) for column in range(6)]
     print()
     for row in rows:
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
