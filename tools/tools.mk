@@ -67,3 +67,8 @@ define equiv_layout_cmd
 	cd $$(realpath $(6)) && $(EQUIV) --config job.yaml > eqcheck.out 2>&1; \
 	  status=$$?; tail -1 eqcheck.out | cut -c1-160; echo "equiv: $(1) exit $$status"; exit $$status
 endef
+
+# Executables of the four tools, for the checks before a run
+.PHONY: tool-commands
+tool-commands:
+	@echo $(SYNTH) $(PNR_TOOL) $(SIM) $(EQUIV)
