@@ -41,7 +41,7 @@ help:
 	@echo "synth-top    synthesize the top, banks hardened, into $(TOP_NETLIST)"
 	@echo "equiv-bank   prove the bank netlist equal to its RTL"
 	@echo "model        model-check the bank's miss protocol"
-	@echo "bench        run the testbench on the RTL of both levels"
+	@echo "bench        run the testbench and coverage on the RTL of both levels"
 	@echo "early        check both levels' constraints on their netlists"
 	@echo "count-slvt   hold each netlist to 25% SLVT cells"
 
@@ -88,10 +88,12 @@ equiv-bank: $(BANK_DIR)/equiv.pass
 model:
 	MODEL_THREADS=$(THREADS) model/run.sh
 
-# Testbench on the RTL, both levels
+# Testbench and coverage on the RTL, both levels
+BENCH_CHECKS ?= lock,design,bench,coverage
+
 bench:
-	$(SIGNOFF_RUN) signoff/gmvc_bank.toml --only lock,design,bench --out build/signoff-bench-bank
-	$(SIGNOFF_RUN) signoff/gmvc.toml --only lock,design,bench --out build/signoff-bench-top
+	$(SIGNOFF_RUN) signoff/gmvc_bank.toml --only $(BENCH_CHECKS) --out build/signoff-bench-bank
+	$(SIGNOFF_RUN) signoff/gmvc.toml --only $(BENCH_CHECKS) --out build/signoff-bench-top
 
 # Constraints on the synthesized netlists
 early: $(BANK_NETLIST) $(TOP_NETLIST)

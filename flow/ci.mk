@@ -22,5 +22,8 @@ gate-bank: $(BANK_DIR)/3_place.def
 	  grep '^gate:' $(BANK_DIR)/gate_$$mode.log; test $$status -eq 0 || exit 1; \
 	done
 
+# Cores that the steps share, all of the machine's unless given
+CI_THREADS ?= $(shell nproc)
+
 ci:
-	bash scripts/ci.sh
+	CI_THREADS=$(CI_THREADS) bash scripts/ci.sh

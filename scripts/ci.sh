@@ -3,64 +3,99 @@
 set -u
 cd "$(dirname "$0")/.."
 
-threads=4
-passed=0
-failed=0
-failures=()
+steps=build/ci/steps
+rm -rf "$steps"
+mkdir -p "$steps"
 
-# Run one step and count it
+# Split the cores by each lane's work: a third to the layout lane, and two thirds of the rest to
+# the top's bench, whose mutants take the longest
+cores=${CI_THREADS:-$(nproc)}
+layout_threads=$(( cores >= 3 ? cores / 3 : 1 ))
+bench_cores=$(( cores - layout_threads ))
+top_threads=$(( bench_cores >= 2 ? (2 * bench_cores + 2) / 3 : 1 ))
+bank_threads=$(( bench_cores - top_threads >= 1 ? bench_cores - top_threads : 1 ))
+echo "ci: $cores cores, $layout_threads for the layout steps, $bank_threads for the bank bench, $top_threads for the top bench"
+
+# Run one step, keeping its output and its exit code and time for the report
 step() {
     local name=$1
     shift
     local start=$SECONDS
-    echo "ci: --- $name"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "ci: $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "ci: $name FAILED after $((SECONDS - start)) s"
-    fi
+    echo "ci: $name started"
+    "$@" > "$steps/$name.out" 2>&1
+    local status=$?
+    echo "$status $((SECONDS - start))" > "$steps/$name.status"
+    echo "ci: $name finished after $((SECONDS - start)) s"
 }
 
 # Run one sign-off call and require its verdict
 signoff_step() {
     local out=$1
     shift
-    signoff run "$@" -j $threads --out "$out" > "$out.log" 2>&1
+    signoff run "$@" --out "$out" > "$out.log" 2>&1
     local status=$?
-    grep -E "^(SIGNOFF|FAIL|  FAIL|fail)|FIGURE|figure" "$out.log" | head -40
-    tail -3 "$out.log"
-    if [ $status -ne 0 ]; then
-        return 1
+    grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF) |^ +(fail|error) |^figures:" "$out.log" | head -60
+    if ! grep -qE "^SIGNOFF " "$out.log"; then
+        tail -5 "$out.log"
     fi
-    grep -qE "^SIGNOFF (PARTIAL|PASS|OPEN)" "$out.log"
+    [ $status -eq 0 ] && grep -qE "^SIGNOFF (PARTIAL|PASS|OPEN)" "$out.log"
+}
+
+layout_make() {
+    make --no-print-directory THREADS=$layout_threads "$@"
 }
 
 mkdir -p build/ci
 
-# Specification limits and the testbench on the RTL
+# Specification limits
 step lock signoff lock
-step bench-bank signoff_step build/ci/bench-bank signoff/gmvc_bank.toml --only lock,design,bench,mutants
-step bench-top signoff_step build/ci/bench-top signoff/gmvc.toml --only lock,design,bench,mutants
 
-# Bank partition through placement
-step synth-bank make --no-print-directory synth-bank
-step place-bank make --no-print-directory bank-place
-step gate-bank make --no-print-directory gate-bank
-step floorplan-bank make --no-print-directory bank-check
-step equiv-bank make --no-print-directory equiv-bank-place
-step early-bank signoff_step build/ci/early-bank signoff/gmvc_bank.toml --early build/gmvc_bank/3_place.def
+# Testbench, coverage and mutants on the RTL of each level
+function_checks=lock,design,bench,coverage,mutants
+step bench-bank signoff_step build/ci/bench-bank signoff/gmvc_bank.toml --only $function_checks -j $bank_threads &
+bank_bench_lane=$!
+step bench-top signoff_step build/ci/bench-top signoff/gmvc.toml --only $function_checks -j $top_threads &
+top_bench_lane=$!
 
-# Top level on its synthesized netlist
-step synth-top make --no-print-directory synth-top
-step early-top signoff_step build/ci/early-top signoff/gmvc.toml --early build/gmvc/gmvc.synth.v
+# Bank partition through placement, then the top on its synthesized netlist
+(
+    step synth-bank layout_make synth-bank
+    step place-bank layout_make bank-place
+    step gate-bank layout_make gate-bank
+    step floorplan-bank layout_make bank-check
+    step equiv-bank layout_make equiv-bank-place
+    step early-bank signoff_step build/ci/early-bank signoff/gmvc_bank.toml --early build/gmvc_bank/3_place.def -j $layout_threads
+    step synth-top layout_make synth-top
+    step early-top signoff_step build/ci/early-top signoff/gmvc.toml --early build/gmvc/gmvc.synth.v -j $layout_threads
+    step slvt layout_make count-slvt SLVT_NETLISTS="build/gmvc_bank/3_place.v build/gmvc/gmvc.synth.v"
+) &
+layout_lane=$!
 
-# Threshold-voltage share of each level
-step slvt make --no-print-directory count-slvt SLVT_NETLISTS="build/gmvc_bank/3_place.v build/gmvc/gmvc.synth.v"
+wait $bank_bench_lane $top_bench_lane $layout_lane
 
-# Report the verdict
+# Report every step in order, counting one that left no result as failed
+passed=0
+failed=0
+failures=()
+for name in lock bench-bank bench-top synth-bank place-bank gate-bank floorplan-bank equiv-bank \
+        early-bank synth-top early-top slvt; do
+    echo "ci: --- $name"
+    cat "$steps/$name.out" 2>/dev/null
+    status=missing
+    seconds=?
+    if [ -f "$steps/$name.status" ]; then
+        read -r status seconds < "$steps/$name.status"
+    fi
+    if [ "$status" = 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $seconds s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED after $seconds s"
+    fi
+done
+
 for name in "${failures[@]}"; do
     echo "ci: failed step $name"
 done
