@@ -187,8 +187,9 @@ Counterexamples
 
 The first two rows are faults in the specification as written.  The others
 were planted in scratch copies to show that each check fails when it should.
-Steps are clock cycles in the pipeline model and single actions in the message
-model, up to the first failed check, with three entries.
+Steps are clock cycles in the pipeline model and rules fired in the message
+model, after the start state and up to the first failed check, with three
+entries.  The first two rows' traces are in the test cases folder.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +202,7 @@ model, up to the first failed check, with three entries.
    * - No rule holds back a lookup accepted after invalidate-all while the
        record waits behind loads (message model)
      - request after invalidate-all joins a fill in flight
-     - 8
+     - 7
      - Miss on key K, invalidate-all queued behind a displacement load,
        request with K in the next cycle.  Two fills of K are counted.
    * - Parity error on a line whose way is already the victim of an open
