@@ -77,10 +77,9 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring_rst_n has no clock, so it has no hold check.
 set_false_path -hold -from [get_ports ring_rst_n]
-# The ready and valid outputs drop as soon as rst_n falls. The L1 and the intersection unit must see them low within one core period, port budgets included.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {req_ready rsp_valid ld_ready}]
-# ring_out drops to 0 as soon as ring_rst_n falls, and the next node must see it within one ring period, port budget included.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out*]
+# The ready and valid outputs drop with the clear of ports_open, which gets 300 ps of the 450 ps that ld_ready's budget leaves in one core period.
+set_max_delay 300 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells ports_open*]
+# ring_out drops with the clear of ring_open, which the 1000 ps bound on ring_rst_n leaves well inside one ring period.
 
 # Crossings between clk and ring_clk
 # Synchronizer inputs and handshake-held data settle within one core period, well before two synchronizer stages release them.

@@ -58,10 +58,7 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring_rst_n has no clock, so it has no hold check.
 set_false_path -hold -from [get_ports ring_rst_n]
-# With the bypass on, rst_n also drops the ready and valid outputs, which the tester samples within one shift period, port budgets included.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {req_ready rsp_valid ld_ready}]
-# ring_out drops to 0 as soon as ring_rst_n falls, and the tester samples it within one shift period, port budget included.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out*]
+# The ready and valid outputs and ring_out drop with the clears of ports_open and ring_open, which the 1000 ps bounds above keep well inside one shift period.
 
 # Crossings between clk and ring_clk
 # The clocks stay asynchronous in shift, and the functional crossings keep their one-core-period bound.

@@ -376,22 +376,27 @@ Resets
 Each domain has one reset synchronizer at the top, asserted at once and
 released on the third rising edge of its clock after the reset input rises.
 
-Core reset alone (``rst_n`` low).  Every request, response, fill and load in
+Core reset alone (``rst_n`` low).  Every request, response and fill in
 progress is dropped, all lines and miss registers are cleared, a partly
-gathered descriptor is dropped and the top and bank counters clear.  The
+gathered descriptor is dropped and the top and bank counters clear.  A load
+accepted before ``rst_n`` falls still takes effect (section Resets in
+mid-traffic).  The
 descriptor table and displacement store keep their contents.  ``req_ready``,
-``ld_ready`` and ``rsp_valid`` are low in every cycle in which ``rst_n`` is
-low, and rise no later than 8 cycles after it rises.  The ring keeps running.
-Its registers keep their values, ``STATUS`` bit 1 reads 1 from at most 4
-``ring_clk`` cycles after ``rst_n`` falls until at most 4 after the core
-leaves reset, and a snapshot then gives zeros.
+``ld_ready`` and ``rsp_valid`` fall as soon as ``rst_n`` falls, without
+waiting for an edge of ``clk``, and are low at every rising edge of ``clk`` at
+which ``rst_n`` is low.  They rise no later than 8 cycles after ``rst_n``
+rises.  The ring keeps running.  Its registers keep their values, ``STATUS``
+bit 1 reads 1 from at most 4 ``ring_clk`` cycles after ``rst_n`` falls until
+at most 4 after the core leaves reset, and a snapshot then gives zeros.
 
-Ring reset alone (``ring_rst_n`` low).  Frames in flight are lost and
-``ring_out`` is 0.  ``CTRL`` and the ``COUNT`` registers clear, so parity
-injection and counter clearing stop.  A snapshot in progress is abandoned.
-After release a node starts its next snapshot only once the core side's
-acknowledge has fallen.  Frames that enter while the ring is in reset are
-lost.  The core keeps running, and its counters keep counting.
+Ring reset alone (``ring_rst_n`` low).  Frames in flight are lost.
+``ring_out`` falls to 0 as soon as ``ring_rst_n`` falls, without waiting for
+an edge of ``ring_clk``, and stays 0 while it is low.  ``CTRL`` and the
+``COUNT`` registers clear, so parity injection and counter clearing stop.  A
+snapshot in progress is abandoned.  After release a node starts its next
+snapshot only once the core side's acknowledge has fallen.  Frames that enter
+while the ring is in reset are lost.  The core keeps running, and its counters
+keep counting.
 
 Where requests meet
 -------------------

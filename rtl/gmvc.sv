@@ -82,12 +82,23 @@ module gmvc (
 
   // Close the port handshakes at once when rst_n falls
 
+  logic ports_open;
   logic req_ready_state;
   logic rsp_valid_state;
   logic ld_ready_state;
   logic req_accept;
   logic rsp_taken;
   logic ld_accept;
+
+  // Clear the gate register without a clock, so that the ports drop as soon as rst_n falls while
+  // the reset drives no gate. Taking top_rst_n makes it one more stage of the reset pipeline.
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      ports_open <= 1'b0;
+    end else begin
+      ports_open <= top_rst_n;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!top_rst_n) begin
@@ -97,9 +108,9 @@ module gmvc (
     end
   end
 
-  assign req_ready = req_ready_state && core_reset_n;
-  assign rsp_valid = rsp_valid_state && core_reset_n;
-  assign ld_ready = ld_ready_state && core_reset_n;
+  assign req_ready = req_ready_state && ports_open;
+  assign rsp_valid = rsp_valid_state && ports_open;
+  assign ld_ready = ld_ready_state && ports_open;
   assign req_accept = req_valid && req_ready;
   assign rsp_taken = rsp_valid && rsp_ready;
   assign ld_accept = ld_valid && ld_ready;
@@ -380,7 +391,19 @@ module gmvc (
   );
 
   // Hold ring_out at 0 from the moment ring_rst_n falls
-  assign ring_out = ring_link[4] & {24{ring_reset_n}};
+  // ring_open is cleared as ports_open is. It opens two cycles after the release, before the last
+  // node leaves its own reset, so it never holds back a frame.
+  logic ring_open;
+
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      ring_open <= 1'b0;
+    end else begin
+      ring_open <= top_ring_rst_n;
+    end
+  end
+
+  assign ring_out = ring_link[4] & {24{ring_open}};
 
   // Top chains are stitched into the netlist after placement
   assign scan_out[1:0] = 2'b00;

@@ -58,6 +58,7 @@ module gmvc_tb;
   localparam int LATENCY_BOUND  = 8;
   localparam int HIT_LATENCY    = 7;
   localparam int RING_IDS       = 4096;
+  localparam int RING_RELEASE   = 7;
   localparam int HANG_CYCLES    = 20000;
 
   // Run settings
@@ -157,6 +158,8 @@ module gmvc_tb;
   longint release_cycle;
   bit     release_req_seen;
   bit     release_ld_seen;
+  bit     release_req_taken;
+  bit     release_ld_taken;
 
   // Figures
   int hit_latency_max [BANKS];
@@ -261,6 +264,8 @@ module gmvc_tb;
   end
 
   function void check_release();
+    if (req_ready && !release_req_seen) release_req_taken = req_valid;
+    if (ld_ready && !release_ld_seen) release_ld_taken = ld_valid;
     if (req_ready) release_req_seen = 1;
     if (ld_ready) release_ld_seen = 1;
     if (cycle - release_cycle >= LATENCY_BOUND + 1) begin
@@ -531,9 +536,10 @@ module gmvc_tb;
     ring_cycle++;
     observed = ring_out;
 
-    // Give a ring reset four cycles to reach the last node, as the STATUS flag is given
+    // ring_out is 0 from the moment ring_rst_n falls. After the release no frame from before it
+    // comes back, once the reset has had four cycles to reach the last node.
     if (!ring_rst_n) begin
-      if (ring_cycle - ring_reset_fall > 4 && ring_out !== 24'h0)
+      if (ring_out !== 24'h0)
         fail($sformatf("ring_out %h during ring reset", ring_out));
     end else if (ring_pipe_known[4]) begin
       check_frame(ring_pipe[4], observed, ring_pipe_id[4]);
@@ -630,6 +636,20 @@ module gmvc_tb;
     ring_wait(id);
     if (ring_lost[id % RING_IDS]) fail($sformatf("ring read of node %0d was lost", node));
     data = ring_result[id % RING_IDS].data;
+  endtask
+
+  // Read with the first frame that the ring takes after a ring reset. Call it at the release,
+  // before the next falling edge.
+  task automatic ring_read_first(int node, int register, output logic [15:0] data);
+    int id;
+    if (ring_rst_n !== 1'b1 || ring_guard != RING_RELEASE || ring_queue.size() > 0)
+      fail("bench: ring_read_first called away from a quiet release");
+    repeat (RING_RELEASE) ring_gap();
+    id = ring_send(1'b0, node, register, 16'h0);
+    ring_wait(id);
+    if (ring_lost[id % RING_IDS]) fail($sformatf("first read of node %0d after the ring reset was lost", node));
+    data = ring_result[id % RING_IDS].data;
+    note($sformatf("first frame after the ring reset read node %0d register %0d as %h", node, register, data));
   endtask
 
   // Longer ring sequences run in one service process, so that each is compiled once. Their loop
@@ -928,6 +948,8 @@ module gmvc_tb;
     release_cycle = cycle;
     release_req_seen = 0;
     release_ld_seen = 0;
+    release_req_taken = 0;
+    release_ld_taken = 0;
     last_progress = cycle;
     note("core reset released");
   endtask
@@ -943,12 +965,13 @@ module gmvc_tb;
     note("ring reset asserted");
   endtask
 
-  // Frames sent within eight cycles of the release may still meet a node in reset
+  // Frames sent on the first seven falling edges after the release may meet node 0 in reset.
+  // The eighth is taken on the eighth rising edge, from which the specification counts.
   task automatic release_ring_reset();
     @(posedge ring_clk);
     #4.3;
     ring_rst_n = 1'b1;
-    ring_guard = 8;
+    ring_guard = RING_RELEASE;
     note("ring reset released");
   endtask
 
@@ -1133,6 +1156,8 @@ module gmvc_tb;
       if (tag_answer[first_tag] == 0) fail("first request after the reset was not answered");
       else note($sformatf("first request after the reset accepted %0d cycles after the release",
                           tag_accept[first_tag] - release_cycle));
+      if (!release_req_taken) fail("no request taken in the first cycle of req_ready after the reset");
+      if (!release_ld_taken) fail("beat 2 not taken in the first cycle of ld_ready after the reset");
 
       ring_read(3, REG_CTRL, value);
       if (value !== 16'h0001) fail($sformatf("CTRL of node 3 reads %h after a core reset, expected 0001", value));
@@ -1180,6 +1205,10 @@ module gmvc_tb;
           ring_cycles(round == 0 ? 6 : 2);
           release_ring_reset();
           if (accepted_total == accepted_before) fail("no request accepted while the ring was in reset");
+
+          // The write sent during the reset did nothing, which the first frame after it reads
+          ring_read_first(1, REG_CTRL, value);
+          if (value !== 16'h0) fail($sformatf("CTRL of node 1 reads %h in the first frame after a ring reset", value));
           wait_ring_ready();
 
           // Registers are clear and the write sent during the reset did nothing
