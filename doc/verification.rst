@@ -17,9 +17,12 @@ Run                      What it covers
 =======================  =================================================================
 ``workload``             loads, warm-up, a sustained stream of distinct-bank hits, isolated
                          hits in each bank, mixed misses and loads; prints the figures
-``core_reset``           core reset alone three times in mid-traffic, an access at release,
-                         memories kept, a partly gathered descriptor dropped
-``ring_reset``           ring reset alone in mid-snapshot and mid-read, core traffic undisturbed
+``core_reset``           core reset alone three times in mid-traffic, a request and beat 2
+                         held through each reset and taken in the first cycle of
+                         ``req_ready`` and ``ld_ready``, memories kept, a partly gathered
+                         descriptor dropped
+``ring_reset``           ring reset alone in mid-snapshot and mid-read, a read in the first
+                         frame that the ring takes after the release, core traffic undisturbed
 ``misses``               misses under hits, both ways pending, 16 misses held in one bank,
                          secondary misses, registers reused at once, LRU order in every bank
 ``loads``                loads beside fills, reload and invalidate-all with fills in flight,
@@ -38,6 +41,78 @@ Run                      What it covers
 Every run also asserts that the bench's own L1 stimulus keeps the two loading
 rules of the interface specification (S2).  That assertion was seen to fail
 on a deliberately bad stimulus.
+
+Resets
+------
+
+The bench follows the reset section of the interface specification.  In every
+run it checks that ``req_ready``, ``ld_ready`` and ``rsp_valid`` are low at
+each rising edge of ``clk`` at which ``rst_n`` is low, and that ``ring_out`` is
+0 at each falling edge of ``ring_clk`` at which ``ring_rst_n`` is low.  After a
+core reset, the request and the load that were offered through it must be
+taken in the first cycle in which ``req_ready`` and ``ld_ready`` are high.
+After a ring reset, every frame sent from the eighth falling edge of
+``ring_clk`` after the release is checked, and ``ring_reset`` reads ``CTRL``
+with that first frame.
+
+Each of these checks was seen to fail once on a bad input.  A design that
+clears ``ports_open`` or ``ring_open`` only on a clock edge fails the checks
+of the outputs during reset, and one that releases node 0 two cycles late
+fails the first frame.  A bench that holds the request or beat 2 back past
+the release fails the first-cycle check.
+
+Bank assertions
+---------------
+
+The bank's RTL carries three assertions, which every run checks in all four
+copies of the partition.
+
+========================  ====================  ==============================================
+Assertion                 Module                Property
+========================  ====================  ==============================================
+``a_stall_waits``         ``gmvc_bank_lookup``  after a stall the lookup waits at least one
+                                                cycle, which covers the stale queue flag
+``a_one_way``             ``gmvc_bank_lookup``  a key at compare is never valid in both ways
+``a_completion_alone``    ``gmvc_bank_result``  a completion never meets a lookup at compare
+========================  ====================  ==============================================
+
+Each module qualifies its assertions with a flag of its own, ``reset_seen``,
+which is set at the first rising edge of ``clk`` at which its ``rst_n`` is
+low.  The assertions are off until then and whenever ``rst_n`` is not 1, so
+they check only a partition that has seen its reset asserted and released.
+The flag and the assertions stand under ```ifndef SYNTHESIS``, and the flag is
+declared with the value 0 because the gate-level runs fill every other
+variable at random.  Without the flag, those runs fail in their first cycles,
+before the pipelined reset reaches the banks.  With it, the gate-level runs
+pass at both levels, 22 of 22 each, from three random starts and from all
+ones.  The partitions that those runs take from RTL (all four at the top, and
+the three beside ``u_bank0`` at the bank level) check the assertions there.
+
+``make assertions`` shows each assertion failing on a bad input.  It runs
+``tb/gmvc_bank_assert_tb.sv``, a small bench of the lookup pipeline and the
+result port alone, once for each case below, and fails unless every case ends
+as the table says.  The log of each case is in ``build/assertions/``.  To run
+one case by hand, give the simulator the files that ``ASSERT_FILES`` in
+``flow/assertions.mk`` lists and ``+case=NAME``.
+
+========================  ===========================================  ========================
+Case                      Inputs                                       Expected end
+========================  ===========================================  ========================
+``clean``                 a stall that waits, a key in one way, a      pass, no assertion fails
+                          compare and then a completion, and a
+                          completion beside a compare before any
+                          reset and during a reset
+``stall_wake``            a completion in the cycle of a stall         ``a_stall_waits`` alone
+``both_ways``             one key installed in both ways, then looked  ``a_one_way`` alone
+                          up
+``completion_compare``    a completion beside a compare after a reset  ``a_completion_alone``
+                                                                       alone
+========================  ===========================================  ========================
+
+The target itself was seen to fail twice: with ``a_one_way`` made always
+true, ``both_ways`` ended without a failure, and with ``reset_seen`` left out
+of the result port's qualification, ``clean`` failed on the completion before
+the first reset.
 
 Results
 -------
@@ -70,11 +145,6 @@ Known weaknesses
   interrupts, and the specification allows either result there.
 * The bank's mutant in the result merge's load enable survives for the same
   reason as the first two above.
-* The bank's RTL carried three assertions of its own (a stall flag, a key
-  valid in both ways, a completion meeting a compare).  They fired in
-  gate-level runs from random starts, before the pipelined reset reaches the
-  banks, and were removed.  The bank pipeline model checks the last two, and
-  the bench checks their effects at the ports.
 * The scan shift simulation (``make scan-sim-bank``, ``scan-sim-top``) is the
   project's own check of the chains, and the four-state reset check
   (``tools/xcheck.sh``) checks that no control output is unknown after reset.

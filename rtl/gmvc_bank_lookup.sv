@@ -346,6 +346,28 @@ module gmvc_bank_lookup (
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only after this partition has seen its reset low and then high. Gate-level runs start
+  // from random state, and the pipelined reset reaches the banks some cycles after the top's.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A stall always waits at least one cycle, which covers the stale queue flag
+  a_stall_waits: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+                                  waiting || stored == (issue_ptr != write_ptr))
+    else $error("gmvc_bank_lookup: queue flag stale outside a stall wait");
+
+  // A key is never valid in both ways
+  a_one_way: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+                              !(cmp_valid && match0 && match1))
+    else $error("gmvc_bank_lookup: key valid in both ways");
+`endif
+
   logic unused_tag_bits;
   assign unused_tag_bits = &{1'b0, tag_rdata[31:20], tag_rdata[63:52]};
 

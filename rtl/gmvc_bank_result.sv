@@ -54,4 +54,20 @@ module gmvc_bank_result (
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only after this partition has seen its reset low and then high, as in the lookup
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A completion is due only in the cycle after a fill write, when no lookup is at compare
+  a_completion_alone: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+                                       !(cmp_valid && done_valid))
+    else $error("gmvc_bank_result: completion meets a compare");
+`endif
+
 endmodule
