@@ -108,8 +108,10 @@ set power_net VDD
 set ground_net VSS
 set rail_width 0.018
 # Straps alternate VDD and VSS at this spacing, centre to centre, from a strap on each centre line.
+# M5 runs at half the M6 step: at the M6 step the rows east of the SRAM halo were fed from one
+# side over 5 um, and VDD dropped 0.57% against the partition's 0.5%.
 set m5_strap_width 0.216
-set m5_strap_step 2.688
+set m5_strap_step 1.344
 # A 0.160 um M6 strap on a top track covers exactly one group of three tracks.
 set m6_strap_width 0.160
 set m6_strap_step 2.688
@@ -118,6 +120,9 @@ set m6_strap_keepout 0.130
 # Cut pitches of the via arrays, at least the cut plus the deck's 33 nm space on V4 and V5.
 set m4_m5_cut_pitch 0.072
 set m5_m6_cut_pitch 0.072
+# Length of the M4 landings under the SRAM pads. M4.W.3 flags a piece as tall as the 0.096 um
+# stripe up to 0.480 um long.
+set m4_landing_length 0.504
 
 # Placement: taps
 set tap_master TAPCELL_ASAP7_75t_R
