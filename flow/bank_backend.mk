@@ -62,4 +62,4 @@ bank-views: $(BANK_VIEWS)/gmvc_bank.lef $(foreach corner,ss tt ff,$(BANK_VIEWS)/
 
 # Whole sign-off of the partition
 bank-signoff: $(BANK_DIR)/6_final.gds
-	$(SIGNOFF_RUN) signoff/gmvc_bank.toml --out build/signoff/gmvc_bank
+	$(SIGNOFF_RUN) signoff/gmvc_bank.toml --out build/signoff/gmvc_bank $(SIGNOFF_FLAGS)

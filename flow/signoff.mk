@@ -2,6 +2,9 @@
 
 .PHONY: signoff
 
+# Options for both whole runs: --record to write the figures to runs/signoff.csv, or --release
+SIGNOFF_FLAGS ?=
+
 # Build the partition before the top, which reads its abstract, timing views and GDS
 # The project's own checks at the end keep going past a failure, so that one run gives every figure.
 signoff:

@@ -67,4 +67,4 @@ top-power-sources: $(TOP_DIR)/2_pdn.def
 top-signoff: $(TOP_DIR)/6_final.gds
 	@if pgrep -af "[s]ignoff run" | grep -v -e "--only" -e "--early" > /dev/null; then \
 	  echo "signoff: another whole run is going, wait for it"; false; fi
-	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT)
+	$(SIGNOFF) run $(TOP_SIGNOFF_CONFIG) -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
