@@ -19,7 +19,7 @@ bank-floorplan: $(BANK_DIR)/2_floorplan.def
 
 # Power grid
 $(BANK_DIR)/pdn.sum: $(BANK_DIR)/2_floorplan.def content-check
-	$(call content_stamp,$(BANK_DIR)/2_floorplan.def $(BANK_FLOW)/settings.tcl $(BANK_FLOW)/pdn.tcl,$(PNR_VERSION))
+	$(call content_stamp,$(BANK_DIR)/2_floorplan.def $(BANK_FLOW)/settings.tcl $(BANK_FLOW)/pdn.tcl flow/common/sram_landings.tcl,$(PNR_VERSION))
 
 $(BANK_DIR)/2_pdn.def: $(BANK_DIR)/pdn.sum
 	@echo "layout: gmvc_bank power grid"

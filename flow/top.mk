@@ -40,7 +40,7 @@ $(TOP_DIR)/2_floorplan.def: $(TOP_DIR)/floorplan.sum
 top-floorplan: $(TOP_DIR)/2_floorplan.def
 
 # Power grid
-TOP_PDN_INPUTS = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/pdn.tcl $(TOP_DIR)/2_floorplan.def
+TOP_PDN_INPUTS = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/pdn.tcl flow/common/sram_landings.tcl $(TOP_DIR)/2_floorplan.def
 
 $(TOP_DIR)/pdn.sum: $(TOP_DIR)/2_floorplan.def content-check
 	$(call content_stamp,$(TOP_PDN_INPUTS),$(PNR_VERSION))

@@ -1,6 +1,7 @@
 # Bank partition power grid
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common sram_landings.tcl]
 set_thread_count $threads
 
 # Read the floorplan
@@ -65,60 +66,8 @@ add_pdn_connect -grid sram -layers {M4 M5} -cut_pitch $m4_m5_cut_pitch
 # Build the grid
 pdngen
 
-# Collect the SRAMs' M4 supply stripes
-set stripes [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $macro_master} continue
-    set transform [$inst getTransform]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach box [$mpin getGeometry] {
-                if {[[$box getTechLayer] getName] ne "M4"} continue
-                set rect [$box getBox]
-                $transform apply $rect
-                dict lappend stripes [$net getName] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-            }
-        }
-    }
-}
-
 # Lengthen the SRAM pads into landings
-# A pad covers only its crossing of strap and stripe. The SRAMs have no layout, so the top's deck
-# reads each pad without its stripe and flags it under M4.W.3. A landing along the stripe is legal
-# on its own.
-set m4 [[ord::get_db_tech] findLayer M4]
-set half_landing [expr {round($m4_landing_length * $dbu / 2)}]
-foreach net [list $power_net $ground_net] {
-    set db_net [$block findNet $net]
-    set pads {}
-    foreach swire [$db_net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} continue
-            if {[[$via getBottomLayer] getName] eq "M4" && [[$via getTopLayer] getName] eq "M5"} {
-                lappend pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    set landings [odb::dbSWire_create $db_net ROUTED]
-    set count 0
-    foreach pad $pads {
-        lassign $pad pad_left pad_bottom pad_right pad_top
-        foreach stripe [dict get $stripes $net] {
-            lassign $stripe left bottom right top
-            if {$pad_left < $left || $pad_right > $right || $pad_bottom < $bottom || $pad_top > $top} continue
-            set centre [expr {($pad_left + $pad_right) / 2}]
-            if {$centre - $half_landing < $left || $centre + $half_landing > $right} {
-                error "pdn: the M4 landing at ([expr {$centre / double($dbu)}], [expr {$bottom / double($dbu)}]) runs past its stripe"
-            }
-            odb::dbSBox_create $landings $m4 [expr {$centre - $half_landing}] $bottom [expr {$centre + $half_landing}] $top STRIPE
-            incr count
-            break
-        }
-    }
-    puts "pdn: $count M4 landings on the SRAM $net stripes"
-}
+add_sram_landings $block [list $macro_master] [list $power_net $ground_net] $m4_landing_length
 
 # Check the straps against the centre lines
 proc strap_centres {net layer_name vertical} {

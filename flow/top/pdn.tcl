@@ -1,6 +1,7 @@
 # Top-level power grid
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common sram_landings.tcl]
 set_thread_count $thread_count
 
 # Read the floorplan
@@ -77,6 +78,9 @@ pdngen
 foreach fence $fences {
   odb::dbObstruction_destroy $fence
 }
+
+# Lengthen the SRAM pads into landings
+add_sram_landings $block {fakeram_256x64 fakeram7_128x64} {VDD VSS} $m4_landing_length
 
 # Check the grid
 foreach net {VDD VSS} {

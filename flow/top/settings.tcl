@@ -133,6 +133,9 @@ set m9_strap {width 1.6 spacing 4.64 pitch 12.48 offset 3.0}
 # pitch of 0.114 to stream clean.
 set m6_m7_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
+# Length of the M4 landings under the SRAM supply vias, longer than the 0.480 um that M4.W.3
+# flags on a piece as tall as the 0.096 um stripe.
+set m4_landing_length 0.504
 
 # Power grid: resistance of M8 and M9 (kOhm/um)
 # The platform gives these layers none, and drop analysis stops without it. The figures are

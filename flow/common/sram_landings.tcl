@@ -1,0 +1,67 @@
+# M4 landings under the SRAM supply vias
+
+# Lengthen each M4-M5 via pad on an SRAM's M4 supply stripe into a landing along the stripe
+# The kit's SRAMs have no layout, so the deck reads each pad without its stripe, and a pad as tall
+# as the stripe but short breaks M4.W.3. A landing long enough is legal on its own.
+proc add_sram_landings {block masters nets length} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set m4 [[ord::get_db_tech] findLayer M4]
+    set half_landing [expr {round($length * $dbu / 2)}]
+
+    # Collect the SRAMs' M4 supply stripes
+    set stripes [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} continue
+        set transform [$inst getTransform]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] ne "M4"} continue
+                    set rect [$box getBox]
+                    $transform apply $rect
+                    dict lappend stripes [$net getName] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                }
+            }
+        }
+    }
+
+    # Lay a landing under every pad that sits on a stripe
+    foreach net $nets {
+        set db_net [$block findNet $net]
+        set pads {}
+        foreach swire [$db_net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} continue
+                if {[[$via getBottomLayer] getName] eq "M4" && [[$via getTopLayer] getName] eq "M5"} {
+                    lappend pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        if {![dict exists $stripes $net]} {
+            error "pdn: no SRAM M4 stripe on $net"
+        }
+        set landings [odb::dbSWire_create $db_net ROUTED]
+        set count 0
+        foreach pad $pads {
+            lassign $pad pad_left pad_bottom pad_right pad_top
+            foreach stripe [dict get $stripes $net] {
+                lassign $stripe left bottom right top
+                if {$pad_left < $left || $pad_right > $right || $pad_bottom < $bottom || $pad_top > $top} continue
+                set centre [expr {($pad_left + $pad_right) / 2}]
+                if {$centre - $half_landing < $left || $centre + $half_landing > $right} {
+                    error "pdn: the M4 landing at ([expr {$centre / double($dbu)}], [expr {$bottom / double($dbu)}]) runs past its stripe"
+                }
+                odb::dbSBox_create $landings $m4 [expr {$centre - $half_landing}] $bottom \
+                    [expr {$centre + $half_landing}] $top STRIPE
+                incr count
+                break
+            }
+        }
+        if {$count == 0} {
+            error "pdn: no M4 landing on the SRAM $net stripes"
+        }
+        puts "pdn: $count M4 landings on the SRAM $net stripes"
+    }
+}
