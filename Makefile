@@ -44,6 +44,13 @@ help:
 	@echo "bench        run the testbench and coverage on the RTL of both levels"
 	@echo "early        check both levels' constraints on their netlists"
 	@echo "count-slvt   hold each netlist to 25% SLVT cells"
+	@echo "signoff      build both levels to GDS and run both whole sign-offs and the closing checks"
+	@echo "handoff      write the hand-off views and their manifest into build/handoff"
+	@echo "handoff-check  read every hand-off view back"
+	@echo "assertions   show each bank assertion failing on its bad input"
+	@echo "xcheck       four-state reset check on the RTL and the routed netlists"
+	@echo "mshr-sweep   synthesize the bank at each MSHR_COUNT and tabulate its size"
+	@echo "ci           the continuous-integration steps"
 
 # Bank synthesis
 BANK_SYNTH_INPUTS := $(BANK_RTL) $(BANK_SDC) $(SYNTH_INPUTS)

@@ -358,23 +358,36 @@ Power grid
 ~~~~~~~~~~
 
 The partition grid has M1 and M2 rails, M5 vertical straps 0.216 um wide and
-M6 horizontal straps 0.160 um wide.  On both layers VDD and VSS straps
-alternate every 2.688 um, with a VDD strap on the partition's centre line.
-The step is a whole number of tracks of both layers and of M6 groups:
+M6 horizontal straps 0.160 um wide.  VDD and VSS straps alternate every
+2.688 um on M6 and every 1.344 um on M5, with a VDD strap on each of the
+partition's centre lines.  Each step is a whole number of tracks of its layer,
+and the M6 step a whole number of M6 groups:
 
 ::
 
-    2.688 = 56 x 0.048 (M5) = 42 x 0.064 (M6) = 14 x 0.192 (M6 groups)
+    2.688 = 42 x 0.064 (M6) = 14 x 0.192 (M6 groups)
+    1.344 = 28 x 0.048 (M5)
 
 The die is an odd number of M5 pitches wide and of M6 groups high, so the
 vertical centre line lies on an M5 track (51.864 = 0.024 + 1,080 x 0.048) and
 the horizontal one on a top M6 track (52.128 = 0.096 + 271 x 0.192).  Every
 strap at a whole number of steps from a centre line keeps that property, and
 the whole set maps onto itself under MX and MY.  The straps that fit inside
-the core are 37 on each layer: M5 from x 3.480 and M6 from y 3.744, 19 of VDD
-and 18 of VSS.  The count is odd, so mirroring maps each strap onto one of the
-same net.  VDD and VSS are each one pin that holds all of their M6 straps (19
-and 18 shapes).
+the core are 75 on M5 from x 2.136 (38 of VDD, 37 of VSS) and 37 on M6 from
+y 3.744 (19 of VDD, 18 of VSS).  The counts are odd, so mirroring maps each
+strap onto one of the same net.  VDD and VSS are each one pin that holds all
+of their M6 straps (19 and 18 shapes).  Only the M6 straps meet the top's
+grid, so the M5 step is the partition's own choice.  It was halved from
+2.688 um at ``MSHR_COUNT`` 12, when the rows east of the way SRAMs, whose
+nearest VDD strap lay inside the SRAM halo, dropped 0.57% (section IR-drop
+split).
+
+Where an M5 strap crosses an SRAM's M4 supply stripe, the via's M4 pad is
+lengthened into a landing 0.504 um long along the stripe.  The kit's SRAMs
+have no layout, so the top's GDS holds the pads without the stripes, and a
+piece as tall as the 0.096 um stripe and at most 0.480 um long breaks the
+kit's M4 width rule M4.W.3.  The top lays the same landings under its own
+SRAMs.
 
 The top places each copy in y where its M4 pins fall on the top's M4 tracks
 and its M6 straps on the top's M6 tracks, and takes its M6 track offset from
@@ -400,7 +413,9 @@ takes 0.5%, two and a half times its estimate, and the top the remaining 2.5%,
 with pad-sized sources in place of points.  The partition's margin was needed.
 Its first whole run read 0.53%, because its SRAMs draw 20.6 of its 31.0 mW and
 sign-off feeds that current at each macro's centre, and wider M5 straps over
-the SRAMs brought it to 0.43% (run R1).  The measured power densities are
+the SRAMs brought it to 0.43% (run R1).  At ``MSHR_COUNT`` 12 it read 0.57%
+on VDD, worst at the west ends of the rows beside the way SRAMs.  With the M5
+step halved a partial run read 0.22% on VDD and 0.28% on VSS (run I1).  The measured power densities are
 3.0 W/mm2 in the partition (run R1) and 2.9 W/mm2 over the top (run T1).
 
 ==================  ================  ===============================  ==========================
