@@ -68,10 +68,10 @@ In shift mode both clocks run at 10 ns.  The two clocks are asynchronous, and
 every crossing is synchronized inside the block.  Give every copy ``clk`` at
 the same mirrored place and balance the top's tree against the partition's own insertion delay, which each Liberty
 view of the partition gives as minimum and maximum clock-tree arcs of its
-``clk`` pin.  In run F1, with the earlier partition, the clock reached the
-top's registers at 296.8 ps and the banks' registers at 295.4 to 297.9 ps at
-SS, and the skew over both levels was 54.4 ps at SS and 30.1 ps at FF.  The
-closing run gives the figures for the current partition.
+``clk`` pin.  In run C1 the clock reached the top's registers at 336.0 ps on
+average and the banks' registers at 323.7 to 331.1 ps at SS (195.4 ps and
+196.0 to 197.3 ps at FF), and the skew over both levels was 29.1 ps at SS and
+17.3 ps at FF.
 
 Resets
 ------
@@ -174,8 +174,7 @@ package with a coarser bump pitch must be checked again.
 
 The specification's static drop of 3% per rail is shared as 0.5% inside the
 partition and 2.5% at the top, because the two levels' drops add.  The
-partition measured 0.43% (run R1) and the top 1.72% on VDD and 1.89% on VSS
-(partial run after T1).  Sign-off adds 4 mW to each 256x64 and 3 mW to each
+partition measured 0.28% and the top 2.00% on its worst rail (run C1).  Sign-off adds 4 mW to each 256x64 and 3 mW to each
 128x64 on top of its Liberty power.
 
 Hand-off views
@@ -216,16 +215,17 @@ Estimates
 The kit's SRAM models are typical-only, and 22 of them sit in the block.  The
 figures and views below rest on them and are estimates:
 
-* The power, 31.0 mW for the partition (run R1) and 205.8 mW for the top
-  (run T1), which rests mostly on the SRAMs' typical power and the
-  specification's adders.
+* The power, 31.7 mW for the partition and 208.2 mW for the top (run C1),
+  which rests mostly on the SRAMs' typical power and the specification's
+  adders.
 * The static drop at both levels.
 * Every Liberty view, at SS and FF as well as TT, because the SRAM arcs
   inside it are the typical arcs with a 10% derate.
 
 Timing at the top with the partitions' Liberty views, rather than their
-netlists and SPEF, rests on those abstracts as well.  The flat timing of run F1
-reads both levels' netlists and parasitics instead.
+netlists and SPEF, rests on those abstracts as well.  The flat timing of run C1
+reads both levels' netlists and parasitics instead (setup +27.1 ps, hold
++9.9 ps).
 
 Loading the block
 -----------------

@@ -296,7 +296,8 @@ the north banks' pin fields and the wires that leave them clear.
     spine                  2 x 8.0 + 4 x 16.72 + 2 x 12.96 = 108.80 um
 
 The east partitions snap to the site grid, which adds less than one site
-(108.852 um in run P3).  The cells fit with room to spare.  In run P3 the
+(108.852 um in run P3, 108.816 um in run C1).  The cells fit with room to
+spare.  In run P3 the
 top's 36,537 standard cells (6,379 um2) filled 39.6% of the spine's rows, and
 49.1% with the SRAMs, which leaves room for the clock tree and hold buffers.
 A spine that held the same cells and SRAMs at the partition's 53% would be
@@ -314,8 +315,7 @@ wires.
 The north partitions then move up by the least amount that puts their M4 pins
 and M6 straps on the top's tracks.  That place repeats every 0.192 um (the
 least common multiple of the 0.048 and 0.064 um pitches), so the channel comes
-out between 10.000 and 10.192 um: 10.176 um in run P3, 10.18 um measured in
-run F1.
+out between 10.000 and 10.192 um: 10.176 um, measured in run C1.
 
 An outer margin of 4.32 um (16 rows and 90 M4 pitches, so that the core's
 origin lies on both grids) surrounds the partitions and the spine.  The top's
@@ -415,21 +415,23 @@ Its first whole run read 0.53%, because its SRAMs draw 20.6 of its 31.0 mW and
 sign-off feeds that current at each macro's centre, and wider M5 straps over
 the SRAMs brought it to 0.43% (run R1).  At ``MSHR_COUNT`` 12 it read 0.57%
 on VDD, worst at the west ends of the rows beside the way SRAMs.  With the M5
-step halved a partial run read 0.22% on VDD and 0.28% on VSS (run I1).  The measured power densities are
-3.0 W/mm2 in the partition (run R1) and 2.9 W/mm2 over the top (run T1).
+step halved a partial run read 0.22% on VDD and 0.28% on VSS (run I1), and
+the closing run 0.28% (run C1).  The measured power densities are 2.9 W/mm2
+in the partition (31.7 mW over 10,814 um2) and 2.8 W/mm2 over the top
+(208.2 mW over 73,867 um2), both from run C1.
 
 ==================  ================  ===============================  ==========================
 Level               Share             Measured, worst rail             Run
 ==================  ================  ===============================  ==========================
-gmvc_bank           0.5%              0.43%                            R1
-gmvc                2.5%              1.89% (VSS), 1.72% (VDD)         partial run after T1
-both                3%                at most 2.32%
+gmvc_bank           0.5%              0.28%                            C1
+gmvc                2.5%              2.00%                            C1
+both                3%                at most 2.28%
 ==================  ================  ===============================  ==========================
 
 Sign-off adds 4 mW to each 256x64 and 3 mW to each 128x64 on top of its
 Liberty power.  The SRAMs have typical-only models, so the power and drop
-figures are estimates.  The partition's figures are for the earlier partition
-and are measured again at ``MSHR_COUNT`` 12.
+figures are estimates.  In run C1 the partition drew 31.7 mW and the top,
+partitions included, 208.2 mW.
 
 Miss protocol rules
 -------------------

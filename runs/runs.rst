@@ -20,6 +20,12 @@ P2     gmvc_bank   placement           +49.9     0            \-      \-        
 P3     gmvc        placement           +118.9    0            \-      \-        \-   71,626 die
 R1     gmvc_bank   sign-off, PASS      +46.2     0            +6.6    0         0    10,379 die
 T1     gmvc        sign-off, FAIL      +89.5     0            +8.8    0         130  71,625 die
+S2     gmvc_bank   synthesis x 5       -25.8 to  \-           \-      \-        \-   5,145 to 5,649 cells
+                                       -62.6                                             with SRAMs
+I1     gmvc_bank   partial (ir)        \-        \-           \-      \-        \-   10,814 die
+D1     gmvc_bank   kit deck, M4        \-        \-           \-      \-        0    10,814 die
+C1     gmvc_bank   sign-off, PASS      +36.1     0            +4.8    0         0    10,814 die
+C1     gmvc        sign-off, PASS      +71.3     0            +11.8   0         0    73,867 die
 =====  ==========  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
@@ -34,4 +40,6 @@ M2     bank mutants with all eleven runs                      pass
 G1     placement gate check on a doctored database            fails as it must
 M3     mutants after directed cases for the survivors         top 27/30, 20/20; bank pass
 F1     flat timing, scan shift, measurements, both levels     pass
+C1     closing checks after both sign-offs: scan shift, flat  pass
+       timing, measurements, four-state reset, hand-off
 =====  =====================================================  ========================
