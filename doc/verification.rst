@@ -23,16 +23,21 @@ Run                      What it covers
                          descriptor dropped
 ``ring_reset``           ring reset alone in mid-snapshot and mid-read, a read in the first
                          frame that the ring takes after the release, core traffic undisturbed
-``misses``               misses under hits, both ways pending, 16 misses held in one bank,
-                         secondary misses, registers reused at once, LRU order in every bank
+``misses``               misses under hits, both ways pending, a third key of a set beside
+                         the completion of each miss register with the other way's fill
+                         held, 16 misses held in one bank, secondary misses, registers
+                         reused at once, LRU order in every bank
 ``loads``                loads beside fills, reload and invalidate-all with fills in flight,
-                         the same key right after invalidate-all (S1)
+                         the same key right after invalidate-all (S1), invalidate-all with
+                         every miss register of a bank busy and with both lines of every
+                         set filled, a reloaded key in the register of the last fill record
 ``parity``               parity injection through the ring, one refill, one count, lookups
                          right behind the error
 ``ring``                 hop count, CTRL, snapshot, all 25 counters against the bench's own
                          counts, a read during core reset
 ``fill_hazards``         R1: a fill in the allocation cycle of a miss to its set, back-to-back
-                         fills to one set, a hit that must survive a new key
+                         fills to one set, a hit that must survive a new key, a corner at
+                         t = 32 beside a fill into the other way of its set
 ``mesh``                 R2 and R3: neighbours of opposite winding, decimation, all triangles
                          around one vertex
 ``random`` (seeds 1, 2)  6,000 mixed requests each with back-pressure, invalidates and reloads
@@ -41,6 +46,15 @@ Run                      What it covers
 Every run also asserts that the bench's own L1 stimulus keeps the two loading
 rules of the interface specification (S2).  That assertion was seen to fail
 on a deliberately bad stimulus.
+
+Two cases, in ``misses`` and ``loads``, hold fills back with beat 2 of an
+idle slot's descriptor in every cycle.  The interface specification gives such
+a load the table's cycle ahead of any fill read, so a fill whose miss is looked
+up after the run has started cannot complete before the run ends.  In
+``misses`` the bench fails the case if the run has a gap, or if the fill that
+must complete inside the run did not, because the case would then check
+nothing.  Its third key is sent at six offsets around each completion, so that
+one of them reads the set in the cycle in which the completion leaves.
 
 Resets
 ------
@@ -117,8 +131,9 @@ the first reset.
 Results
 -------
 
-The figures below are from the bank's whole sign-off run R1 and the mutant
-runs named in runs/.
+The figures below are from the sign-off command's checks on the current
+bench: bench, coverage and mutants at both levels, and the gate-level runs on
+the bank's synthesized and routed netlists.
 
 ======================================  ===================  ===============
 Figure                                  Result               Bar
@@ -126,9 +141,9 @@ Figure                                  Result               Bar
 bench runs, both levels                 11 of 11 pass        all
 hit latency, each bank                  7 cycles             at most 8
 distinct-bank throughput                1000 per kcycle      at least 1000
-line coverage, top and bank             100%                 90%
+line coverage, top / bank               100% / 100%          90%
 branch coverage, top / bank             99.7% / 100%         90%
-mutants, top (all / control)            27 of 30 / 20 of 20  26 / 14
+mutants, top (all / control)            28 of 30 / 20 of 20  26 / 14
 mutants, bank (all / control)           30 of 30 / 19 of 20  26 / 14
 gate-level runs, bank                   22 of 22             all
 ======================================  ===================  ===============
@@ -139,12 +154,27 @@ synchronizer, which only shift mode uses.  It is not excluded.
 Known weaknesses
 ----------------
 
-* Three mutants at the top survive.  Two load the partition's ``rs_`` fields
-  while ``rs_valid`` is low, which the specification leaves undefined and no
-  port of the top shows.  The third changes only a snapshot that a core reset
-  interrupts, and the specification allows either result there.
-* The bank's mutant in the result merge's load enable survives for the same
-  reason as the first two above.
+* Two mutants survive at the top and one in the bank.  The bank's mutant and
+  one at the top hold the load enable of the result port
+  (``rtl/gmvc_bank_result.sv``) at 1, so that ``rs_kind``, ``rs_slot``,
+  ``rs_vtx``, ``rs_mshr`` and ``rs_vertex`` load in every cycle.  The extra
+  loads come only when no lookup is at compare and no completion is due, and
+  ``rs_valid`` is low in the cycle after each of them.  In every cycle with
+  ``rs_valid`` high the fields hold what they hold without the mutant.  The
+  specification gives the fields a meaning only with ``rs_valid``, and the
+  top's result capture reads them only then, so no port of the top shows the
+  change.
+* The other mutant at the top lets a bank's ring node copy its held counts
+  into its ``COUNT`` registers whenever the synchronized acknowledge is high,
+  not only while its snapshot request is raised
+  (``rtl/gmvc_ring_node.sv``).  The held counts change only at the start of a
+  handshake, and no snapshot can start while the acknowledge is high, so after
+  a normal snapshot the copy writes the same values again.  After a snapshot
+  that a core reset cut short, the node shows the counts that the core side
+  copied in place of zeros, and the specification allows either.  A ring reset
+  holds the node for at least three ``ring_clk`` cycles, and the synchronized
+  acknowledge falls within two cycles after the request does, so no copy lands
+  after a ring reset.
 * The scan shift simulation (``make scan-sim-bank``, ``scan-sim-top``) is the
   project's own check of the chains, and the four-state reset check
   (``tools/xcheck.sh``) checks that no control output is unknown after reset.

@@ -12,6 +12,7 @@ package gmvc_stim_pkg;
     logic [8:0]  slot_edge [SLOTS][3];
     logic [2:0]  slot_dir  [SLOTS];
     bit          level5_interior [1024];
+    triangle_t   level5_points [1024];
     bit          key_taken [logic [19:0]];
     int          set_taken [BANKS][SETS];
     request_t    group [$];
@@ -29,6 +30,7 @@ package gmvc_stim_pkg;
       errors = 0;
       for (int index = 0; index < 1024; index++) begin
         points = micro_triangle(3'd5, 10'(index));
+        level5_points[index] = points;
         level5_interior[index] = 1;
         for (int n = 0; n < 3; n++)
           if (points[n].u == 0 || points[n].v == 0 || int'(points[n].u) + int'(points[n].v) == GRID)
@@ -155,16 +157,128 @@ package gmvc_stim_pkg;
       complain("no set with enough interior keys");
     endfunction
 
-    // Bank of the set that the first two requests of the group share
+    // Bank of the set that every request of the group shares. Two members can also meet in
+    // another set by chance, so each candidate set is checked against the whole group.
     function int group_bank();
       vertex_triple_t first;
-      vertex_triple_t second;
+      vertex_triple_t other;
+      bit shared;
+      bit found;
       first = request_vertices(group[0]);
-      second = request_vertices(group[1]);
-      for (int n = 0; n < 3; n++)
-        for (int m = 0; m < 3; m++)
-          if (first[n].bank == second[m].bank && first[n].set == second[m].set) return int'(first[n].bank);
+      for (int n = 0; n < 3; n++) begin
+        shared = 1;
+        for (int g = 1; g < group.size(); g++) begin
+          other = request_vertices(group[g]);
+          found = 0;
+          for (int m = 0; m < 3; m++)
+            if (other[m].bank == first[n].bank && other[m].set == first[n].set) found = 1;
+          if (!found) shared = 0;
+        end
+        if (shared) return int'(first[n].bank);
+      end
       return -1;
+    endfunction
+
+    // Find the interior triangle across the edge of a request that leaves out its vertex in one
+    // bank. The third vertex of that neighbour falls in the same bank, and must be new.
+    function bit neighbour(request_t request, int bank, output request_t found);
+      triangle_t own;
+      triangle_t other;
+      vertex_t vertex;
+      int shared;
+      bit fresh;
+      own = level5_points[request.index];
+      for (int index = 0; index < 1024; index++) begin
+        if (!level5_interior[index] || index == int'(request.index)) continue;
+        other = level5_points[index];
+        shared = 0;
+        fresh = 1;
+        for (int n = 0; n < 3; n++) begin
+          vertex = interior_place(request.slot, other[n]);
+          if (other[n] == own[0] || other[n] == own[1] || other[n] == own[2]) begin
+            if (int'(vertex.bank) != bank) shared++;
+          end else if (int'(vertex.bank) != bank || key_taken.exists(vertex.key)) begin
+            fresh = 0;
+          end
+        end
+        if (shared == 2 && fresh) begin
+          found = make_request(request.slot, 5, index, 3'b000);
+          for (int n = 0; n < 3; n++) key_taken[interior_place(request.slot, other[n]).key] = 1;
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Key, bank and set of an interior point of a slot
+    function vertex_t interior_place(int slot, point_t point);
+      request_t request;
+      vertex_t vertex;
+      request = '0;
+      request.slot = 7'(slot);
+      vertex = '0;
+      vertex.point = point;
+      return place_interior(request, vertex);
+    endfunction
+
+    // Take a cold interior triangle with a vertex in one given set of one bank
+    function request_t cold_interior_at(int bank, int set, int slot_low, int slot_high);
+      request_t request;
+      vertex_t vertex;
+      int start;
+      int index;
+      start = $urandom_range(0, 1023);
+      for (int slot = slot_low; slot <= slot_high; slot++)
+        for (int k = 0; k < 1024; k++) begin
+          index = (start + k) % 1024;
+          if (!level5_interior[index]) continue;
+          for (int n = 0; n < 3; n++) begin
+            vertex = interior_place(slot, level5_points[index][n]);
+            if (int'(vertex.bank) == bank && int'(vertex.set) == set) begin
+              request = make_request(slot, 5, index, 3'b000);
+              if (take_cold(request)) return request;
+            end
+          end
+        end
+      complain($sformatf("no cold interior triangle in set %0d of bank %0d", set, bank));
+      return request;
+    endfunction
+
+    // Fill group with cold interior triangles that put at least two keys, and at most three, into
+    // every set of every bank. Triangles that bring three short sets at once go first, so that
+    // few sets overflow.
+    function void cover_every_set(int slot_low, int slot_high);
+      vertex_t vertices [3];
+      int short_sets;
+      int start;
+      int index;
+      int wanted;
+      bit fits;
+      group.delete();
+      short_sets = 0;
+      foreach (set_taken[b, s]) if (set_taken[b][s] < 2) short_sets++;
+      start = $urandom_range(0, 1023);
+      for (int least = 3; least >= 1; least--)
+        for (int slot = slot_low; slot <= slot_high && short_sets > 0; slot++)
+          for (int k = 0; k < 1024 && short_sets > 0; k++) begin
+            index = (start + k) % 1024;
+            if (!level5_interior[index]) continue;
+            fits = 1;
+            wanted = 0;
+            for (int n = 0; n < 3; n++) begin
+              vertices[n] = interior_place(slot, level5_points[index][n]);
+              if (key_taken.exists(vertices[n].key) || set_taken[vertices[n].bank][vertices[n].set] >= 3) fits = 0;
+              if (set_taken[vertices[n].bank][vertices[n].set] < 2) wanted++;
+            end
+            if (!fits || wanted < least) continue;
+            for (int n = 0; n < 3; n++) begin
+              key_taken[vertices[n].key] = 1;
+              set_taken[vertices[n].bank][vertices[n].set]++;
+              if (set_taken[vertices[n].bank][vertices[n].set] == 2) short_sets--;
+            end
+            group.push_back(make_request(slot, 5, index, 3'b000));
+          end
+      if (short_sets > 0) complain($sformatf("%0d sets left with fewer than two keys", short_sets));
     endfunction
 
     // Draw vertex data, and one shift so that a shared vertex gets one displacement everywhere

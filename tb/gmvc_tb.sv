@@ -60,6 +60,14 @@ module gmvc_tb;
   localparam int RING_IDS       = 4096;
   localparam int RING_RELEASE   = 7;
   localparam int HANG_CYCLES    = 20000;
+  localparam int MISS_REGISTERS = 12;
+
+  // Cases that hold fills back
+  localparam int HOLD_SLOT      = 127;
+  localparam int HOLD_START     = 12;
+  localparam int HOLD_LENGTH    = 80;
+  localparam int FILLER_SLOT    = 100;
+  localparam int FILLER_LEAD    = 13;
 
   // Run settings
   string  test_name;
@@ -121,6 +129,7 @@ module gmvc_tb;
   int           outstanding_exact;
   int           quiet_epoch;
   longint       last_load_cycle;
+  longint       follow_load_cycle;
   int           hit_order [$];
   int           max_outstanding;
   int           slot_outstanding [SLOTS];
@@ -377,6 +386,7 @@ module gmvc_tb;
     load_popped = 1;
     last_progress = cycle;
     last_load_cycle = cycle;
+    if (item.follow) follow_load_cycle = cycle;
     quiet_epoch++;
 
     case (ld_op)
@@ -898,6 +908,55 @@ module gmvc_tb;
     wait_idle(4);
   endtask
 
+  // Give the level-0 triangles of slots FILLER_SLOT and up corner keys that put count misses into one
+  // bank, and the corners left over into another, away from every set that the listed requests use
+  function void hold_registers(int bank, int count, request_t requests [$]);
+    bit used [BANKS][SETS];
+    vertex_triple_t vertices;
+    vertex_t corner;
+    int edge_id;
+    int want;
+    foreach (used[b, s]) used[b][s] = 0;
+    foreach (requests[r]) begin
+      vertices = request_vertices(requests[r]);
+      for (int n = 0; n < 3; n++) used[vertices[n].bank][vertices[n].set] = 1;
+    end
+    edge_id = 384;
+    for (int k = 0; k < 3 * ((count + 2) / 3); k++) begin
+      want = (k < count) ? bank : (bank + 2) % BANKS;
+      do begin
+        corner = '0;
+        corner.edge_id = 9'(edge_id);
+        corner = place_edge(corner);
+        edge_id++;
+      end while ((int'(corner.bank) != want || used[corner.bank][corner.set]) && edge_id < 512);
+      if (int'(corner.bank) != want || used[corner.bank][corner.set]) fail("bench: no free edge left for a corner key");
+      used[corner.bank][corner.set] = 1;
+      stim.slot_edge[FILLER_SLOT + k / 3][k % 3] = corner.edge_id;
+      stim.slot_dir[FILLER_SLOT + k / 3] = 3'b000;
+    end
+  endfunction
+
+  // Keep fill reads off the descriptor table with beat 2 of an idle slot in every cycle, the first
+  // one a set number of cycles after a request is accepted. Beats 0 and 1 go ahead of the run.
+  function void queue_descriptor_hold(int slot, int length, int follow_tag = -1, int delay = 0);
+    load_item_t item;
+    queue_load(0, slot * 4 + 0, random128());
+    queue_load(0, slot * 4 + 1, random128());
+    for (int k = 0; k < length; k++) begin
+      item = '0;
+      item.op = 2'd0;
+      item.address = 9'(slot * 4 + 2);
+      item.data = random128();
+      if (k == 0 && follow_tag >= 0) begin
+        item.follow = 1'b1;
+        item.follow_tag = 11'(follow_tag);
+        item.delay = 16'(delay);
+      end
+      load_queue.push_back(item);
+    end
+  endfunction
+
   task automatic load_all_memories();
     note("loading 128 descriptors and 1024 displacement words");
     for (int slot = 0; slot < SLOTS; slot++) queue_descriptor(slot, stim.random_descriptor(slot));
@@ -1255,6 +1314,9 @@ module gmvc_tb;
     request_t burst [$];
     request_t request;
     vertex_triple_t vertices;
+    int first_tag;
+    int second_tag;
+    int hit_tag;
     int miss_tag;
     int hit_tags [$];
     int bank;
@@ -1337,6 +1399,47 @@ module gmvc_tb;
       cache.expect_cold(stim.group, 0);
       check_counters($sformatf("set conflict in bank %0d", bank));
     end
+
+    // A and B hold both ways of a set, and the descriptor loads that start between them keep B's
+    // fill from reading. L asks for a third key of the set at a range of offsets, so that one of
+    // them reads the set in the cycle in which A's completion leaves. L waits at most for A, so the
+    // hit behind L must answer while B still cannot fill. Corner keys of slots 100 to 103 hold the
+    // registers below A's, so that A takes each register in turn.
+    note("third key of a set beside each register's completion, with the other way's fill held");
+    for (int b = 0; b < BANKS; b++) begin
+      for (int taken = 0; taken < MISS_REGISTERS; taken++) begin
+        stim.phase_reset();
+        for (int offset = 4; offset <= 9; offset++) begin
+          invalidate_all();
+          same_set_in_bank(b, 16, 47, 3);
+          request = stim.cold_interior(48, 95, b);
+          send_sequential(request);
+          burst = stim.group;
+          burst.push_back(request);
+          hold_registers(b, taken, burst);
+          for (int k = 0; k < (taken + 2) / 3; k++) void'(queue_request(stim.make_request(FILLER_SLOT + k, 0, 0, 3'b000)));
+
+          // Send A once the filler fills have read the table, but before the first of them completes
+          first_tag = queue_request(stim.group[0], taken > 0 ? FILLER_LEAD - (taken + 2) / 3 : 0);
+          queue_descriptor_hold(HOLD_SLOT, HOLD_LENGTH, first_tag, HOLD_START);
+          second_tag = queue_request(stim.group[1], HOLD_START);
+          void'(queue_request(stim.group[2], offset));
+          hit_tag = queue_request(request);
+          wait_idle(4);
+          if (tag_accept[second_tag] <= follow_load_cycle || last_load_cycle - follow_load_cycle != HOLD_LENGTH - 1)
+            fail($sformatf("bench: B accepted at cycle %0d, descriptor loads from %0d to %0d", tag_accept[second_tag],
+                           follow_load_cycle, last_load_cycle));
+          if (tag_answer[first_tag] + 40 > last_load_cycle)
+            fail($sformatf("bench: A answered at cycle %0d, too close to the end of the held loads at %0d",
+                           tag_answer[first_tag], last_load_cycle));
+          if (tag_answer[hit_tag] >= last_load_cycle)
+            fail($sformatf("bank %0d, %0d registers below A, L offset %0d: hit answered at cycle %0d, after the loads that hold B ended",
+                           b, taken, offset, tag_answer[hit_tag]));
+        end
+      end
+      note($sformatf("bank %0d: the hit behind L answered at every offset while B was held", b));
+    end
+    for (int k = 0; k < 4; k++) stim.set_generic_slot(FILLER_SLOT + k);
 
     note("every miss register busy");
     for (int round = 0; round < 2; round++) begin
@@ -1435,6 +1538,8 @@ module gmvc_tb;
 
   task automatic test_loads();
     request_t request;
+    request_t neighbour;
+    bit found;
     request_t pair [$];
     logic [127:0] beat [3];
     int old_slot;
@@ -1530,13 +1635,65 @@ module gmvc_tb;
       check_counters("fill delivered but not installed");
     end
 
+    // Twelve misses hold every register of a bank while descriptor loads keep their fills back, and
+    // invalidate-all closes them all. A new miss then takes the first register that completes, and
+    // the twelfth key, asked again, must fill once more instead of joining its closed register.
+    note("invalidate-all with every miss register of a bank busy");
+    for (int b = 0; b < BANKS; b++) begin
+      invalidate_all();
+      clear_counters();
+      stim.phase_reset();
+      pair.delete();
+      for (int k = 0; k < MISS_REGISTERS; k++) pair.push_back(stim.cold_interior(0, 47, b));
+      request = stim.cold_interior(0, 47, b);
+      queue_descriptor_hold(HOLD_SLOT, 60);
+      queue_invalidate();
+      for (int k = 0; k < 40; k++) queue_load(0, HOLD_SLOT * 4 + 2, random128());
+      foreach (pair[k]) void'(queue_request(pair[k]));
+      void'(queue_request(request, 0, invalidates_queued));
+      void'(queue_request(pair[MISS_REGISTERS - 1], 0, invalidates_queued));
+      wait_idle(4);
+      pair.push_back(request);
+      pair.push_back(pair[MISS_REGISTERS - 1]);
+      cache.expect_cold(pair, 0);
+      check_counters($sformatf("closed registers of bank %0d", b));
+    end
+
+    // Two or three keys in every set of every bank, then invalidate-all. Asked again in reverse
+    // order, each set reads its two resident keys first, and every key must miss.
+    note("invalidate-all clears both lines of every set");
+    invalidate_all();
+    clear_counters();
+    stim.phase_reset();
+    stim.cover_every_set(0, 127);
+    pair = stim.group;
+    note($sformatf("%0d triangles fill every set", pair.size()));
+    foreach (pair[k]) void'(queue_request(pair[k]));
+    wait_idle(4);
+    cache.expect_cold(pair, 0);
+    check_counters("every set filled");
+    invalidate_all();
+    clear_counters();
+    for (int k = pair.size() - 1; k >= 0; k--) void'(queue_request(pair[k]));
+    wait_idle(4);
+    cache.expect_cold(pair, 0);
+    check_counters("every set after invalidate-all");
+
     // The same keys go to the same registers as before the reload, so a stale decoder
-    // output would answer them with the old values
+    // output would answer them with the old values. A neighbour that shares the two vertices
+    // outside the bank goes first, so that the request's own vertex there is the last fill
+    // record that every bank decodes before the reload.
     note("reloaded slot after invalidate-all, same keys from idle banks");
     stim.phase_reset();
     for (int b = 0; b < BANKS; b++) begin
       invalidate_all();
-      request = stim.cold_interior(48, 63, b);
+      found = 0;
+      for (int tries = 0; tries < 50 && !found; tries++) begin
+        request = stim.cold_interior(48, 63, b);
+        found = stim.neighbour(request, b, neighbour);
+      end
+      if (!found) fail($sformatf("bench: no neighbour found for a triangle in bank %0d", b));
+      send_sequential(neighbour);
       old_tag = queue_request(request);
       wait_idle(2);
       queue_descriptor(request.slot, stim.random_descriptor(request.slot));
@@ -1753,7 +1910,11 @@ module gmvc_tb;
     request_t fillers [$];
     request_t resident;
     request_t newcomer;
+    vertex_triple_t vertices;
     int bank;
+    int corner_slot;
+    int corner;
+    logic [2:0] saved_dir;
 
     load_all_memories();
     invalidate_all();
@@ -1833,6 +1994,44 @@ module gmvc_tb;
       wait_idle(2);
       for (int k = 0; k < 4; k++) send_sequential(stim.group[k]);
     end
+
+    // A corner whose edge starts at its far end sits at t = 32, which makes it the only kind of key
+    // with bit 5 set. A fill into the other way of its set writes the set's tag word again, and
+    // the corner must still hit afterwards.
+    note("corner at t = 32 stays resident when the other way of its set fills");
+    clear_counters();
+    for (int b = 0; b < BANKS; b++) begin
+      invalidate_all();
+      stim.phase_reset();
+      corner_slot = -1;
+      for (int slot = 96 + 8 * b; slot < 128 && corner_slot < 0; slot++)
+        for (int e = 0; e < 3 && corner_slot < 0; e++) begin
+          saved_dir = stim.slot_dir[slot];
+          stim.slot_dir[slot][e] = 1'b1;
+          resident = stim.make_request(slot, 0, 0, 3'b000);
+          vertices = request_vertices(resident);
+          if (vertices[e].bank == 2'(b)
+              && !(vertices[(e + 1) % 3].bank == vertices[e].bank && vertices[(e + 1) % 3].set == vertices[e].set)
+              && !(vertices[(e + 2) % 3].bank == vertices[e].bank && vertices[(e + 2) % 3].set == vertices[e].set)
+              && stim.take_cold(resident)) begin
+            corner_slot = slot;
+            corner = e;
+          end else begin
+            stim.slot_dir[slot] = saved_dir;
+          end
+        end
+      if (corner_slot < 0) begin
+        fail($sformatf("bench: no corner at t = 32 found for bank %0d", b));
+        continue;
+      end
+      newcomer = stim.cold_interior_at(b, vertices[corner].set, 0, 95);
+      send_sequential(resident);
+      send_sequential(newcomer);
+      send_sequential(resident);
+      send_sequential(newcomer);
+      if (!cache_known) fail("bench: lost track of the cache around the corner at t = 32");
+    end
+    check_counters("corners at t = 32");
   endtask
 
   // Shared edges and corners of a small mesh
