@@ -175,6 +175,15 @@ Known weaknesses
   holds the node for at least three ``ring_clk`` cycles, and the synchronized
   acknowledge falls within two cycles after the request does, so no copy lands
   after a ring reset.
+* The held-fill case in ``misses`` is timed against the present fill
+  pipeline (``HOLD_START`` 12, ``FILLER_LEAD`` 13, offsets 4 to 9).  If that
+  pipeline changes, the bench's own checks fail when the hold has a gap or
+  the fill does not complete inside it, but the offsets that catch a stuck
+  pending flag (5 to 7) could drift out of the window without any check
+  failing.  The case lengthened ``misses`` from 16,603 to 65,623 cycles.
+* The gate-level runs were repeated on the bank with the new bench cases,
+  and passed (22 of 22); the top's gate-level runs were not repeated with
+  them.
 * The scan shift simulation (``make scan-sim-bank``, ``scan-sim-top``) is the
   project's own check of the chains, and the four-state reset check
   (``tools/xcheck.sh``) checks that no control output is unknown after reset.
