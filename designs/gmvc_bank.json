@@ -3,6 +3,7 @@
   "files": [
     "rtl/gmvc_sync.sv",
     "rtl/gmvc_ring_node.sv",
+    "rtl/gmvc_clock_gate.sv",
     "rtl/gmvc_sram_256x64.sv",
     "rtl/gmvc_fill_decoder.sv",
     "rtl/gmvc_bank_lookup.sv",
@@ -40,7 +41,6 @@
     "top": "gmvc_tb",
     "files": [
       "rtl/gmvc_reset_sync.sv",
-      "rtl/gmvc_clock_gate.sv",
       "rtl/gmvc_sram_128x64.sv",
       "rtl/gmvc_intake.sv",
       "rtl/gmvc_xbar.sv",

@@ -158,6 +158,7 @@ module gmvc_bank #(
   gmvc_bank_lookup u_lookup (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .in_valid        (lookup_valid),
     .in_key          (lookup_key),
     .in_fill         (lookup_fill),
@@ -278,6 +279,6 @@ module gmvc_bank #(
   assign scan_out = 2'b00;
 
   logic unused_scan;
-  assign unused_scan = &{1'b0, scan_en, scan_mode, scan_in};
+  assign unused_scan = &{1'b0, scan_mode, scan_in};
 
 endmodule

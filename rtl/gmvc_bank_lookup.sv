@@ -3,6 +3,7 @@
 module gmvc_bank_lookup (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // lookups from the pin register
   input  logic        in_valid,
@@ -114,30 +115,33 @@ module gmvc_bank_lookup (
   assign sram_addr = wr_valid ? wr_set : issue_set;
 
   gmvc_sram_256x64 u_tag_sram (
-    .clk   (clk),
-    .ce    (issue || wr_install),
-    .we    (wr_install),
-    .addr  (sram_addr),
-    .wdata (wr_tag_word),
-    .rdata (tag_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (issue || wr_install),
+    .we          (wr_install),
+    .addr        (sram_addr),
+    .wdata       (wr_tag_word),
+    .rdata       (tag_rdata)
   );
 
   gmvc_sram_256x64 u_way0_sram (
-    .clk   (clk),
-    .ce    (issue || (wr_install && !wr_way)),
-    .we    (wr_install && !wr_way),
-    .addr  (sram_addr),
-    .wdata (wr_vertex_word),
-    .rdata (way0_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (issue || (wr_install && !wr_way)),
+    .we          (wr_install && !wr_way),
+    .addr        (sram_addr),
+    .wdata       (wr_vertex_word),
+    .rdata       (way0_rdata)
   );
 
   gmvc_sram_256x64 u_way1_sram (
-    .clk   (clk),
-    .ce    (issue || (wr_install && wr_way)),
-    .we    (wr_install && wr_way),
-    .addr  (sram_addr),
-    .wdata (wr_vertex_word),
-    .rdata (way1_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (issue || (wr_install && wr_way)),
+    .we          (wr_install && wr_way),
+    .addr        (sram_addr),
+    .wdata       (wr_vertex_word),
+    .rdata       (way1_rdata)
   );
 
   // Line state

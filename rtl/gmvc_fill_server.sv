@@ -253,12 +253,13 @@ module gmvc_fill_server (
 
   for (genvar i = 0; i < 6; i++) begin : g_descriptor
     gmvc_sram_128x64 u_sram (
-      .clk   (clk),
-      .ce    (descriptor_enable),
-      .we    (descriptor_write),
-      .addr  (descriptor_address),
-      .wdata (descriptor_write_data[64*i +: 64]),
-      .rdata (descriptor_read[64*i +: 64])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (descriptor_enable),
+      .we          (descriptor_write),
+      .addr        (descriptor_address),
+      .wdata       (descriptor_write_data[64*i +: 64]),
+      .rdata       (descriptor_read[64*i +: 64])
     );
   end
 
@@ -462,12 +463,13 @@ module gmvc_fill_server (
 
   for (genvar i = 0; i < 4; i++) begin : g_displacement
     gmvc_sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (displacement_enable[i]),
-      .we    (displacement_we[i]),
-      .addr  (displacement_address),
-      .wdata (load_data[64*(i%2) +: 64]),
-      .rdata (displacement_read[i])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (displacement_enable[i]),
+      .we          (displacement_we[i]),
+      .addr        (displacement_address),
+      .wdata       (load_data[64*(i%2) +: 64]),
+      .rdata       (displacement_read[i])
     );
   end
 

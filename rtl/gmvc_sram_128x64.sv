@@ -2,6 +2,7 @@
 
 module gmvc_sram_128x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        ce,
   input  logic        we,
   input  logic [6:0]  addr,
@@ -9,8 +10,19 @@ module gmvc_sram_128x64 (
   output logic [63:0] rdata
 );
 
+  logic gated_clk;
+
+  // Gate the clock with the chip enable
+  // The macro model draws clock-pin energy on every edge, also with ce low.
+  gmvc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
