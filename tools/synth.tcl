@@ -54,6 +54,9 @@ if {!$option(async_flops)} {
 }
 set_dont_use $dont_use
 
+# Free the one clock gate that synthesis may insert
+unset_dont_use ICGx1_ASAP7_75t_R
+
 # Keep every register of the RTL under its own name and polarity
 set_register_policy keep
 set_keep_registers
@@ -81,6 +84,11 @@ puts "synth: [llength $gates] clock gates kept"
 
 # Read the constraints
 read_sdc -read_dir /opt/signoff $option(sdc)
+
+# Gate register sets of 16 bits or more that share a load enable
+# Sets of 8 to 15 bits gated no more bits in the bank than sets of 16, and took 351 gates
+# against 190. Registers behind a clock gate of the RTL get no second one.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16 -not_behind_gates
 
 # Synthesize with stages for the equivalence check
 file delete -force $out/stages
