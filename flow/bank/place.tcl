@@ -1,6 +1,7 @@
 # Bank partition placement
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common clock_gates.tcl]
 source $::env(PNR_HOOKS)
 set_thread_count $threads
 
@@ -100,9 +101,11 @@ foreach entry $swapped { puts $list_file "scan [join $entry { }]" }
 foreach entry $kept { puts $list_file "kept [join $entry { }]" }
 close $list_file
 puts "place: [llength $swapped] flops swapped for scan twins, [llength $kept] kept (see scan_flops.txt)"
+connect_gate_test_enables $block $scan_enable_net
 
 # Place globally
 global_placement -timing_driven -density $place_density
+place_sram_gates $block clk
 
 # Stitch the chains by location
 # Each chain holds the scan flops of one clock and sweeps the core in horizontal bands,

@@ -49,12 +49,14 @@ proc add_sram_landings {block masters nets length} {
             foreach stripe [dict get $stripes $net] {
                 lassign $stripe left bottom right top
                 if {$pad_left < $left || $pad_right > $right || $pad_bottom < $bottom || $pad_top > $top} continue
+                # Centre the landing on the pad, or slide it inward from a stripe's end
                 set centre [expr {($pad_left + $pad_right) / 2}]
-                if {$centre - $half_landing < $left || $centre + $half_landing > $right} {
-                    error "pdn: the M4 landing at ([expr {$centre / double($dbu)}], [expr {$bottom / double($dbu)}]) runs past its stripe"
+                set start [expr {min(max($centre - $half_landing, $left), $right - 2 * $half_landing)}]
+                set end [expr {$start + 2 * $half_landing}]
+                if {$start < $left || $start > $pad_left || $end < $pad_right} {
+                    error "pdn: the M4 landing at ([expr {$centre / double($dbu)}], [expr {$bottom / double($dbu)}]) does not fit its stripe"
                 }
-                odb::dbSBox_create $landings $m4 [expr {$centre - $half_landing}] $bottom \
-                    [expr {$centre + $half_landing}] $top STRIPE
+                odb::dbSBox_create $landings $m4 $start $bottom $end $top STRIPE
                 incr count
                 break
             }

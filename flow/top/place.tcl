@@ -1,6 +1,7 @@
 # Top-level placement
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common clock_gates.tcl]
 set_thread_count $thread_count
 
 # Read the power grid
@@ -103,6 +104,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "place: scan flops $swapped swapped, [llength $kept] kept off the chains"
+connect_gate_test_enables $block $enable_net
 foreach name $kept {
   puts "place: kept $name"
 }
@@ -110,6 +112,7 @@ foreach name $kept {
 # Place the cells
 # The placement blockages over the partitions and channels keep every cell in the spine.
 global_placement -timing_driven -density $place_density
+place_sram_gates $block clk
 
 # Stitch one chain by location
 # The flops are taken in bands two rows high, alternately west to east and east to west, from
