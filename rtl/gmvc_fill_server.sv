@@ -144,8 +144,8 @@ module gmvc_fill_server (
   end
 
   // Hold the stages in front of a memory that a load takes for one cycle. An invalidate holds
-  // every stage so that its record takes the broadcast register at once. A read caught in flight
-  // by a hold is issued again, because the macro output is lost after one cycle.
+  // every stage so that its record takes the broadcast register at once. A displacement read
+  // caught in flight by a hold is issued again.
 
   logic hold_front;
   logic hold_middle;
@@ -234,8 +234,16 @@ module gmvc_fill_server (
   logic [383:0]     descriptor_write_data;
   logic             descriptor_enable;
   logic [6:0]       descriptor_address;
+  logic             descriptor_held;
+  logic [6:0]       held_slot;
+  logic             descriptor_fresh;
 
   assign descriptor_write_data = {load_data, gather};
+
+  // The wrappers gate each macro's clock with its ce, so a macro keeps its last output until its
+  // next enabled cycle. A request whose slot the outputs already hold, and a read caught in flight
+  // by a hold, therefore need no read of their own.
+  assign descriptor_fresh = descriptor_held && held_slot == request[30:24];
 
   always_comb begin
     descriptor_enable = 1'b0;
@@ -243,11 +251,23 @@ module gmvc_fill_server (
     if (descriptor_write) begin
       descriptor_enable = 1'b1;
       descriptor_address = load_addr[8:2];
-    end else if (hold_middle && flight_valid) begin
+    end else if (request_valid && !hold_front && !descriptor_fresh) begin
       descriptor_enable = 1'b1;
-      descriptor_address = flight[30:24];
-    end else if (request_valid && !hold_front) begin
-      descriptor_enable = 1'b1;
+    end
+  end
+
+  // Note the slot on the outputs, which a write replaces with the old word at its own address
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      descriptor_held <= 1'b0;
+    end else if (descriptor_enable) begin
+      descriptor_held <= !descriptor_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (descriptor_enable) begin
+      held_slot <= descriptor_address;
     end
   end
 
