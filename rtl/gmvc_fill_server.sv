@@ -144,8 +144,9 @@ module gmvc_fill_server (
   end
 
   // Hold the stages in front of a memory that a load takes for one cycle. An invalidate holds
-  // every stage so that its record takes the broadcast register at once. A displacement read
-  // caught in flight by a hold is issued again.
+  // every stage so that its record takes the broadcast register at once. The wrappers gate each
+  // macro's clock with its ce, so a macro keeps its last output until its next enabled cycle, and
+  // a read caught in flight by a hold is not issued again.
 
   logic hold_front;
   logic hold_middle;
@@ -240,9 +241,7 @@ module gmvc_fill_server (
 
   assign descriptor_write_data = {load_data, gather};
 
-  // The wrappers gate each macro's clock with its ce, so a macro keeps its last output until its
-  // next enabled cycle. A request whose slot the outputs already hold, and a read caught in flight
-  // by a hold, therefore need no read of their own.
+  // Skip the read when the outputs still hold the request's slot
   assign descriptor_fresh = descriptor_held && held_slot == request[30:24];
 
   always_comb begin
@@ -464,6 +463,12 @@ module gmvc_fill_server (
   logic [3:0]       displacement_enable;
   logic [3:0]       displacement_we;
   logic [7:0]       displacement_address;
+  logic [3:0]       displacement_held;
+  logic [3:0][7:0]  held_row;
+  logic             displacement_fresh;
+
+  // Skip the read when the word's macro still holds its row
+  assign displacement_fresh = displacement_held[word[1:0]] && held_row[word[1:0]] == word[9:2];
 
   always_comb begin
     displacement_enable = 4'b0000;
@@ -473,11 +478,25 @@ module gmvc_fill_server (
       displacement_address = load_addr[8:1];
       displacement_we = load_addr[0] ? 4'b1100 : 4'b0011;
       displacement_enable = displacement_we;
-    end else if (hold_back && fetch_valid) begin
-      displacement_address = fetch_word[9:2];
-      displacement_enable = 4'b0001 << fetch_word[1:0];
-    end else if (word_valid && !hold_middle) begin
+    end else if (word_valid && !hold_middle && !displacement_fresh) begin
       displacement_enable = 4'b0001 << word[1:0];
+    end
+  end
+
+  // Note the row on each macro's outputs, as for the descriptors
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      displacement_held <= 4'b0000;
+    end else begin
+      displacement_held <= (displacement_held | displacement_enable) & ~displacement_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (displacement_enable[i]) begin
+        held_row[i] <= displacement_address;
+      end
     end
   end
 
