@@ -56,8 +56,6 @@ module gmvc_bank #(
   logic [3:0]   lookup_slot;
   logic [1:0]   lookup_vtx;
   logic         record_valid;
-  logic         record_owner;
-  logic         record_load;
   logic [417:0] record;
   logic         miss_credit;
 
@@ -76,27 +74,18 @@ module gmvc_bank #(
       miss_credit <= 1'b0;
     end else begin
       lookup_valid <= lk_valid;
-      record_valid <= record_load;
+      record_valid <= fl_valid;
       miss_credit <= ms_credit;
     end
   end
 
-  // Capture the lookup buses without an enable, because lk_valid arrives late at the pins
+  // Capture the wide buses without an enable, because the valid bits arrive late at the pins
   always_ff @(posedge clk) begin
     lookup_key <= lk_key;
     lookup_fill <= lk_fill;
     lookup_slot <= lk_slot;
     lookup_vtx <= lk_vtx;
-  end
-
-  // Take the record only for invalidate-all or a fill that one of this bank's miss registers waits
-  // for, so that the decoder's multipliers stay still while other banks are filled
-  assign record_load = fl_valid && (fl_record[397] || record_owner);
-
-  always_ff @(posedge clk) begin
-    if (record_load) begin
-      record <= fl_record;
-    end
+    record <= fl_record;
   end
 
   // Fill record fields
@@ -231,9 +220,6 @@ module gmvc_bank #(
     .dec_word        (decoded_word),
     .dec_mshr        (decoded_mshr),
     .dec_key         (decoded_key),
-    .fl_mshr         (fl_record[396:393]),
-    .fl_key          (fl_record[417:398]),
-    .fl_owner        (record_owner),
     .inject_parity   (inject_parity),
     .wr_valid        (wr_valid),
     .wr_install      (wr_install),

@@ -29,11 +29,6 @@ module gmvc_bank_mshr #(
   input  logic [19:0] dec_key,
   input  logic        inject_parity,
 
-  // fill record at the pins
-  input  logic [3:0]  fl_mshr,
-  input  logic [19:0] fl_key,
-  output logic        fl_owner,
-
   // fill write
   output logic        wr_valid,
   output logic        wr_install,
@@ -175,18 +170,6 @@ module gmvc_bank_mshr #(
 
   assign owner = |owner_select;
   assign owner_closed = |(owner_select & closed);
-
-  // Apply the same rule to the record at the pins, a cycle before its capture. The register that a
-  // record names has held its key since long before the record left the fill server, so every
-  // record that passes the rule at the decoder output passes it here too.
-  always_comb begin
-    fl_owner = 1'b0;
-    for (int i = 0; i < MSHR_COUNT; i++) begin
-      if (busy[i] && !filled[i] && fl_mshr == 4'(i) && entry_key[i] == fl_key) begin
-        fl_owner = 1'b1;
-      end
-    end
-  end
 
   // Register state
 
