@@ -79,13 +79,20 @@ module gmvc_bank #(
     end
   end
 
-  // Capture the wide buses without an enable, because the valid bits arrive late at the pins
+  // Capture the lookup buses without an enable, because lk_valid arrives late at the pins
   always_ff @(posedge clk) begin
     lookup_key <= lk_key;
     lookup_fill <= lk_fill;
     lookup_slot <= lk_slot;
     lookup_vtx <= lk_vtx;
-    record <= fl_record;
+  end
+
+  // Take the fill record only with a valid fill, so that the decoder's multipliers stay still
+  // between fills. Its clock gates take fl_valid straight from the pin.
+  always_ff @(posedge clk) begin
+    if (fl_valid) begin
+      record <= fl_record;
+    end
   end
 
   // Fill record fields
