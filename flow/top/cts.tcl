@@ -19,20 +19,25 @@ set dbu [$block getDefUnits]
 # M5 at about 19 ohm/um.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the clock net
+# Take the SRAMs' clock gates off the clock net
 # The tree builder would put the SRAMs on one macro tree with the partitions, timed against the
-# partitions' insertion delay and well ahead of the fill server's registers. They are hung on
-# the register tree once it stands.
+# partitions' insertion delay and well ahead of the fill server's registers. Each SRAM's gate
+# stands beside its clock pin, and is hung on the register tree once it stands.
 set sram_masters [lsort -unique [lmap {column master orient count} $sram_columns { set master }]]
 set sram_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $sram_masters} {
-    set iterm [$inst findITerm clk]
-    lappend sram_pins $iterm
-    $iterm disconnect
+  if {[[$inst getMaster] getName] ni $sram_masters} {
+    continue
   }
+  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "cts: [$inst getName] has no clock gate on its clock pin"
+  }
+  set iterm [[$driver getInst] findITerm CLK]
+  lappend sram_pins $iterm
+  $iterm disconnect
 }
-puts "cts: [llength $sram_pins] SRAM clock pins held off the tree"
+puts "cts: [llength $sram_pins] SRAM clock gates held off the tree"
 
 # Build the trees
 # The partitions' clock pins are balanced against the insertion delay of their timing model.
@@ -77,10 +82,10 @@ proc ungated_leaves {root} {
   return $leaves
 }
 
-# Hang each SRAM on the register tree
-# Each SRAM gets a copy of the leaf buffer nearest to its clock pin, driven from that buffer's
-# input, so that it is clocked with those registers. Hung on the leaf itself, it slowed the
-# leaf's edges past the 60 ps allowed at the registers.
+# Hang each SRAM's gate on the register tree
+# Each gate gets a copy of the leaf buffer nearest to it, driven from that buffer's input, so
+# that its SRAM is clocked with those registers. Hung on the leaf itself, it slowed the leaf's
+# edges past the 60 ps allowed at the registers.
 set leaves [ungated_leaves [[$block findBTerm clk] getNet]]
 set index 0
 foreach iterm $sram_pins {
