@@ -1,6 +1,11 @@
 include = "signoff/gmvc_bank.limits.toml"
 design = "designs/gmvc_bank.json"
 
+# Power on the bench workload, release 1.1's target (18% under release 1.0)
+[[goal]]
+figure = "power_mw"
+max = 26.0
+
 [files]
 synth = "build/gmvc_bank/gmvc_bank.synth.v"
 def = "build/gmvc_bank/6_final.def"
