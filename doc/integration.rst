@@ -140,19 +140,20 @@ Power
 -----
 
 The partition's grid has M1 and M2 rails, M5 straps running north to south and
-M6 straps running east to west.  On both layers VDD and VSS straps alternate
-every 2.688 um, symmetric about the partition's centre lines with a VDD strap
-on each.  VDD and VSS are each one pin that holds all of their M6 straps.
+M6 straps running east to west.  VDD and VSS straps alternate every 1.344 um
+on M5 and every 2.688 um on M6, symmetric about the partition's centre lines
+with a VDD strap on each.  VDD and VSS are each one pin that holds all of their
+M6 straps.
 
 =========  =======  =======  ===================  =======================
 Layer      Width    Step     First strap          Straps (VDD, VSS)
 =========  =======  =======  ===================  =======================
-M5         0.216    2.688    x 3.480 um, VDD      37 (19, 18)
-M6         0.160    2.688    y 3.744 um, VDD      37 (19, 18)
+M5         0.216    1.344    x 1.800 um, VDD      73 (37, 36)
+M6         0.160    2.688    y 2.208 um, VDD      37 (19, 18)
 =========  =======  =======  ===================  =======================
 
 The first strap is counted from the partition's lower-left corner in the R0
-copy (run S2).  Every M6 strap lies on a top M6 track, in every orientation.
+copy (run C2).  Every M6 strap lies on a top M6 track, in every orientation.
 
 The top's grid lands M7 straps on the partitions' M6 straps and feeds them
 from a mesh on M8 and M9.  The grid reaches no die edge and has no supply
@@ -174,8 +175,22 @@ package with a coarser bump pitch must be checked again.
 
 The specification's static drop of 3% per rail is shared as 0.5% inside the
 partition and 2.5% at the top, because the two levels' drops add.  The
-partition measured 0.28% and the top 2.00% on its worst rail (run C1).  Sign-off adds 4 mW to each 256x64 and 3 mW to each
+figures of each run are in the README's table.  Sign-off adds 4 mW to each 256x64 and 3 mW to each
 128x64 on top of its Liberty power.
+
+Clock gating
+------------
+
+Both levels gate their register sets and their SRAMs with the kit's ICGx1,
+whose test enable is on ``scan_en``.  Hold ``scan_en`` high in shift, so that
+every flop of a chain takes each shift clock.  In functional mode it must be
+low, or every gate stays open and the power rises to about release 1.0's.
+
+The SRAMs' gates take their ``ce``, so a deselected macro gets no clock edge
+and keeps its last read word.  The fill server reads a descriptor or a
+displacement word only when its macro does not already hold it.  A compiled
+memory put in place of the kit's model must therefore hold its read data while
+deselected.
 
 Hand-off views
 --------------
@@ -215,9 +230,11 @@ Estimates
 The kit's SRAM models are typical-only, and 22 of them sit in the block.  The
 figures and views below rest on them and are estimates:
 
-* The power, 31.7 mW for the partition and 208.2 mW for the top (run C1),
-  which rests mostly on the SRAMs' typical power and the specification's
-  adders.
+* The power of each level (README, section Release 1.1), which rests mostly
+  on the SRAMs' typical power and the specification's adders.  The saving of
+  the SRAM clock gates is the model's: the kit's model draws clock-pin energy
+  on every edge, and a compiled memory also draws power while deselected,
+  though less than the model charges.
 * The static drop at both levels.
 * Every Liberty view, at SS and FF as well as TT, because the SRAM arcs
   inside it are the typical arcs with a 10% derate.

@@ -191,6 +191,43 @@ In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at
 10 ns.  The chains are kept apart by clock domain and by level: each bank has
 one chain a clock domain, and so has the top.
 
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is the kit's latch-based ICGx1, with its test enable on
+``scan_en``, so that shift clocks every flop and the chains stay whole.  Three
+kinds stand in the design:
+
+==========================  =========================================  ==================
+Gate                        Enable                                     Placed
+==========================  =========================================  ==================
+register set, synthesis     the set's load enable, 16 bits or more     among its flops
+register set, RTL           the response assembly's and fill server's  among its flops
+                            own enables
+SRAM                        the macro's ``ce``, in its wrapper         beside the macro's
+                                                                       clock pin
+==========================  =========================================  ==================
+
+Synthesis gates only sets of 16 bits or more.  In release 1.0 a gate drew
+about 0.5 uW at the workload and a flop 0.79 uW, mostly at its clock pin, so a
+gate pays behind a few flops held half the time, and the bar of 16 leaves a
+margin for the enable logic.  In the bank, sets of 8 to 15 bits gated no more
+flops but took 351 gates against 190 (run E1).  Registers behind a gate of the
+RTL get no second one.
+
+An SRAM that is not enabled takes no clock edge, so its outputs keep the last
+word read.  The fill server relies on that: it reads a descriptor or a
+displacement word only when the macro does not already hold it.  A compiled
+memory must therefore hold its read data while deselected, as the wrapper's
+gate makes the kit's model do.  At the top, each SRAM's gate is hung on a copy
+of the nearest leaf buffer of the register tree, as the SRAMs themselves were
+in release 1.0, so that the tree builder does not put them on one macro tree
+with the partitions.
+
+The gates' enables are timed as clock-gating checks at SS and FF; the worst
+and the tree's depth, skew and insertion delay for each clock are in the
+closing run's record (``make clock-report``).
+
 Floorplan
 ---------
 
@@ -236,27 +273,30 @@ Sizes and margins
 -----------------
 
 Each figure below is derived from the current netlists and the kit's grids.
-The partition's figures and the top's die come from the floorplans at
-``MSHR_COUNT`` 12 (run S2, commit fbbe6c4).  The top's other figures come from
-run P3, which placed the top around the earlier partition (99.36 um core).
-The closing runs of both levels replace them.
+The partition's figures and the top's die come from the floorplans of release
+1.1, with the clock gates in the netlists (run C2).  The spine's figures come
+from run P3, which placed the top around an earlier partition (99.36 um core).
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The partition's core is sized so that its cells, taps and SRAMs fill 53% of it
 at synthesis, and is made as near square as whole rows and sites allow.  Cell
-area here is the standard cells' LEF area, 3,319.9 um2, which is 1.3% above
-the synthesis report's area for the same cells (5,383.8 - 2,106.7 =
-3,277.1 um2).  A tap is 0.108 x 0.270 um.
+area here is the standard cells' LEF area, 2,986.4 um2, which is 1.5% above
+the synthesis report's area for the same cells (5,050.3 - 2,106.7 =
+2,943.6 um2).  A tap is 0.108 x 0.270 um.
 
 ::
 
-    cells + SRAMs + taps   3,319.9 + 3 x 702.24 + 1,493 x 0.0292 = 5,470.1 um2
-    core at 53%            5,470.1 / 0.53 = 10,321 um2, side 101.59 um
-    rows                   101.59 / 0.270 = 376.3, so 376 rows = 101.520 um
-    sites                  10,321 / 101.520 / 0.054 = 1,882.7, so 1,883 = 101.682 um
-    utilization            5,470.1 / (101.682 x 101.520) = 52.99%
+    cells + SRAMs + taps   2,986.4 + 3 x 702.24 + 1,429 x 0.0292 = 5,134.8 um2
+    core at 53%            5,134.8 / 0.53 = 9,688 um2, side 98.43 um
+    rows                   98.43 / 0.270 = 364.6, so 365 rows = 98.550 um
+    sites                  9,688 / 98.550 / 0.054 = 1,820.5, so 1,821 = 98.334 um
+    utilization            5,134.8 / (98.334 x 98.550) = 52.99%
+
+Release 1.0's netlist, without clock gates, had 3,319.9 um2 of cells and a
+101.682 x 101.520 um core.  The gates took the enable multiplexers out of
+2,709 flops' inputs, and the smaller core follows.
 
 The core stands at least 1 um inside the die.  In x that is 19 sites
 (1.026 um).  In y it is 6 rows (1.620 um), the first whole number of rows of
@@ -268,9 +308,9 @@ centre line (section Power grid):
 
 ::
 
-    width    1.026 + 101.682 + 1.0 = 103.708, so 2,161 x 0.048 = 103.728 um
-    height   1.620 + 101.520 + 1.0 = 104.140, so 543 x 0.192 = 104.256 um
-    die      103.728 x 104.256 = 10,814 um2 (the specification's goal: 11,000)
+    width    1.026 + 98.334 + 1.0 = 100.360, so 2,091 x 0.048 = 100.368 um
+    height   1.620 + 98.550 + 1.0 = 101.170, so 527 x 0.192 = 101.184 um
+    die      100.368 x 101.184 = 10,156 um2 (the specification's goal: 11,000)
 
 The way-0 SRAM stands at the core's corner (1.026, 1.620).  Way 1 stands above
 it at the first place at least 1 um higher that keeps both rows and pins on
@@ -315,23 +355,25 @@ wires.
 The north partitions then move up by the least amount that puts their M4 pins
 and M6 straps on the top's tracks.  That place repeats every 0.192 um (the
 least common multiple of the 0.048 and 0.064 um pitches), so the channel comes
-out between 10.000 and 10.192 um: 10.176 um, measured in run C1.
+out between 10.000 and 10.192 um: 10.176 um, measured in runs C1 and C2.
 
 An outer margin of 4.32 um (16 rows and 90 M4 pitches, so that the core's
 origin lies on both grids) surrounds the partitions and the spine.  The top's
 floorplan takes the partition's outline from its abstract, and with the
-partition at 103.728 x 104.256 um it gives (run S2):
+partition at 100.368 x 101.184 um it gives (run C2):
 
 ::
 
-    width    4.32 + 103.728 + 108.816 + 103.728 + 4.32, with the core
-             rounded up to whole sites = 324.918 um
-    height   4.332 + 104.256 + 10.176 + 104.256 + 4.32 = 227.340 um
-    die      324.918 x 227.340 = 73,867 um2 (the specification's goal: 75,000)
+    width    4.32 + 100.368 + 108.828 + 100.368 + 4.32, with the core
+             rounded up to whole sites = 318.222 um
+    height   4.332 + 101.184 + 10.176 + 101.184 + 4.32 = 221.196, with the
+             core rounded up to whole rows = 221.400 um
+    die      318.222 x 221.400 = 70,454 um2 (the specification's goal: 75,000)
 
 The south partitions stand 0.012 um above the margin to meet the top's M4
-tracks.  Around the earlier partition the die was 320.382 x 223.560 um
-(71,625 um2, run T1).
+tracks.  Around release 1.0's partition (103.728 x 104.256 um) the die was
+324.918 x 227.340 um (73,867 um2, run C1), and around the earlier one
+320.382 x 223.560 um (71,625 um2, run T1).
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -485,12 +527,14 @@ Size and threshold voltage
 ===========  ============  =====================  ======  ================
 Level        Cells (est.)  Cells at synthesis     Macros  Ceiling (cells)
 ===========  ============  =====================  ======  ================
-gmvc_bank    24,000        23,780 (run S2)        3       48,000
-gmvc (own)   15,000        34,082 (run S1)        10      30,000
+gmvc_bank    24,000        19,857 (run C2)        3       48,000
+gmvc (own)   15,000        31,080 (run C2)        10      30,000
 ===========  ============  =====================  ======  ================
 
 The estimates and ceilings count placed standard cells without fill, tap or
-decap cells.  The counts at synthesis also include the SRAMs.  The bank's
+decap cells.  The counts at synthesis also include the SRAMs.  Release 1.0
+synthesized to 23,780 and 32,357 cells; the clock gates of release 1.1 took
+the enable multiplexers out of the gated flops' inputs.  The bank's
 count is at ``MSHR_COUNT`` 12 (section Miss registers).  The top's own logic is
 more than twice its estimate, mostly in the response assembly, where four banks can write any of
 48 vertex entries (18,900 cells).  The sign-off size bar allows 1.5 times the
@@ -528,3 +572,19 @@ levels.  From this commit on, every RTL change names the report, review
 finding or failing test that calls for it, and goes through the same review
 as the plan.  ``MSHR_COUNT`` was raised from 8 to 12 at commit fbbe6c4 for the
 reason given in section Miss registers (run S2).
+
+Release 1.1 changed the RTL for power, each change for a figure of the 1.0
+power check (run E1):
+
+=========================================  ==========================================
+Change                                     Reason (release 1.0 power check)
+=========================================  ==========================================
+each SRAM clocked through a gate on its    SRAM clock-pin energy, 8.56 mW of the
+``ce``                                     bank's 31.69 mW and 28.3 mW of the top's
+                                           own 81.5 mW
+the bank's fill record loaded only with    the record's flops, 0.83 mW, loading in
+``fl_valid``                               every cycle
+a descriptor or displacement word read     the descriptor SRAMs enabled in 60% of
+only when the macro does not hold it       cycles, the displacement SRAMs in 15% to
+                                           19%
+=========================================  ==========================================
