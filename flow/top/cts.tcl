@@ -87,6 +87,10 @@ proc ungated_leaves {root} {
 # that its SRAM is clocked with those registers. Hung on the leaf itself, it slowed the leaf's
 # edges past the 60 ps allowed at the registers.
 set leaves [ungated_leaves [[$block findBTerm clk] getNet]]
+
+# Size each gate for the SRAM's clock pin
+# The pin is 25 fF, and an ICGx1 drove it with 388 ps of slew at SS, over the 320 ps limit.
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set index 0
 foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] found x y
@@ -109,6 +113,7 @@ foreach iterm $sram_pins {
   $iterm connect $net
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
+  [$iterm getInst] swapMaster $sram_gate_master
   incr index
   puts [format "cts: %s clock from a copy of %s, %.1f um from its nearest register" \
     [[$iterm getInst] getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
