@@ -153,7 +153,7 @@ M6         0.160    2.688    y 2.208 um, VDD      37 (19, 18)
 =========  =======  =======  ===================  =======================
 
 The first strap is counted from the partition's lower-left corner in the R0
-copy (run C2).  Every M6 strap lies on a top M6 track, in every orientation.
+copy (run C3).  Every M6 strap lies on a top M6 track, in every orientation.
 
 The top's grid lands M7 straps on the partitions' M6 straps and feeds them
 from a mesh on M8 and M9.  The grid reaches no die edge and has no supply

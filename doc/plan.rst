@@ -274,7 +274,7 @@ Sizes and margins
 
 Each figure below is derived from the current netlists and the kit's grids.
 The partition's figures and the top's die come from the floorplans of release
-1.1, with the clock gates in the netlists (run C2).  The spine's figures come
+1.1, with the clock gates in the netlists (run C3).  The spine's figures come
 from run P3, which placed the top around an earlier partition (99.36 um core).
 
 Partition outline
@@ -355,12 +355,12 @@ wires.
 The north partitions then move up by the least amount that puts their M4 pins
 and M6 straps on the top's tracks.  That place repeats every 0.192 um (the
 least common multiple of the 0.048 and 0.064 um pitches), so the channel comes
-out between 10.000 and 10.192 um: 10.176 um, measured in runs C1 and C2.
+out between 10.000 and 10.192 um: 10.176 um, measured in runs C1 and C3.
 
 An outer margin of 4.32 um (16 rows and 90 M4 pitches, so that the core's
 origin lies on both grids) surrounds the partitions and the spine.  The top's
 floorplan takes the partition's outline from its abstract, and with the
-partition at 100.368 x 101.184 um it gives (run C2):
+partition at 100.368 x 101.184 um it gives (run C3):
 
 ::
 
@@ -527,8 +527,8 @@ Size and threshold voltage
 ===========  ============  =====================  ======  ================
 Level        Cells (est.)  Cells at synthesis     Macros  Ceiling (cells)
 ===========  ============  =====================  ======  ================
-gmvc_bank    24,000        19,857 (run C2)        3       48,000
-gmvc (own)   15,000        31,080 (run C2)        10      30,000
+gmvc_bank    24,000        19,857 (run C3)        3       48,000
+gmvc (own)   15,000        31,080 (run C3)        10      30,000
 ===========  ============  =====================  ======  ================
 
 The estimates and ceilings count placed standard cells without fill, tap or

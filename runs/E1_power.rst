@@ -45,7 +45,7 @@ d      fill record loaded with ``fl_valid``; descriptor     24.37         62.28
 
 With four banks at 24.37 mW, the block draws about 159.8 mW after step d,
 against the target of 170 mW; the bank's target is 26.0 mW.  The closing run
-C2 gives the signed figures.
+C3 gives the signed figures.
 
 Step c failed at its cause.  Its enable came from the fill pins through twelve
 20-bit key compares and reached the record's clock gates 125 ps after their
@@ -182,6 +182,6 @@ Not run
 -------
 
 These were partial runs.  Mutants, DRC and LVS were not run on these layouts;
-the closing run C2 runs them.  The ``(shared)`` and ``(ports)`` rows and the
+the closing run C3 runs them.  The ``(shared)`` and ``(ports)`` rows and the
 split of clock buffers between units are the table script's own rules, with
 no reference to compare them against.
