@@ -28,6 +28,8 @@ C1     gmvc_bank   sign-off, PASS      +36.1     0            +4.8    0         
 C1     gmvc        sign-off, PASS      +71.3     0            +11.8   0         0    73,867 die
 E1     gmvc_bank   partial (power)     +36.8     0            +6.2    \-        \-   10,156 die
 E1     gmvc        partial (power)     \-        \-           \-      \-        \-   70,454 die
+C2     gmvc_bank   sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
+C2     gmvc        stopped, electrical \-        \-           \-      \-        \-   70,454 die
 =====  ==========  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
