@@ -105,20 +105,85 @@ proc sink_arrival {clock pin inverted corner} {
     expr {($early + $late) / 2.0}
 }
 
-# Worst slack on a set of enable pins, with its path's start and end
-proc worst_enable_path {pins side corner} {
+# Worst slack of the paths that the options select, with its start and end, or nothing
+# The slack must be a plain decimal, because Tcl also takes Inf, NaN and hex as doubles.
+proc worst_path {side corner args} {
     set worst ""
-    foreach path [find_timing_paths -to $pins -path_delay $side -scenes $corner -sort_by_slack \
+    foreach path [find_timing_paths {*}$args -path_delay $side -scenes $corner -sort_by_slack \
             -group_path_count 100000 -endpoint_path_count 1] {
         set slack [get_property $path slack]
-        if {![string is double -strict $slack]} { error "clocks: slack $slack on a $side path is not a number" }
+        if {![regexp {^[-+]?[0-9]+(\.[0-9]*)?([eE][-+]?[0-9]+)?$} $slack]} {
+            error "clocks: slack \"$slack\" on a $side path at $corner is not a number"
+        }
         if {$worst eq "" || $slack < [lindex $worst 0]} {
             set worst [list $slack [get_full_name [get_property $path startpoint]] \
                 [get_full_name [get_property $path endpoint]]]
         }
     }
+    return $worst
+}
+
+# Worst slack on a set of enable pins, with its path's start and end
+proc worst_enable_path {pins side corner} {
+    set worst [worst_path $side $corner -to $pins]
     if {$worst eq ""} { error "clocks: no $side path to the clock gates' enables at $corner" }
     return $worst
+}
+
+# Pins of an instance whose port, less its bit index, is in a list
+proc ports_of {inst ports} {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_cells $inst]] {
+        if {[regsub {\[[0-9]+\]$} [get_property $pin name] {}] in $ports} { lappend pins $pin }
+    }
+    if {![llength $pins]} { error "clocks: $inst has no pin of [join $ports {, }]" }
+    return $pins
+}
+
+# Print the worst setup and hold slack of one kind of SRAM path at one corner
+# A kind with no path is printed and counted, and the report fails once it is written.
+proc sram_paths_line {title corner naming args} {
+    set parts {}
+    foreach {side check} {max setup min hold} {
+        set worst [worst_path $side $corner {*}$args]
+        if {$worst eq ""} {
+            lappend parts "no $check path"
+            incr ::sram_faults
+            continue
+        }
+        lassign $worst slack start end
+        switch $naming {
+            pin { set name [string range $end [expr {[string last / $end] + 1}] end] }
+            to { set name "to $end" }
+            from { set name "from $start" }
+        }
+        lappend parts [format "%s %+.1f ps (%s)" $check $slack $name]
+    }
+    clock_line "$title: [join $parts {, }]"
+}
+
+# Time the paths into and out of every SRAM and the enable of its clock gate
+proc report_sram_timing {corners} {
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match fakeram* [[$inst getMaster] getName]]} { lappend macros [$inst getName] }
+    }
+    if {![llength $macros]} { error "clocks: no SRAM to time" }
+    foreach macro [lsort $macros] {
+        set inputs [ports_of $macro {ce_in we_in addr_in wd_in}]
+        set outputs [ports_of $macro rd_out]
+        set gate [expr {[dict exists $::sram_gates $macro] ? [dict get $::sram_gates $macro] : ""}]
+        foreach {corner label} $corners {
+            sram_paths_line "SRAM $macro inputs at $label" $corner pin -to $inputs
+            sram_paths_line "SRAM $macro outputs at $label" $corner to -through $outputs
+            if {$gate eq ""} {
+                clock_line "SRAM $macro gate enable at $label: no clock gate above the SRAM"
+                incr ::sram_faults
+                continue
+            }
+            sram_paths_line "SRAM $macro gate enable at $label" $corner from -to [get_pins $gate/ENA]
+        }
+    }
 }
 
 proc report_one_clock {clock corners} {
@@ -256,7 +321,12 @@ proc report_one_clock {clock corners} {
         clock_line [format "%s SRAM gate %s: %.1f um from %s" $clock $name $distance $pin]
     }
     foreach sram [lsearch -all -inline -index 0 $sinks sram] {
-        if {[lindex $sram 5] eq ""} { clock_line "$clock SRAM [lindex $sram 1]/[lindex $sram 2] is clocked with no gate above it" }
+        lassign $sram kind inst pin depth inverted gate
+        if {$gate eq ""} {
+            clock_line "$clock SRAM $inst/$pin is clocked with no gate above it"
+        } else {
+            dict set ::sram_gates $inst [$gate getName]
+        }
     }
     foreach name $idle_gates {
         clock_line "$clock gate $name drives no sink"
@@ -275,13 +345,17 @@ proc report_one_clock {clock corners} {
 proc clock_report {design file corners} {
     file delete $file
     set ::clock_report_lines {}
+    set ::sram_gates [dict create]
+    set ::sram_faults 0
     set scenes [join [lmap {corner label} $corners { string cat "$corner ($label)" }] " and "]
     clock_line "$design, [llength [[ord::get_db_block] getInsts]] instances, timed with parasitics at $scenes"
     foreach clock {clk ring_clk} {
         report_one_clock $clock $corners
     }
+    report_sram_timing $corners
     set out [open $file w]
     puts $out [join $::clock_report_lines \n]
     close $out
     puts "clocks: wrote $file"
+    if {$::sram_faults} { error "clocks: $::sram_faults SRAM checks found no path" }
 }
