@@ -224,6 +224,12 @@ corners loaded would carry the slow clock-to-output into the fast view and hide
 hold misses at the top.  The kit has one set of extraction rules, so one
 extraction serves the slow and the fast corner.
 
+Every Liberty view also carries the level's power from its sign-off report,
+as the cell's leakage and as an energy on each rising ``clk`` edge that makes
+up the rest of the total at 1.0 GHz.  The figures are the TT ones on the bench
+workload, in the SS and FF views as well, and they are estimates for the SRAM
+reason given below.
+
 Estimates
 ---------
 

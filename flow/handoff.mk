@@ -9,6 +9,8 @@ HANDOFF_MODES := func shift
 # The manifest records the run and the commit of the tree. Give HANDOFF_RUN a run name to record.
 HANDOFF_RUN ?= make $(MAKECMDGOALS)
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12 2>/dev/null)
+# The Liberty views take their power from each level's passing sign-off report in this folder
+HANDOFF_SIGNOFF_DIR ?= build/signoff
 
 BANK_HANDOFF := $(BANK_VIEWS)/gmvc_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(BANK_VIEWS)/gmvc_bank_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(BANK_VIEWS)/gmvc_bank.$(mode).sdc) $(BANK_VIEWS)/gmvc_bank_budgets.csv
@@ -64,9 +66,9 @@ $(TOP_VIEWS)/gmvc.%.sdc: $(TOP_VIEWS)/views.sum
 handoff: $(BANK_HANDOFF) $(TOP_HANDOFF)
 	@test -n "$(HANDOFF_COMMIT)" || (echo "handoff: no commit found, give HANDOFF_COMMIT"; false)
 	python3 $(HANDOFF_FLOW)/assemble.py --out $(HANDOFF_DIR) --bank-dir $(BANK_DIR) --top-dir $(TOP_DIR) \
-	  --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)"
+	  --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" --signoff-dir $(HANDOFF_SIGNOFF_DIR)
 
 # Read every view of the manifest back
 handoff-check:
 	python3 scripts/check_handoff.py --manifest $(HANDOFF_DIR)/MANIFEST.csv --layout-tool "$(PNR)" \
-	  --logs $(HANDOFF_CHECK_LOGS)
+	  --logs $(HANDOFF_CHECK_LOGS) --signoff-dir $(HANDOFF_SIGNOFF_DIR)

@@ -12,6 +12,9 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow/handoff"))
+from liberty_power import PowerError, compare, signoff_power  # noqa: E402
+
 CORNERS = ("SS", "TT", "FF")
 COLUMNS = ("file", "level", "view", "corner", "estimate", "run", "commit", "sha256")
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -141,6 +144,19 @@ def check_table(path):
     return f"{len(rows)} rows"
 
 
+def check_power(path, level, signoff_dir, note):
+    """Hold a Liberty view's power, and the figures in its manifest note, to the level's sign-off report."""
+    total, leakage, report = signoff_power(signoff_dir, level)
+    summary = compare(Path(path).read_text(), level, total, leakage)
+    noted = re.search(r"bench workload, ([\d.]+) mW, of which ([\d.]+) mW leakage", note)
+    if not noted:
+        raise PowerError("the manifest note gives no power")
+    if (float(noted.group(1)), float(noted.group(2))) != (round(total, 3), round(leakage, 3)):
+        raise PowerError(f"the manifest note gives {noted.group(1)} mW with {noted.group(2)} mW leakage, "
+                         f"the report {total:.3f} mW with {leakage:.3f} mW")
+    return f"{summary}, from {report}"
+
+
 def in_folder(rows, folder_name, suffix, level=None):
     """Return the files of one kind in one folder of the manifest, of one level or of any."""
     return [row for row in rows if row["file"].endswith(suffix) and str(Path(row["file"]).parent) == folder_name
@@ -238,6 +254,7 @@ def main():
     parser.add_argument("--script", default=str(Path(__file__).resolve().parent.parent / "flow/handoff/readback.tcl"),
                         help="the layout tool's read-back script")
     parser.add_argument("--logs", required=True, help="folder for the sessions' logs")
+    parser.add_argument("--signoff-dir", required=True, help="folder with each level's sign-off report.json")
     args = parser.parse_args()
     results = Results()
 
@@ -281,6 +298,15 @@ def main():
             results.report(True, f"{path.suffix[1:]} {row['file']}", check())
         except Exception as error:
             results.report(False, f"{path.suffix[1:]} {row['file']}", str(error))
+
+    # Hold each Liberty view's power to its sign-off report
+    for row in present:
+        if row["file"].endswith(".lib"):
+            try:
+                message = check_power(folder / row["file"], row["level"], args.signoff_dir, row.get("note") or "")
+                results.report(True, f"power {row['file']}", message)
+            except (OSError, PowerError) as error:
+                results.report(False, f"power {row['file']}", str(error))
 
     # Load the abstracts and timing models in the layout tool, link each netlist, read its parasitics and SDC
     logs = Path(args.logs)

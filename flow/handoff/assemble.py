@@ -8,6 +8,8 @@ import shutil
 import sys
 from pathlib import Path
 
+from liberty_power import PowerError, add_power, signoff_power
+
 COLUMNS = ["file", "level", "view", "corner", "mode", "estimate", "run", "commit", "source", "sha256", "note"]
 ALL_CORNERS = "all"
 CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
@@ -15,6 +17,8 @@ SRAM_NOTE = ("The SRAM arcs come from the kit's typical-only SRAM Liberty, read 
              "derated by 10%.")
 EXCEPTION_NOTE = ("The model leaves out the path exceptions that use -to ({}), so it may time those "
                   "paths tighter than the SDC asks.")
+POWER_NOTE = ("Power: the sign-off power check's TT figures on the bench workload, {:.3f} mW, of which {:.3f} mW "
+              "leakage, in the views of every corner, from {}.")
 SPEF_NOTE = ("The kit has one set of extraction rules, with one model and no corners, so this one "
              "extraction serves SS, TT and FF.")
 
@@ -97,6 +101,7 @@ def main():
     parser.add_argument("--top-dir", required=True, help="the top's build folder")
     parser.add_argument("--run", required=True, help="name of the run that the manifest records")
     parser.add_argument("--commit", required=True, help="commit of the tree that the views came from")
+    parser.add_argument("--signoff-dir", required=True, help="folder with each level's sign-off report.json")
     args = parser.parse_args()
     if not args.commit.strip():
         sys.exit("handoff: no commit given")
@@ -107,7 +112,22 @@ def main():
     if missing:
         sys.exit("handoff: missing " + ", ".join(missing))
 
-    # Copy the views
+    # Add each level's sign-off power to its Liberty views
+    power = {}
+    libraries = {}
+    for name, source, level, *_ in rows:
+        if not name.endswith(".lib"):
+            continue
+        try:
+            if level not in power:
+                power[level] = signoff_power(args.signoff_dir, level)
+                total, leakage, report = power[level]
+                print(f"handoff: {level} power {total:.3f} mW, {leakage:.3f} mW leakage, from {report}")
+            libraries[name] = add_power(source.read_text(), level, *power[level][:2])
+        except PowerError as error:
+            sys.exit(f"handoff: {name}: {error}")
+
+    # Copy the views, and write the Liberty views with their power
     out = Path(args.out)
     if out.exists():
         shutil.rmtree(out)
@@ -115,12 +135,16 @@ def main():
     for name, source, level, view, corner, mode, estimate, note in rows:
         target = out / name
         target.parent.mkdir(parents=True, exist_ok=True)
-        shutil.copyfile(source, target)
+        if name in libraries:
+            target.write_text(libraries[name])
+            note = f"{note} {POWER_NOTE.format(*power[level])}"
+        else:
+            shutil.copyfile(source, target)
         manifest.append({
             "file": name, "level": level, "view": view, "corner": corner, "mode": mode, "estimate": estimate,
             "run": args.run, "commit": args.commit, "source": str(source), "sha256": sha256(target), "note": note,
         })
-        print(f"handoff: {name} from {source}")
+        print(f"handoff: {name} from {source}{', power added' if name in libraries else ''}")
 
     # Write the manifest
     with open(out / "MANIFEST.csv", "w", newline="") as table:
