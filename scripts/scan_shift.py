@@ -25,6 +25,7 @@ SEQ_MODELS = ROOT / "tb/cells/asap7_seq.v"
 MACRO_MODELS = ROOT / "tb/macros"
 BENCH = ROOT / "tb/scan_shift_tb.sv"
 CELL_NAME = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
+CLOCK_GATE = re.compile(r"^ICGx\d+(p\d+)?(DC)?$")
 
 TOKEN = re.compile(r"""
     (?P<space>\s+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\))
@@ -449,7 +450,12 @@ class Tracer:
 
 def model_name(cell):
     match = CELL_NAME.match(cell)
-    return f"{match.group(1)}_ASAP7_75t_R" if match else cell
+    if not match:
+        return cell
+
+    # Clock gates of every drive share the one-times gate's function and model
+    base = "ICGx1" if CLOCK_GATE.match(match.group(1)) else match.group(1)
+    return f"{base}_ASAP7_75t_R"
 
 
 def cell_family(cell):
