@@ -68,7 +68,7 @@ Findings on the plan
    * - R7
      - The ten top SRAMs (297.6 um stacked) do not fit the planned spine.
      - high
-     - A spine 108.8 um wide (108.816 um in run C1) with two facing pairs of
+     - A spine 108.8 um wide (108.816 um in run C1, 108.828 um in run C3) with two facing pairs of
        columns, each at most 84.096 um tall (two 256x64 and the 0.096 um gap
        that the M4 rule needs), set back 8 um from the spine walls.
      - floorplan check in CI; top layout picture
@@ -84,7 +84,7 @@ Findings on the plan
    * - R9
      - The top's own logic is estimated low.
      - medium
-     - The measured count (34,082 cells in run S1, 32,343 in run C1)
+     - The measured count (34,082 cells in run S1, 32,343 in run C1, 31,066 in run C3)
        replaces the estimate.  The spine, whose width the SRAM columns set,
        holds the cells at 39.6% of its rows (run P3).
      - cell counts in the run records
@@ -95,7 +95,7 @@ Findings on the plan
        M9 at 50 um or less.  The full macro power figures are added.
      - sign-off ``ir``: 0.28% in the bank and 2.00% at the top (run C1),
        after denser M7 straps at the top and M5 straps every 1.344 um in
-       the bank (run I1)
+       the bank (run I1); 0.18% and 1.37% with the clock gates (run C3)
    * - R11
      - A miss register is reused before its completion reaches the response
        assembly, which then gives the old vertex to the new waiter.

@@ -68,10 +68,10 @@ In shift mode both clocks run at 10 ns.  The two clocks are asynchronous, and
 every crossing is synchronized inside the block.  Give every copy ``clk`` at
 the same mirrored place and balance the top's tree against the partition's own insertion delay, which each Liberty
 view of the partition gives as minimum and maximum clock-tree arcs of its
-``clk`` pin.  In run C1 the clock reached the top's registers at 336.0 ps on
-average and the banks' registers at 323.7 to 331.1 ps at SS (195.4 ps and
-196.0 to 197.3 ps at FF), and the skew over both levels was 29.1 ps at SS and
-17.3 ps at FF.
+``clk`` pin.  In run C3 the clock reached the top's registers at 333.7 ps on
+average and the banks' registers at 331.1 to 331.6 ps on average at SS
+(194.0 ps and 195.1 to 195.6 ps at FF), and the skew over both levels was
+27.5 ps at SS and 20.6 ps at FF.
 
 Resets
 ------
@@ -246,9 +246,9 @@ figures and views below rest on them and are estimates:
   inside it are the typical arcs with a 10% derate.
 
 Timing at the top with the partitions' Liberty views, rather than their
-netlists and SPEF, rests on those abstracts as well.  The flat timing of run C1
-reads both levels' netlists and parasitics instead (setup +27.1 ps, hold
-+9.9 ps).
+netlists and SPEF, rests on those abstracts as well.  The flat timing of run C3
+reads both levels' netlists and parasitics instead (setup +27.8 ps, hold
++6.5 ps).
 
 Loading the block
 -----------------

@@ -336,7 +336,7 @@ the north banks' pin fields and the wires that leave them clear.
     spine                  2 x 8.0 + 4 x 16.72 + 2 x 12.96 = 108.80 um
 
 The east partitions snap to the site grid, which adds less than one site
-(108.852 um in run P3, 108.816 um in run C1).  The cells fit with room to
+(108.852 um in run P3, 108.816 um in run C1, 108.828 um in run C3).  The cells fit with room to
 spare.  In run P3 the
 top's 36,537 standard cells (6,379 um2) filled 39.6% of the spine's rows, and
 49.1% with the SRAMs, which leaves room for the clock tree and hold buffers.
@@ -458,22 +458,24 @@ sign-off feeds that current at each macro's centre, and wider M5 straps over
 the SRAMs brought it to 0.43% (run R1).  At ``MSHR_COUNT`` 12 it read 0.57%
 on VDD, worst at the west ends of the rows beside the way SRAMs.  With the M5
 step halved a partial run read 0.22% on VDD and 0.28% on VSS (run I1), and
-the closing run 0.28% (run C1).  The measured power densities are 2.9 W/mm2
-in the partition (31.7 mW over 10,814 um2) and 2.8 W/mm2 over the top
-(208.2 mW over 73,867 um2), both from run C1.
+the closing run of release 1.0 0.28% (run C1).  With release 1.1's clock
+gates the partition read 0.18% and the top 1.37% (run C3).  The measured power
+densities are 2.4 W/mm2 in the partition (24.4 mW over 10,156 um2) and
+2.3 W/mm2 over the top (159.6 mW over 70,454 um2), both from run C3.
 
 ==================  ================  ===============================  ==========================
 Level               Share             Measured, worst rail             Run
 ==================  ================  ===============================  ==========================
-gmvc_bank           0.5%              0.28%                            C1
-gmvc                2.5%              2.00%                            C1
-both                3%                at most 2.28%
+gmvc_bank           0.5%              0.18%                            C3
+gmvc                2.5%              1.37%                            C3
+both                3%                at most 1.55%
 ==================  ================  ===============================  ==========================
 
 Sign-off adds 4 mW to each 256x64 and 3 mW to each 128x64 on top of its
 Liberty power.  The SRAMs have typical-only models, so the power and drop
-figures are estimates.  In run C1 the partition drew 31.7 mW and the top,
-partitions included, 208.2 mW.
+figures are estimates.  In run C3 the partition drew 24.4 mW and the top,
+partitions included, 159.6 mW, against 31.7 and 208.2 mW in release 1.0 (run
+C1).
 
 Miss protocol rules
 -------------------

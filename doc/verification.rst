@@ -132,8 +132,9 @@ Results
 -------
 
 The figures below are from the sign-off command's checks on the current
-bench: bench, coverage and mutants at both levels, and the gate-level runs on
-the bank's synthesized and routed netlists.
+bench in the closing run C3 of release 1.1: bench, coverage and mutants at
+both levels, and the gate-level runs on each level's synthesized and routed
+netlists.  The bench is the one of release 1.0, unchanged.
 
 ======================================  ===================  ===============
 Figure                                  Result               Bar
@@ -145,7 +146,7 @@ line coverage, top / bank               100% / 100%          90%
 branch coverage, top / bank             99.7% / 100%         90%
 mutants, top (all / control)            28 of 30 / 20 of 20  26 / 14
 mutants, bank (all / control)           30 of 30 / 19 of 20  26 / 14
-gate-level runs, bank                   22 of 22             all
+gate-level runs, bank / top             22 of 22 / 22 of 22  all
 ======================================  ===================  ===============
 
 The only branch that no run reaches is the scan-mode arm of the reset
@@ -181,9 +182,14 @@ Known weaknesses
   the fill does not complete inside it, but the offsets that catch a stuck
   pending flag (5 to 7) could drift out of the window without any check
   failing.  The case lengthened ``misses`` from 16,603 to 65,623 cycles.
-* The gate-level runs were repeated on the bank with the new bench cases,
-  and passed (22 of 22); the top's gate-level runs were not repeated with
-  them.
+* Release 1.1's clock gates and fewer SRAM reads left the survivors as they
+  were.  The mutants are drawn in the RTL, so the gates that synthesis inserts
+  are not mutated, and no run held a gate's enable high: that would change
+  power, not function.
+* The fill server skips a read when its SRAM still holds the word, which
+  rests on the SRAM's clock gate.  Without the gate the kit's model returns
+  unknown data after a deselected edge, but no run removed the gate to show
+  that the bench then fails.
 * The scan shift simulation (``make scan-sim-bank``, ``scan-sim-top``) is the
   project's own check of the chains, and the four-state reset check
   (``tools/xcheck.sh``) checks that no control output is unknown after reset.
