@@ -29,7 +29,7 @@ C1     gmvc        sign-off, PASS      +71.3     0            +11.8   0         
 E1     gmvc_bank   partial (power)     +36.8     0            +6.2    \-        \-   10,156 die
 E1     gmvc        partial (power)     \-        \-           \-      \-        \-   70,454 die
 C2     gmvc_bank   sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
-C2     gmvc        stopped, electrical \-        \-           \-      \-        \-   70,454 die
+C2     gmvc        sign-off, stopped   \-        \-           \-      \-        \-   70,454 die
 C3     gmvc_bank   sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
 C3     gmvc        sign-off, PASS      +84.9     0            +11.4   0         0    70,454 die
 =====  ==========  ==================  ========  ===========  ======  ========  ===  ===================
@@ -48,7 +48,7 @@ M3     mutants after directed cases for the survivors         top 27/30, 20/20; 
 F1     flat timing, scan shift, measurements, both levels     pass
 C1     closing checks after both sign-offs: scan shift, flat  pass
        timing, measurements, four-state reset, hand-off
-E1     power by unit and class, 1.0 and after each change    bank 31.69 to 24.37 mW
+E1     power by unit and class, 1.0 and each change           bank 31.69 to 24.37 mW
 C3     closing checks after both sign-offs                    pass, top scan shift after
                                                               its model fix
 =====  =====================================================  ========================
