@@ -7,6 +7,7 @@ proc add_sram_landings {block masters nets length} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set m4 [[ord::get_db_tech] findLayer M4]
     set half_landing [expr {round($length * $dbu / 2)}]
+    set spacing [$m4 getSpacing]
 
     # Collect the SRAMs' M4 supply stripes
     set stripes [dict create]
@@ -49,11 +50,13 @@ proc add_sram_landings {block masters nets length} {
             foreach stripe [dict get $stripes $net] {
                 lassign $stripe left bottom right top
                 if {$pad_left < $left || $pad_right > $right || $pad_bottom < $bottom || $pad_top > $top} continue
-                # Centre the landing on the pad, or slide it inward from a stripe's end
+                # Centre the landing on the pad, or slide it inward to one M4 spacing from a stripe's end
+                # The macro's pins start just past its stripes' ends, and the router's wires on them came
+                # 24 nm from a landing that reached the end (M4.S.2).
                 set centre [expr {($pad_left + $pad_right) / 2}]
-                set start [expr {min(max($centre - $half_landing, $left), $right - 2 * $half_landing)}]
+                set start [expr {min(max($centre - $half_landing, $left + $spacing), $right - $spacing - 2 * $half_landing)}]
                 set end [expr {$start + 2 * $half_landing}]
-                if {$start < $left || $start > $pad_left || $end < $pad_right} {
+                if {$start < $left + $spacing || $start > $pad_left || $end < $pad_right} {
                     error "pdn: the M4 landing at ([expr {$centre / double($dbu)}], [expr {$bottom / double($dbu)}]) does not fit its stripe"
                 }
                 odb::dbSBox_create $landings $m4 $start $bottom $end $top STRIPE
