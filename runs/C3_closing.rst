@@ -23,7 +23,8 @@ The top's scan shift stopped before shifting, because the project's scan
 check had a model of ICGx1 alone and the top's SRAM gates had become ICGx4
 (run C2).  The check now models a gate of any drive with ICGx1's function.
 Run again on C3's layouts (``make scan-sim-top``), all ten chains shifted with
-no mismatch.  The release run repeats every closing check.  The console
+no mismatch, and every closing check passed again on the release candidate's
+commit (run R3).  The console
 output is in ``excerpts/`` under names starting with C3.
 
 Sign-off figures
@@ -128,5 +129,6 @@ Not run here
 ------------
 
 The DRC deck ran on the sampled windows of each level (36 of 121 in the bank,
-148 of 736 at the top); run D2 runs it on four more samples.  The hand-off
-views were written after the release run.
+148 of 736 at the top).  Run D2 ran it on four more samples, and one of the
+top's found four M4.S.2 markers in each bank copy, so C3's layouts were not
+released.  The hand-off views were written after the release run R3.
