@@ -53,3 +53,9 @@ The landing now stops one M4 spacing short of either end of its stripe
 (commit 0d0b465), which leaves 48 nm to the pin wires, and still covers its
 via pad.  The bank's timing in the flow did not move.  The closing run C4
 rebuilds both levels with it.
+
+On a build of that commit, whose DEF files equal C4's and whose GDS files
+compared equal to C4's, the top's drc group with seed 13 passed (0 rule
+markers, 209,680 stock markers, 1,821 s on 6 cores), and the bank's with each
+of the seeds 11 to 14 (0 rule markers each).  The top's seeds 11, 12 and 14
+were not run again on the corrected layouts.

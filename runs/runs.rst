@@ -35,6 +35,8 @@ C3     gmvc        sign-off, PASS      +84.9     0            +11.4   0         
 R3     gmvc_bank   release, PASS       +36.8     0            +6.2    0         0    10,156 die
 R3     gmvc        release, PASS       +84.9     0            +11.4   0         0    70,454 die
 D2     gmvc        DRC seed 13, FAIL   \-        \-           \-      \-        4    70,454 die
+C4     gmvc_bank   sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
+C4     gmvc        sign-off, PASS      +84.9     0            +11.4   0         0    70,454 die
 =====  ==========  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
@@ -55,4 +57,5 @@ E1     power by unit and class, 1.0 and each change           bank 31.69 to 24.3
 C3     closing checks after both sign-offs                    pass, top scan shift after
                                                               its model fix
 D2     DRC group with four more seeds, both levels            one top sample fails
+C4     closing checks after both sign-offs                    pass
 =====  =====================================================  ========================
