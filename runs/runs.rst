@@ -37,6 +37,8 @@ R3     gmvc        release, PASS       +84.9     0            +11.4   0         
 D2     gmvc        DRC seed 13, FAIL   \-        \-           \-      \-        4    70,454 die
 C4     gmvc_bank   sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
 C4     gmvc        sign-off, PASS      +84.9     0            +11.4   0         0    70,454 die
+R4     gmvc_bank   release, PASS       +36.8     0            +6.2    0         0    10,156 die
+R4     gmvc        release, PASS       +84.9     0            +11.4   0         0    70,454 die
 =====  ==========  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
@@ -58,4 +60,5 @@ C3     closing checks after both sign-offs                    pass, top scan shi
                                                               its model fix
 D2     DRC group with four more seeds, both levels            one top sample fails
 C4     closing checks after both sign-offs                    pass
+R4     release run of 1.1 (v1.1), hand-off and its check      pass, 93 of 93
 =====  =====================================================  ========================
