@@ -8,7 +8,7 @@ BANK_PICTURE := runs/gmvc_bank_place.png
 
 # Floorplan
 $(BANK_DIR)/floorplan.sum: $(BANK_NETLIST) content-check
-	$(call content_stamp,$(BANK_NETLIST) $(BANK_SDC) $(BANK_FLOW)/settings.tcl $(BANK_FLOW)/floorplan.tcl,$(PNR_VERSION))
+	$(call content_stamp,$(BANK_NETLIST) $(BANK_SDC) $(BANK_FLOW)/settings.tcl $(BANK_FLOW)/floorplan.tcl flow/common/spares.tcl,$(PNR_VERSION))
 
 $(BANK_DIR)/2_floorplan.def: $(BANK_DIR)/floorplan.sum
 	@echo "layout: gmvc_bank floorplan"
@@ -30,7 +30,7 @@ bank-pdn: $(BANK_DIR)/2_pdn.def
 
 # Taps, scan, placement and setup repair
 $(BANK_DIR)/place.sum: $(BANK_DIR)/2_pdn.def content-check
-	$(call content_stamp,$(BANK_DIR)/2_pdn.def $(BANK_SDC) $(BANK_FLOW)/settings.tcl $(BANK_FLOW)/place.tcl flow/common/clock_gates.tcl $(PNR_HOOKS),$(PNR_VERSION))
+	$(call content_stamp,$(BANK_DIR)/2_pdn.def $(BANK_SDC) $(BANK_FLOW)/settings.tcl $(BANK_FLOW)/place.tcl flow/common/clock_gates.tcl flow/common/spares.tcl flow/common/scan_chains.tcl $(PNR_HOOKS),$(PNR_VERSION))
 
 $(BANK_DIR)/3_place.def: $(BANK_DIR)/place.sum
 	@echo "layout: gmvc_bank placement"

@@ -51,7 +51,7 @@ $(TOP_DIR)/2_pdn.def: $(TOP_DIR)/pdn.sum
 top-pdn: $(TOP_DIR)/2_pdn.def
 
 # Placement
-TOP_PLACE_INPUTS = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/place.tcl flow/common/clock_gates.tcl $(TOP_DIR)/2_pdn.def \
+TOP_PLACE_INPUTS = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/place.tcl flow/common/clock_gates.tcl flow/common/spares.tcl flow/common/scan_chains.tcl $(TOP_DIR)/2_pdn.def \
   $(TOP_SDC) $(BANK_LIBS)
 
 $(TOP_DIR)/place.sum: $(TOP_DIR)/2_pdn.def content-check

@@ -1,6 +1,7 @@
 # Bank partition floorplan
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 set_thread_count $threads
 file mkdir $out_dir
 
@@ -59,6 +60,8 @@ proc die_span {core_end step} {
     return [expr {$count * $step}]
 }
 
+# Count the spare groups in, one for each tile of the grid less the share that the SRAMs cover
+set group_area [spare_group_area $spare_cells $spare_flop $spare_tie]
 set core_estimate [expr {($cell_area + $macro_area) / $target_utilization}]
 for {set pass 0} {$pass < 4} {incr pass} {
     set rows [expr {round(sqrt($core_estimate) / $row_height)}]
@@ -71,15 +74,18 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set cut_rows [expr {int(ceil(($macro_height + 2 * [lindex $macro_halo 1]) / $row_height))}]
     set per_row [expr {1.5 + [to_um $core_w] / (2.0 * $tap_distance)}]
     set tap_count [expr {round($rows * $per_row) + $cut_rows}]
-    set core_estimate [expr {($cell_area + $macro_area + $tap_count * $tap_area) / $target_utilization}]
+    set tiles [expr {ceil([to_um $core_w] / $spare_pitch) * ceil([to_um $core_h] / $spare_pitch)}]
+    set groups [expr {round($tiles * (1.0 - $macro_area / ([to_um $core_w] * [to_um $core_h])))}]
+    set spare_area [expr {$groups * $group_area}]
+    set core_estimate [expr {($cell_area + $spare_area + $macro_area + $tap_count * $tap_area) / $target_utilization}]
 }
 set die_h [die_span [expr {$margin_y + $core_h}] [to_dbu $die_height_step]]
 set die_w [die_span [expr {$margin_x + $core_w}] [to_dbu $die_width_step]]
-set utilization [expr {($cell_area + $macro_area + $tap_count * $tap_area) / ([to_um $core_w] * [to_um $core_h])}]
+set utilization [expr {($cell_area + $spare_area + $macro_area + $tap_count * $tap_area) / ([to_um $core_w] * [to_um $core_h])}]
 puts [format "floorplan: core %.3f x %.3f um (%d rows of %d sites) at (%.3f, %.3f), die %.3f x %.3f um" \
     [to_um $core_w] [to_um $core_h] $rows $sites [to_um $margin_x] [to_um $margin_y] [to_um $die_w] [to_um $die_h]]
-puts [format "floorplan: about %d taps, %.1f um2; utilization at synthesis %.2f%%" \
-    $tap_count [expr {$tap_count * $tap_area}] [expr {100 * $utilization}]]
+puts [format "floorplan: about %d taps, %.1f um2; up to %d spare groups, %.1f um2; utilization at synthesis %.2f%%" \
+    $tap_count [expr {$tap_count * $tap_area}] $groups $spare_area [expr {100 * $utilization}]]
 
 # Make the die, core and rows
 initialize_floorplan -site $site \
@@ -246,7 +252,11 @@ proc port_bits {names} {
 }
 set functional_bits [port_bits $functional_ports]
 set control_bits [port_bits $control_ports]
-set all_bits [concat $functional_bits $control_bits]
+set scan_bits {}
+dict for {clock indexes} $scan_chains {
+    foreach index $indexes { lappend scan_bits "scan_in\[$index\]" "scan_out\[$index\]" }
+}
+set all_bits [concat $functional_bits $control_bits $scan_bits]
 foreach port [get_ports *] {
     if {[get_full_name $port] ni $all_bits} { error "floorplan: port [get_full_name $port] has no place" }
 }
@@ -272,6 +282,26 @@ while {[to_um [lindex $slots $slot_index 0]] > $control_start} { incr slot_index
 set control_end [place_bits $control_bits]
 puts [format "floorplan: %d functional pins from y %.3f to %.3f, %d control pins down to y %.3f" \
     [llength $functional_bits] [to_um $top_limit] $functional_end [llength $control_bits] $control_end]
+
+# Place the scan pins
+# The clk chains are cut from the north in strips of equal count, so each pair aims at the
+# middle of an equal share of the core's height.
+set core_top [expr {$margin_y + $core_h}]
+set chain_count [llength [dict get $scan_chains clk]]
+dict for {clock indexes} $scan_chains {
+    if {$clock eq "clk"} continue
+    foreach index $indexes { place_bits [list "scan_in\[$index\]" "scan_out\[$index\]"] }
+}
+set strip 0
+foreach index [dict get $scan_chains clk] {
+    set aim [expr {$core_top - ($strip + 0.5) * $core_h / $chain_count}]
+    set below [expr {[lindex $slots [expr {$slot_index - 1}] 0] - [to_dbu $chain_pin_gap]}]
+    set aim [expr {min($aim, $below)}]
+    while {$slot_index < [llength $slots] && [lindex $slots $slot_index 0] > $aim} { incr slot_index }
+    set chain_end [place_bits [list "scan_in\[$index\]" "scan_out\[$index\]"]]
+    puts [format "floorplan: chain %d pins at y %.3f" $index $chain_end]
+    incr strip
+}
 
 # Save the floorplan
 write_db $out_dir/2_floorplan.odb

@@ -2,6 +2,8 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common clock_gates.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
+source [file join [file dirname [info script]] .. common scan_chains.tcl]
 source $::env(PNR_HOOKS)
 set_thread_count $threads
 
@@ -107,83 +109,24 @@ connect_gate_test_enables $block $scan_enable_net
 global_placement -timing_driven -density $place_density
 place_sram_gates $block clk
 
-# Stitch the chains by location
-# Each chain holds the scan flops of one clock and sweeps the core in horizontal bands,
-# turning at each band's end. QN feeds the next SI, so the chain inverts at every flop.
-set band [expr {round($scan_band * $dbu)}]
-set is_scan [dict create]
-foreach entry $swapped { dict set is_scan [lindex $entry 0] 1 }
-set chain_file [open $out_dir/scan_chains.txt w]
-foreach {chain clock} $scan_chains {
-    set flops {}
-    foreach cell [all_registers -clock $clock -cells] {
-        set inst [sta::sta_to_db_inst $cell]
-        if {![dict exists $is_scan [$inst getName]]} continue
-        lassign [$inst getLocation] x y
-        set row [expr {([$core yMax] - $y) / $band}]
-        lappend flops [list $row [expr {$row % 2 ? $x : -$x}] $inst]
-    }
-    set flops [lsort -integer -index 0 [lsort -integer -index 1 $flops]]
-    set flops [lmap entry $flops { lindex $entry 2 }]
-    if {![llength $flops]} { error "place: chain $chain has no flops on $clock" }
-
-    # Keep a synchronizer's first stage off the end of the chain
-    set last [expr {[llength $flops] - 1}]
-    while {$last > 0} {
-        set first_stage 0
-        foreach pattern $sync_first_stage {
-            if {[string match $pattern [[lindex $flops $last] getName]]} { set first_stage 1 }
-        }
-        if {!$first_stage} break
-        incr last -1
-    }
-    if {$last != [llength $flops] - 1} {
-        set tail [lindex $flops $last]
-        set flops [lreplace $flops $last $last]
-        lappend flops $tail
-    }
-
-    # Connect scan_in, QN to SI along the chain, and the last QN to scan_out
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    foreach inst $flops {
-        [$inst findITerm SI] connect $previous
-        set previous [[$inst findITerm QN] getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
-            [$inst findITerm QN] connect $previous
-        }
-    }
-    set out_term [$block findBTerm "scan_out\[$chain\]"]
-    set old_net [$out_term getNet]
-    $out_term disconnect
-    $out_term connect $previous
-
-    # Remove the constant that drove scan_out in the netlist
-    set stale [list $old_net]
-    while {[llength $stale]} {
-        set net [lindex $stale 0]
-        set stale [lrange $stale 1 end]
-        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} { incr loads }
-        }
-        if {$loads} continue
-        foreach iterm [$net getITerms] {
-            set driver [$iterm getInst]
-            foreach input [$driver getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend stale [$input getNet] }
-            }
-            puts "place: removed [$driver getName] ([[$driver getMaster] getName]) from the old scan_out\[$chain\] net"
-            odb::dbInst_destroy $driver
-        }
-        odb::dbNet_destroy $net
-    }
-
-    foreach inst $flops { puts $chain_file "$chain $clock [$inst getName]" }
-    puts "place: chain $chain on $clock holds [llength $flops] flops"
+# Add the spare groups over the core
+set keepouts {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lassign [lmap value $macro_halo { expr {round($value * $dbu)} }] halo_x halo_y
+    lappend keepouts [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+        [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
 }
-close $chain_file
+set clock_net [[$block findBTerm clk] getNet]
+set spare_groups [insert_spare_groups $block [list [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]] \
+    $spare_pitch $spare_cells $spare_flop $spare_tie $clock_net $scan_enable_net $keepouts]
+set spare_area [expr {[llength $spare_groups] * [spare_group_area $spare_cells $spare_flop $spare_tie]}]
+puts [format "place: %.1f um2 of spare cells; utilization at synthesis with the spares %.2f%%" $spare_area \
+    [expr {100 * ($synth_area + $spare_area + $tap_area + $macro_area) / $core_area}]]
+
+# Stitch the chains by location
+stitch_scan_chains $block $scan_chains $scan_band east $sync_first_stage $out_dir/scan_chains.txt 1
 
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
@@ -263,6 +206,7 @@ foreach channel [list stdout $summary] {
 }
 close $summary
 report_design_area
+report_spare_share $block $tap_master $report_dir/3_place_spares.txt
 
 # Save the placement
 write_db $out_dir/3_place.odb

@@ -100,8 +100,11 @@ set control_gap 2.0
 set control_ports {
     rst_n ring_rst_n
     ring_clk ring_in ring_out
-    scan_en scan_mode scan_in scan_out
+    scan_en scan_mode
 }
+# The scan pins follow, the ring chain's first. Each clk chain's pair stands on the east edge
+# at the height of its strip of flops, or just below the pins above it.
+set chain_pin_gap 1.0
 
 # Power grid
 set power_net VDD
@@ -138,12 +141,32 @@ set scan_twins {
     {^DFFLQNx([123])_ASAP7_75t_(R|L|SL)$} {SDFLx\1_ASAP7_75t_\2}
 }
 set scan_enable_port scan_en
-# Chain number and the clock of its flops.
-set scan_chains {0 clk 1 ring_clk}
+# Chain numbers of each clock. The clk flops are split into four chains of equal length.
+set scan_chains {clk {0 1 2 3} ring_clk {4}}
 # First stages of the two-stage synchronizers; no chain may end on one.
 set sync_first_stage {*meta*}
-# Height of the bands that the chains sweep through, alternating direction.
-set scan_band 10.0
+# Height of the bands that each chain sweeps through, alternating direction.
+set scan_band 6.0
+
+# Placement: spare cells
+# Groups on a grid over the core, for changes in the metal layers alone. Each group has the
+# gates below, a scan flop on clk with D tied low, and a tie cell for the inputs.
+set spare_cells {
+    nand2_0 NAND2x1_ASAP7_75t_R
+    nand2_1 NAND2x1_ASAP7_75t_R
+    nor2_0  NOR2x1_ASAP7_75t_R
+    nor2_1  NOR2x1_ASAP7_75t_R
+    inv_0   INVx1_ASAP7_75t_R
+    inv_1   INVx1_ASAP7_75t_R
+    buf     BUFx4_ASAP7_75t_R
+    aoi22   AOI22x1_ASAP7_75t_R
+    oai22   OAI22x1_ASAP7_75t_R
+    xor2    XOR2x2_ASAP7_75t_R
+    ao22    AO22x1_ASAP7_75t_R
+}
+set spare_flop {flop SDFHx1_ASAP7_75t_R}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pitch 20.0
 
 # Placement: global and detailed
 set place_density 0.62

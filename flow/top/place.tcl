@@ -2,6 +2,8 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common clock_gates.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
+source [file join [file dirname [info script]] .. common scan_chains.tcl]
 set_thread_count $thread_count
 
 # Read the power grid
@@ -114,81 +116,48 @@ foreach name $kept {
 global_placement -timing_driven -density $place_density
 place_sram_gates $block clk
 
-# Stitch one chain by location
-# The flops are taken in bands two rows high, alternately west to east and east to west, from
-# the south. The chain never ends on a synchronizer's first stage, whose output may still be
-# settling when the scan output is sampled.
-proc stitch_chain {index clock} {
-  upvar block block row_height row_height dbu dbu synchronizer_first_stage first_stage
-  set band [expr {round(2 * $row_height * $dbu)}]
-  set flops {}
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {[$inst findITerm SI] eq "NULL"} {
-      continue
+# Add the spare groups over the spine and the two channels
+# The spine lies between the partition columns, and each channel between the two partitions
+# of one side.
+set core [$block getCoreArea]
+set west_wall [$core xMin]
+set east_wall [$core xMax]
+set channel_y0 [$core yMin]
+set channel_y1 [$core yMax]
+set keepouts {}
+lassign [lmap value $macro_halo { expr {round($value * $dbu)} }] halo_x halo_y
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$master getName] eq $bank_master} {
+    if {[$box xMax] < ([$core xMin] + [$core xMax]) / 2} {
+      set west_wall [expr {max($west_wall, [$box xMax])}]
+    } else {
+      set east_wall [expr {min($east_wall, [$box xMin])}]
     }
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    lappend flops [list $row [expr {$row % 2 ? -$x : $x}] $inst]
-  }
-  set flops [lsort -integer -index 1 $flops]
-  set flops [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 2 }]
-  if {![llength $flops]} {
-    error "Chain $index on $clock has no scan flops"
-  }
-
-  # Move a synchronizer off the end of the chain
-  for {set position [expr {[llength $flops] - 1}]} {$position > 0} {incr position -1} {
-    if {![string match $first_stage [[lindex $flops $position] getName]]} {
-      break
+    if {[$box yMax] < ([$core yMin] + [$core yMax]) / 2} {
+      set channel_y0 [expr {max($channel_y0, [$box yMax])}]
+    } else {
+      set channel_y1 [expr {min($channel_y1, [$box yMin])}]
     }
   }
-  set flops [concat [lreplace $flops $position $position] [list [lindex $flops $position]]]
-
-  # Join scan input, flops and scan output
-  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
-  foreach inst $flops {
-    [$inst findITerm SI] connect $previous
-    set output [$inst findITerm QN]
-    if {[$output getNet] eq "NULL"} {
-      $output connect [odb::dbNet_create $block "scan_link_[incr ::scan_links]"]
-    }
-    set previous [$output getNet]
-  }
-  set port [$block findBTerm "scan_out\[$index\]"]
-  set old [$port getNet]
-  $port disconnect
-  $port connect $previous
-
-  # Drop the cells that held the scan output low and now drive nothing
-  set net $old
-  while {$net ne "NULL" && ![llength [$net getBTerms]] && [llength [$net getITerms]] == 1
-         && [[lindex [$net getITerms] 0] isOutputSignal]} {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
-      }
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
-  }
-  puts "place: chain $index on $clock, [llength $flops] flops,\
-    [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
-  return [lmap inst $flops { $inst getName }]
+  lappend keepouts [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
 }
+set spare_regions [list \
+  [list $west_wall [$core yMin] $east_wall [$core yMax]] \
+  [list [$core xMin] $channel_y0 $west_wall $channel_y1] \
+  [list $east_wall $channel_y0 [$core xMax] $channel_y1]]
+set spare_groups [insert_spare_groups $block $spare_regions $spare_pitch $spare_cells $spare_flop $spare_tie \
+  [[$block findBTerm clk] getNet] $enable_net $keepouts]
 
-# Stitch the top's chains and list their order
-set scan_links 0
-set order [open $reports_dir/scan_chains.rpt w]
-foreach {index clock} $scan_chains {
-  foreach name [stitch_chain $index $clock] {
-    puts $order "$index $name"
-  }
-}
-close $order
+# Stitch the chains by location
+# The scan pins are on the west edge, so each chain starts and ends on the spine's west side.
+stitch_scan_chains $block $scan_chains [expr {$scan_band_rows * $row_height}] west $synchronizer_first_stage \
+  $reports_dir/scan_chains.rpt 0
 
 # Buffer the ports
 # An RVT buffer is named because the default choice is the fastest, SLVT one, which would spend
@@ -257,6 +226,7 @@ set core [$block getCoreArea]
 set spine_area [expr {double($east_wall - $west_wall) * [$core dy]}]
 
 # Report the figures
+report_spare_share $block $tap_master $reports_dir/3_place_spares.txt
 set square [expr {double($dbu) * $dbu}]
 set spine_width [expr {($east_wall - $west_wall) / double($dbu)}]
 set spine_height [expr {[$core dy] / double($dbu)}]

@@ -176,12 +176,35 @@ set scan_twins {
   DFFLQNx2 SDFLx2
   DFFLQNx3 SDFLx3
 }
+# Chain numbers of each clock. The clk flops are split into ten chains of equal length.
 set scan_chains {
-  0 clk
-  1 ring_clk
+  clk {0 1 2 3 4 5 6 7 8 9}
+  ring_clk {10}
 }
+# Height of the bands that each chain sweeps through, alternating direction, in rows
+set scan_band_rows 2
 set scan_exclude {u_core_reset.* u_ring_reset.*}
 set synchronizer_first_stage {*meta*}
+
+# Placement: spare cells
+# Groups on a grid over the spine and channels, for changes in the metal layers alone. Each
+# group has the gates below, a scan flop on clk with D tied low, and a tie cell for the inputs.
+set spare_cells {
+  nand2_0 NAND2x1_ASAP7_75t_R
+  nand2_1 NAND2x1_ASAP7_75t_R
+  nor2_0  NOR2x1_ASAP7_75t_R
+  nor2_1  NOR2x1_ASAP7_75t_R
+  inv_0   INVx1_ASAP7_75t_R
+  inv_1   INVx1_ASAP7_75t_R
+  buf     BUFx4_ASAP7_75t_R
+  aoi22   AOI22x1_ASAP7_75t_R
+  oai22   OAI22x1_ASAP7_75t_R
+  xor2    XOR2x2_ASAP7_75t_R
+  ao22    AO22x1_ASAP7_75t_R
+}
+set spare_flop {flop SDFHx1_ASAP7_75t_R}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pitch 30.0
 
 # Placement: density and port buffers
 # A target near the spine's own fill spreads the logic over the whole spine instead of packing
