@@ -36,7 +36,7 @@ proc add_sram_landings {block masters nets length} {
             foreach box [$swire getWires] {
                 if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} continue
                 if {[[$via getBottomLayer] getName] eq "M4" && [[$via getTopLayer] getName] eq "M5"} {
-                    lappend pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    lappend pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $box]
                 }
             }
         }
@@ -45,8 +45,9 @@ proc add_sram_landings {block masters nets length} {
         }
         set landings [odb::dbSWire_create $db_net ROUTED]
         set count 0
+        set dropped 0
         foreach pad $pads {
-            lassign $pad pad_left pad_bottom pad_right pad_top
+            lassign $pad pad_left pad_bottom pad_right pad_top pad_box
             foreach stripe [dict get $stripes $net] {
                 lassign $stripe left bottom right top
                 if {$pad_left < $left || $pad_right > $right || $pad_bottom < $bottom || $pad_top > $top} continue
@@ -56,8 +57,14 @@ proc add_sram_landings {block masters nets length} {
                 set centre [expr {($pad_left + $pad_right) / 2}]
                 set start [expr {min(max($centre - $half_landing, $left + $spacing), $right - $spacing - 2 * $half_landing)}]
                 set end [expr {$start + 2 * $half_landing}]
+                # Drop a via too close to a stripe's end for a landing. Its strap keeps the vias on
+                # the macro's other stripes.
                 if {$start < $left + $spacing || $start > $pad_left || $end < $pad_right} {
-                    error "pdn: the M4 landing at ([expr {$centre / double($dbu)}], [expr {$bottom / double($dbu)}]) does not fit its stripe"
+                    puts [format "pdn: dropped the %s via at (%.3f, %.3f), too close to its stripe's end" \
+                        $net [expr {$centre / double($dbu)}] [expr {$bottom / double($dbu)}]]
+                    odb::dbSBox_destroy $pad_box
+                    incr dropped
+                    break
                 }
                 odb::dbSBox_create $landings $m4 $start $bottom $end $top STRIPE
                 incr count
@@ -67,6 +74,6 @@ proc add_sram_landings {block masters nets length} {
         if {$count == 0} {
             error "pdn: no M4 landing on the SRAM $net stripes"
         }
-        puts "pdn: $count M4 landings on the SRAM $net stripes"
+        puts "pdn: $count M4 landings on the SRAM $net stripes, $dropped vias dropped"
     }
 }
