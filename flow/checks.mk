@@ -93,7 +93,7 @@ flat-timing: $(CHECKS_DIR)/flat_timing.pass
 
 # SLVT share, utilization, channels and clock latency of both levels
 # The latency comes from the flat timing summaries, so run flat-timing first.
-MEASURE_INPUTS := scripts/measure.py scripts/count_slvt.py $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
+MEASURE_INPUTS := scripts/measure.py scripts/count_slvt.py $(BANK_CHAINS) $(TOP_CHAINS) flow/bank/settings.tcl flow/top/settings.tcl $(BANK_FINAL_NETLIST) $(TOP_FINAL_NETLIST) \
   $(BANK_FINAL_DEF) $(TOP_FINAL_DEF) $(BANK_ABSTRACT) $(BANK_FLOORPLAN_LOG) $(TOP_FLOORPLAN_LOG) \
   $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner)_func_summary.txt)
 
@@ -105,6 +105,7 @@ $(CHECKS_DIR)/measure.txt: $(CHECKS_DIR)/measure.sum
 	python3 scripts/measure.py --bank-netlist $(BANK_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
 	  --bank-def $(BANK_FINAL_DEF) --top-def $(TOP_FINAL_DEF) --bank-lef $(BANK_ABSTRACT) --flat $(FLAT_DIR) \
 	  --bank-floorplan-log $(BANK_FLOORPLAN_LOG) --top-floorplan-log $(TOP_FLOORPLAN_LOG) \
+	  --bank-chains $(BANK_CHAINS) --top-chains $(TOP_CHAINS) \
 	  > $@.new 2>&1; status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
 measure: $(CHECKS_DIR)/measure.txt

@@ -16,6 +16,12 @@ KIT_LEFS = [PLATFORM / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R",
     PLATFORM / "lef/fakeram7_128x64.lef",
 ]
 CHANNEL_LIMIT_UM = 12.0
+CHAIN_LIMIT = 1100
+CHAIN_SPREAD_PCT = 2.0
+SCAN_PORT_LIMIT = 32
+SHIFT_MHZ = 100.0
+# Each bank's chains appear at the top under these port bits, in the bank's order.
+BANK_CHAIN_BASE = {"u_bank0": 11, "u_bank1": 16, "u_bank2": 21, "u_bank3": 26}
 # Fill and decap cells are not placed logic, so the utilization leaves them out.
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP)")
 SWAPPED_ORIENTS = {"E", "W", "FE", "FW"}
@@ -201,6 +207,52 @@ def read_flat_summary(path):
     return latency, ports, skews
 
 
+def read_chain_clocks(path):
+    """Return the chain index to clock map of a level's flow settings."""
+    text = read_text(path)
+    block = re.search(r"^set scan_chains \{(.*?)^\}|^set scan_chains \{(.*?)\}\s*$", text, re.M | re.S)
+    if not block:
+        raise MeasureError(f"{path} has no scan_chains setting")
+    body = block.group(1) if block.group(1) is not None else block.group(2)
+    clocks = {}
+    for clock, indexes in re.findall(r"(\w+)\s+\{([\d\s]+)\}", body):
+        for index in indexes.split():
+            clocks[int(index)] = clock
+    if not clocks:
+        raise MeasureError(f"{path}: scan_chains lists no chain")
+    return clocks
+
+
+def read_chains(path, clocks=None):
+    """Return the flop count of each chain, keyed by (chain, clock), from a chain order file."""
+    counts = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        fields = line.split()
+        if len(fields) == 3:
+            chain, clock = int(fields[0]), fields[1]
+        elif len(fields) == 2 and clocks is not None:
+            chain = int(fields[0])
+            if chain not in clocks:
+                raise MeasureError(f"{path}:{number}: chain {chain} is not in the settings")
+            clock = clocks[chain]
+        else:
+            raise MeasureError(f"{path}:{number}: cannot read '{line}'")
+        counts[(chain, clock)] = counts.get((chain, clock), 0) + 1
+    if not counts:
+        raise MeasureError(f"{path} lists no chain")
+    return counts
+
+
+def spare_groups(components):
+    """Return the spare cells of a level by group, from its placed components."""
+    groups = {}
+    for name, (master, *_rest) in components.items():
+        match = re.match(r"spare_g(\d+)_(\w+)$", name)
+        if match:
+            groups.setdefault(match.group(1), {})[match.group(2)] = master
+    return groups
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--bank-netlist", default="build/gmvc_bank/6_final.v")
@@ -211,6 +263,10 @@ def main():
     parser.add_argument("--bank-floorplan-log", default="build/gmvc_bank/2_floorplan.log")
     parser.add_argument("--top-floorplan-log", default="build/gmvc/logs/2_floorplan.log")
     parser.add_argument("--flat", default="build/scripts/flat_timing", help="folder of the flat timing summaries")
+    parser.add_argument("--bank-chains", default="build/gmvc_bank/scan_chains.txt")
+    parser.add_argument("--top-chains", default="build/gmvc/reports/scan_chains.rpt")
+    parser.add_argument("--bank-settings", default="flow/bank/settings.tcl")
+    parser.add_argument("--top-settings", default="flow/top/settings.tcl")
     parser.add_argument("--corners", default="SS FF")
     parser.add_argument("--mode", default="func", help="mode whose flat timing gives the clock latency")
     parser.add_argument("--channel", action="append", default=None,
@@ -279,6 +335,19 @@ def main():
                 level_sizes.update(read_lef_sizes(extra))
             share, area, components = utilization(path, level_sizes)
             record("final utilization", level, f"{share:.1f}% of {area:.0f} um2", path)
+            groups = spare_groups(components)
+            cells = sum(len(group) for group in groups.values())
+            spare_area = sum(level_sizes[master][0] * level_sizes[master][1]
+                             for group in groups.values() for master in group.values())
+            logic = [master for name, (master, *_rest) in components.items()
+                     if master in level_sizes and not PHYSICAL_ONLY.match(master) and not master.startswith("TAPCELL")
+                     and master not in ("gmvc_bank", "fakeram_256x64", "fakeram7_128x64")]
+            logic_area = sum(level_sizes[master][0] * level_sizes[master][1] for master in logic)
+            record("spare groups", level, f"{len(groups)} groups, {cells} cells", path, ">= 1", len(groups) > 0)
+            if logic:
+                record("spare share of cells", level, f"{100.0 * cells / len(logic):.2f}% of {len(logic)} cells", path)
+                record("spare share of cell area", level,
+                       f"{100.0 * spare_area / logic_area:.2f}% of {logic_area:.1f} um2", path)
             if level != "gmvc":
                 continue
             for pair in pairs:
@@ -295,6 +364,29 @@ def main():
                 record(f"set-back {block} to the nearest SRAM", level, f"{gap:.3f} um", path)
         except MeasureError as error:
             problems.append(str(error))
+
+    # Measure the scan chains of both levels
+    try:
+        bank_counts = read_chains(args.bank_chains)
+        top_counts = read_chains(args.top_chains, read_chain_clocks(args.top_settings))
+        longest = 0
+        for level, counts, source in (("gmvc_bank", bank_counts, args.bank_chains),
+                                      ("gmvc", top_counts, args.top_chains)):
+            for clock in sorted({clock for _, clock in counts}):
+                lengths = [count for (_, name), count in counts.items() if name == clock]
+                spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+                record(f"{clock} chains", level, f"{len(lengths)}, {min(lengths)} to {max(lengths)} flops", source,
+                       f"<= {CHAIN_LIMIT}", max(lengths) <= CHAIN_LIMIT)
+                record(f"{clock} chain length spread", level, f"{spread:.2f}%", source, f"<= {CHAIN_SPREAD_PCT:.0f}%",
+                       spread <= CHAIN_SPREAD_PCT)
+                longest = max(longest, max(lengths))
+        ports = len(top_counts) + len(BANK_CHAIN_BASE) * len(bank_counts)
+        record("scan_in and scan_out pairs", "gmvc", f"{ports}", f"{args.top_chains} and {args.bank_chains}",
+               f"<= {SCAN_PORT_LIMIT}", ports <= SCAN_PORT_LIMIT)
+        record("shift cycles per load", "both", f"{longest}, {longest / SHIFT_MHZ:.2f} us at {SHIFT_MHZ:.0f} MHz",
+               "longest chain", f"<= {CHAIN_LIMIT}", longest <= CHAIN_LIMIT)
+    except MeasureError as error:
+        problems.append(str(error))
 
     # Compare the clock latency of the levels, from flat timing
     for corner in args.corners.split():
