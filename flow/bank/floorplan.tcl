@@ -60,7 +60,7 @@ proc die_span {core_end step} {
     return [expr {$count * $step}]
 }
 
-# Count the spare groups in, one for each tile of the grid less the share that the SRAMs cover
+# Count the spare groups in, one for each tile of the grid
 set group_area [spare_group_area $spare_cells $spare_flop $spare_tie]
 set core_estimate [expr {($cell_area + $macro_area) / $target_utilization}]
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -74,8 +74,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set cut_rows [expr {int(ceil(($macro_height + 2 * [lindex $macro_halo 1]) / $row_height))}]
     set per_row [expr {1.5 + [to_um $core_w] / (2.0 * $tap_distance)}]
     set tap_count [expr {round($rows * $per_row) + $cut_rows}]
-    set tiles [expr {ceil([to_um $core_w] / $spare_pitch) * ceil([to_um $core_h] / $spare_pitch)}]
-    set groups [expr {round($tiles * (1.0 - $macro_area / ([to_um $core_w] * [to_um $core_h])))}]
+    set groups [expr {int(ceil([to_um $core_w] / $spare_pitch) * ceil([to_um $core_h] / $spare_pitch))}]
     set spare_area [expr {$groups * $group_area}]
     set core_estimate [expr {($cell_area + $spare_area + $macro_area + $tap_count * $tap_area) / $target_utilization}]
 }
