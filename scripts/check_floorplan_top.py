@@ -1,27 +1,27 @@
 #!/usr/bin/env python3
-"""Top-level floorplan check"""
+"""Top-level floorplan, scan and spare check"""
 
 import argparse
 import fnmatch
 import re
 import sys
 
+import check_floorplan as floorplan
+
 # DEF orientation of each placement name
 DEF_ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 TOLERANCE = 1e-3
+SETTINGS = ["bank_master", "channel_limit", "column_limit", "wall_setback", "signal_layers", "tap_master", "row_height",
+            "scan_chains", "synchronizer_first_stage", "spare_cells", "spare_flop", "spare_tie", "spare_pitch"]
+LISTS = ["bank_places", "sram_columns", "macro_halo", "south_pins", "north_pins", "west_pins", "cell_lefs"]
 
 
 def read_settings(path):
-    """Read the plain values and brace lists of a settings file."""
-    text = open(path).read()
-    values = {}
-    for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)", text, re.M):
-        value = match.group(2)
-        if value.startswith("{"):
-            values[match.group(1)] = value[1:-1].split()
-        else:
-            values[match.group(1)] = value
-    return values
+    """Source the settings and split the values that are lists."""
+    settings = floorplan.read_settings(path, SETTINGS + LISTS, ("TOP_NETLIST", "TOP_SDC", "BANK_LEF"))
+    for name in LISTS:
+        settings[name] = floorplan.tcl_words(settings[name])
+    return settings
 
 
 def read_lef_sizes(paths):
@@ -288,7 +288,40 @@ def main():
     high_wires = sorted(l for l in layout["routed_layers"] if layer_number(l) > 7)
     check(not high_wires, "no signal wire above M7" + (f" ({high_wires})" if high_wires else ""))
 
-    print(f"{checker.failures} failed" if checker.failures else "Floorplan targets met")
+    # Scan chains
+    print("Scan chains")
+    design = floorplan.read_def(args.def_file)
+    cell_sizes, directions = floorplan.read_lef_cells(settings["cell_lefs"] + args.lef)
+    connections = floorplan.Connections(design, directions)
+
+    def report(name, ok, detail):
+        check(ok, f"{name}: {detail}")
+
+    chains = floorplan.read_scan_chains(settings["scan_chains"])
+    sync_patterns = settings["synchronizer_first_stage"].split()
+    chained = floorplan.check_scan(report, connections, chains, sync_patterns)
+
+    # Spare cells over the spine and both channels, less the macros with their halos and the hard blockages
+    print("Spare cells")
+    rows = design["rows"]
+    core = [min(r[0] for r in rows) / dbu, min(r[1] for r in rows) / dbu,
+            max(r[2] for r in rows) / dbu, max(r[3] for r in rows) / dbu + float(settings["row_height"])]
+    area = [[west_wall, core[1], east_wall, core[3]]]
+    for side, (first, last) in (("west", (core[0], west_wall)), ("east", (east_wall, core[2]))):
+        area.append([first, banks["south-" + side]["y"] + bank_height, last, banks["north-" + side]["y"]])
+    excluded = [b["box"] for b in layout["blockages"] if not b["soft"]]
+    for c in components.values():
+        if c["master"] in sizes:
+            width, height = sizes[c["master"]]
+            left, bottom, right, top = c["halo"] or [halo[0], halo[1], halo[0], halo[1]]
+            excluded.append([c["x"] - left, c["y"] - bottom, c["x"] + width + right, c["y"] + height + top])
+    fillers = re.compile(r"(FILLER|DECAP|TAPCELL)")
+    tap_master = settings["tap_master"]
+    floorplan.check_spares(report, design, connections, floorplan.read_spare_settings(settings), chained, area,
+                           excluded, cell_sizes,
+                           lambda master: master in sizes or master == tap_master or bool(fillers.match(master)))
+
+    print(f"{checker.failures} failed" if checker.failures else "Floorplan, scan and spare targets met")
     return 1 if checker.failures else 0
 
 
