@@ -1,4 +1,4 @@
-# Scan simulation, flat timing, measurements and the four-state reset check
+# Scan simulation, flat timing, measurements, the four-state reset check and the floorplan faults
 
 CHECKS_DIR := build/scripts
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
@@ -133,3 +133,15 @@ $(CHECKS_DIR)/xcheck_netlist.pass: $(CHECKS_DIR)/xcheck_netlist.sum
 xcheck-netlist: $(CHECKS_DIR)/xcheck_netlist.pass
 
 xcheck: xcheck-rtl xcheck-netlist
+
+# Floorplan checks of both levels on bad copies of the placed layouts
+FAULTS_DIR := build/floorplan_faults
+
+.PHONY: floorplan-faults
+
+floorplan-faults: $(BANK_DIR)/3_place.def $(TOP_DIR)/3_place.def
+	@rm -rf $(FAULTS_DIR)
+	python3 tests/cases/floorplan_faults.py bank --def $(BANK_DIR)/3_place.def --settings $(BANK_FLOW)/settings.tcl \
+	  --netlist $(BANK_NETLIST) --out $(FAULTS_DIR)/bank
+	python3 tests/cases/floorplan_faults.py top --def $(TOP_DIR)/3_place.def --settings $(TOP_FLOW)/settings.tcl \
+	  --lef $(BANK_LEF) $(TOP_SRAM_LEFS) --out $(FAULTS_DIR)/top
