@@ -475,7 +475,7 @@ def check_spares(check, design, connections, spares, chained, area, excluded, si
             flop_faults.append("%s enabled by %s" % (flop, enable or "no port"))
         if flop not in chained:
             flop_faults.append("%s on no chain" % flop)
-    check("spare flops", flops and not flop_faults, "%d flops on %s, SE on %s and on a chain; %d faults%s"
+    check("spare flops", flops and not flop_faults, "%d flops, each wanted on %s, on %s and on a chain, %d faults%s"
           % (len(flops), SPARE_CLOCK, SCAN_ENABLE, len(flop_faults), ": " + examples(flop_faults) if flop_faults else ""))
 
     # Grid
@@ -605,7 +605,7 @@ def main():
 
     # Pins on the east edge, on the pin layers
     pin_layers = tcl_list(settings["pin_layers"])
-    ports = tcl_list(settings["functional_ports"]) + tcl_list(settings["control_ports"])
+    ports = tcl_list(settings["functional_ports"]) + tcl_list(settings["control_ports"]) + ["scan_in", "scan_out"]
     signal_pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
     astray = []
     for name, pin in signal_pins.items():
