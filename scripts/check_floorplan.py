@@ -29,9 +29,9 @@ SPARE_TIE_ROLE = "tie"
 # Room for the legaliser to move a spare group off its grid point (um)
 SPARE_ALLOWANCE = 2.0
 SAMPLE_STEP = 2.0
-# Cells that pass a clock or a scan enable on, and the input that they pass
+# Cells that pass a clock or a buffered net on, and the input that they pass
 CLOCK_PASSES = [(r"ICG", "CLK"), (r"(BUF|HB|INV|CKINV)", "A")]
-ENABLE_PASSES = [(r"(BUF|HB)", "A")]
+BUFFER_PASSES = [(r"(BUF|HB)", "A")]
 
 
 def read_settings(path, names, environment=("BANK_NETLIST", "BANK_SDC", "BANK_OUT")):
@@ -467,8 +467,8 @@ def check_spares(check, design, connections, spares, chained, area, excluded, si
     flop_faults = []
     flops = [members[flop_role] for _, members in sorted(groups.items()) if flop_role in members]
     for flop in flops:
-        clock = connections.source_port(connections.net_of.get((flop, "CLK")), CLOCK_PASSES)
-        enable = connections.source_port(connections.net_of.get((flop, "SE")), ENABLE_PASSES)
+        clock = connections.source_port(connections.net_of.get((flop, "CLK")), BUFFER_PASSES)
+        enable = connections.source_port(connections.net_of.get((flop, "SE")), BUFFER_PASSES)
         if clock != SPARE_CLOCK:
             flop_faults.append("%s clocked by %s" % (flop, clock or "no port"))
         if enable != SCAN_ENABLE:
