@@ -128,6 +128,64 @@ true, ``both_ways`` ended without a failure, and with ``reset_seen`` left out
 of the result port's qualification, ``clean`` failed on the completion before
 the first reset.
 
+Floorplan, scan and spare checks
+--------------------------------
+
+``make bank-check`` and ``make top-check`` hold each placed level to its
+floorplan and to the scan and spare targets of release 1.2.  Both read the
+level's flow settings, and a setting that they need and do not find stops
+them.  Each chain is traced in the placed DEF from ``scan_in[i]`` through
+buffers and inverters to every flop's ``SI`` and on from its ``QN``, until it
+reaches ``scan_out[i]``.  The clock of each flop is traced from its ``CLK``
+pin back through clock gates, buffers and inverters to a port.  The checks
+below are shared by both levels.
+
+=================  ===========================================================
+Check              Target
+=================  ===========================================================
+``chain N``        the chain runs from ``scan_in[N]`` to ``scan_out[N]`` with
+                   no hop that inverts
+``chain length``   at most 1,100 flops in every chain, spare flops included
+``chain balance``  the chains of one clock differ by at most 2% of the longest
+``chain clocks``   every flop on a chain is clocked from that chain's clock
+``chain ends``     no chain ends on a synchronizer's first stage
+``chains``         every scan flop of the level is on exactly one chain
+``spare groups``   every group ``spare_gNNN_*`` holds each role of the
+                   settings once, with its master, and at least one group
+                   exists
+``spare ties``     every spare gate input and the spare flop's ``D`` are on
+                   the output net of the group's own tie cell
+``spare outputs``  no spare gate output is connected
+``spare flops``    the spare flop's ``CLK`` and ``SE`` come from ``clk`` and
+                   ``scan_en`` through buffers alone, and it is on a chain
+``spare grid``     every point of the standard-cell area, sampled every 2 um,
+                   lies within half the diagonal of a ``spare_pitch`` square
+                   plus 2 um of a group centre
+``spare share``    reported only: the groups, and the spare cells' share of
+                   the level's cells and cell area
+=================  ===========================================================
+
+The standard-cell area is the bank's core, and the top's spine and its two
+channels between the partitions, less every macro with its halo and every hard
+placement blockage.  A group centre is the middle of the box around the
+group's cells, and the 2 um allow for the legalizer moving a group off its
+grid point.  Taps, fillers and macros do not count as cells in the share.
+
+``make floorplan-faults`` shows each of these checks failing.  It runs both
+levels' checks on their placed layouts, then on a bad copy of the layout for
+each check and on two bad copies of the settings (Test cases, section Bad
+layouts for the floorplan checks).  Each bad copy must fail exactly the checks
+that it was made for.  A check that already fails on the clean layout cannot
+be shown this way, and the target then fails.
+
+The first placed layouts of release 1.2 met every chain and spare target of
+both levels but the spare grid, whose farthest point lay 16.41 um from a group
+centre in the bank (limit 16.14 um) and 94.59 um in the top (limit 23.21 um),
+because the top's groups stop south of the SRAM columns.  The other ten bad
+layouts and both bad settings failed as expected at both levels.  The grid
+fault was shown on the bank's layout with ``spare_pitch`` raised to 21.0 um
+in a copy of the settings.
+
 Results
 -------
 
