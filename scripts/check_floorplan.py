@@ -475,7 +475,7 @@ def check_spares(check, design, connections, spares, chained, area, excluded, si
             flop_faults.append("%s enabled by %s" % (flop, enable or "no port"))
         if flop not in chained:
             flop_faults.append("%s on no chain" % flop)
-    check("spare flops", flops and not flop_faults, "%d flops, each wanted on %s, on %s and on a chain, %d faults%s"
+    check("spare flops", flops and not flop_faults, "%d flops with CLK from %s, SE from %s and a place on a chain, %d faults%s"
           % (len(flops), SPARE_CLOCK, SCAN_ENABLE, len(flop_faults), ": " + examples(flop_faults) if flop_faults else ""))
 
     # Grid
