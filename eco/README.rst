@@ -1,0 +1,66 @@
+ECO edit lists
+==============
+
+An edit list changes the wiring of the routed bank partition and nothing else.
+``make eco-bank ECO_EDITS=eco/NAME.edits ECO_OUT=build/NAME`` copies the final
+files of ``ECO_START`` (by default ``build/gmvc_bank``) into ``ECO_OUT/start``,
+makes the edits on that copy, routes the changed nets again and writes a new
+``6_final.odb``, ``.def``, ``.v``, ``.gds`` and ``.spef`` into ``ECO_OUT``.
+The start folder itself is never written.  No cell is added, removed or moved,
+so new logic must come from the spare cells (``spare_gNNN_ROLE``) that the
+placement stage leaves in groups across the core.
+
+``make eco-bank-spares ECO_OUT=build/NAME`` lists each spare group with its
+free inverters and up to five nets beside it (8 um or less from the group)
+that have at least ``ECO_MIN_SLACK`` ps of setup slack at the slow corner
+(100 by default) and positive hold slack at the fast one, in
+``ECO_OUT/reports/eco_spares.rpt``.
+
+Format
+------
+
+One edit a line.  ``#`` starts a comment.  Names are written as the routed
+database spells them, escapes included, and words are split at white space.
+
+=================================================  ==========================================
+Edit                                               Effect
+=================================================  ==========================================
+``insert_inverter_pair NET SPARE_A SPARE_B``       NET's driver feeds SPARE_A, SPARE_A feeds
+                                                   SPARE_B, and SPARE_B drives every load of
+                                                   NET
+``insert_inverter_pair NET SPARE_A SPARE_B I/P``   as above, for the one load pin ``I/P``
+``connect INST PIN NET``                           moves the pin from its net onto NET
+``disconnect INST PIN``                            leaves the pin on no net
+``net NAME``                                       creates an empty net
+``reroute NET``                                    routes NET again although its pins stay
+=================================================  ==========================================
+
+An inverter pair takes two spare inverters whose inputs are still on their tie
+cell and whose outputs drive nothing.  The new nets are named after the
+inverter that drives them (``SPARE_A_y``, ``SPARE_B_y``).  A net that reaches
+a port, or that is not a plain signal net, is refused.  Every instance that an
+edit touches loses its dont_touch mark.
+
+The stage removes the wires of every net whose pins changed, among them the
+spares' tie nets, and routes them again in an incremental global route and a
+detailed route.  If the detailed route stops on nets that no edit touched
+(a pin without an access point), add a ``reroute`` line for each of them and
+run the stage again.
+
+Checks and reports
+------------------
+
+The stage stops with an error on a wrong name, a spare in use, any router
+violation left, or any cell whose master, place or orientation differs from
+the start.  ``ECO_OUT/reports/eco_nets.rpt`` gives, for every edit line, the
+worst setup slack at the slow corner and hold slack at the fast corner through
+its pins before and after the edit.  The "before" figures come from the
+start's SPEF, or from ``ECO_SPEF`` if given; the "after" figures come from the
+extraction of the edited layout.  ``eco_summary.txt`` holds the design's
+figures in the flow's form.
+
+Sign-off of an ECO runs with ``signoff/gmvc_bank_eco.toml``, whose ``eco``
+variable names ``ECO_OUT``, and whose ``[frozen]`` table holds the base layers
+to the start copy::
+
+    signoff run signoff/gmvc_bank_eco.toml -D eco=build/NAME --only routing,equiv,rtl,frozen --out build/so-NAME
