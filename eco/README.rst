@@ -56,8 +56,9 @@ the start.  ``ECO_OUT/reports/eco_nets.rpt`` gives, for every edit line, the
 worst setup slack at the slow corner and hold slack at the fast corner through
 its pins before and after the edit.  The "before" figures come from the
 start's SPEF, or from ``ECO_SPEF`` if given; the "after" figures come from the
-extraction of the edited layout.  ``eco_summary.txt`` holds the design's
-figures in the flow's form.
+extraction of the edited layout.  ``eco_start_summary.txt`` and
+``eco_summary.txt`` hold the design's figures before and after, in the flow's
+form.
 
 Sign-off of an ECO runs with ``signoff/gmvc_bank_eco.toml``, whose ``eco``
 variable names ``ECO_OUT``, and whose ``[frozen]`` table holds the base layers

@@ -186,7 +186,8 @@ while {[gets $handle line] >= 0} {
 close $handle
 puts "eco: [llength $edits] edits in $edits_file"
 
-# Measure each edit's pins before any edit
+# Measure the start and each edit's pins before any edit
+stage_summary eco_start eco_start {slow fast}
 set touched {}
 set measured {}
 foreach edit $edits {
