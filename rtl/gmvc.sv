@@ -23,10 +23,15 @@ module gmvc (
   input  logic [23:0]  ring_in,
   output logic [23:0]  ring_out,
 
+  // scan
+  // Chains 0 to 9 take the top's own clk flops and chain 10 its ring_clk flops, and bank b takes
+  // chains 11 + 5b to 15 + 5b in the bank's order. Each chain is kept at 1,100 flops or fewer to
+  // cut the test time, because the longest chain of release 1.1 held 9,752 flops and took 97.5 us
+  // a load at a 100 MHz shift.
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [9:0]   scan_in,
-  output logic [9:0]   scan_out
+  input  logic [30:0]  scan_in,
+  output logic [30:0]  scan_out
 );
 
   // Synchronize both resets
@@ -290,8 +295,8 @@ module gmvc (
     .ring_out   (ring_link[1]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[3:2]),
-    .scan_out   (scan_out[3:2])
+    .scan_in    (scan_in[15:11]),
+    .scan_out   (scan_out[15:11])
   );
 
   gmvc_bank u_bank1 (
@@ -322,8 +327,8 @@ module gmvc (
     .ring_out   (ring_link[2]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[5:4]),
-    .scan_out   (scan_out[5:4])
+    .scan_in    (scan_in[20:16]),
+    .scan_out   (scan_out[20:16])
   );
 
   gmvc_bank u_bank2 (
@@ -354,8 +359,8 @@ module gmvc (
     .ring_out   (ring_link[3]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[7:6]),
-    .scan_out   (scan_out[7:6])
+    .scan_in    (scan_in[25:21]),
+    .scan_out   (scan_out[25:21])
   );
 
   gmvc_bank u_bank3 (
@@ -386,8 +391,8 @@ module gmvc (
     .ring_out   (ring_link[4]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[9:8]),
-    .scan_out   (scan_out[9:8])
+    .scan_in    (scan_in[30:26]),
+    .scan_out   (scan_out[30:26])
   );
 
   // Hold ring_out at 0 from the moment ring_rst_n falls
@@ -406,10 +411,10 @@ module gmvc (
   assign ring_out = ring_link[4] & {24{ring_open}};
 
   // Top chains are stitched into the netlist after placement
-  assign scan_out[1:0] = 2'b00;
+  assign scan_out[10:0] = 11'b0;
 
   // Tie off inputs that nothing reads
   logic unused_inputs;
-  assign unused_inputs = &{1'b0, scan_in[1:0], req_data[127:64], node_inject};
+  assign unused_inputs = &{1'b0, scan_in[10:0], req_data[127:64], node_inject};
 
 endmodule

@@ -40,10 +40,13 @@ module gmvc_bank #(
   output logic [23:0]  ring_out,
 
   // scan
+  // Chains 0 to 3 take the clk flops and chain 4 the ring_clk flops. Each chain is kept at 1,100
+  // flops or fewer to cut the test time, because the longest chain of release 1.1 held 9,752 flops
+  // and took 97.5 us a load at a 100 MHz shift.
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [1:0]   scan_in,
-  output logic [1:0]   scan_out
+  input  logic [4:0]   scan_in,
+  output logic [4:0]   scan_out
 );
 
   // Pin registers
@@ -283,7 +286,7 @@ module gmvc_bank #(
   );
 
   // Scan chains are stitched into the netlist after placement
-  assign scan_out = 2'b00;
+  assign scan_out = 5'b0;
 
   logic unused_scan;
   assign unused_scan = &{1'b0, scan_mode, scan_in};
