@@ -26,8 +26,8 @@ module gmvc_tb;
   logic [23:0]  ring_out;
   logic         scan_en;
   logic         scan_mode;
-  logic [9:0]   scan_in;
-  logic [9:0]   scan_out;
+  logic [30:0]  scan_in;
+  logic [30:0]  scan_out;
 
   gmvc dut (
     .clk        (clk),

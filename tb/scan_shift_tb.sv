@@ -4,7 +4,7 @@
 
 module scan_shift_tb;
 
-  parameter int CHAINS = 2;
+  parameter int CHAINS = 5;
   // Random bits shifted through every chain after the walking one
   parameter int RANDOM_BITS = 256;
   // Zeros between the walking one and the random bits
