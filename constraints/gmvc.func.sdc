@@ -53,20 +53,32 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in*]
 set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
-# Scan chains, even ones on clk and odd ones on ring_clk
-# The clk chains take the intersection unit's 400 ps in functional mode, because the scan pins sit beside its ports.
-set core_scan_in [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8]}]
-set ring_scan_in [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[9]}]
-set ring_scan_out [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[9]}]
-set_input_delay {*}$core -max 400 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 400 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$ring -max 4000 $ring_scan_in
-set_input_delay {*}$ring -min 0 $ring_scan_in
-set_output_delay {*}$ring -max 4000 $ring_scan_out
-set_output_delay {*}$ring -min 0 $ring_scan_out
+# Scan chains by clock
+# The top's own chains are bits 0 to 10 and each bank's five follow, so the ring_clk chains are
+# 10, 15, 20, 25 and 30. The clk chains take the intersection unit's 400 ps in functional mode,
+# because the scan pins sit beside its ports.
+set core_chains {0 1 2 3 4 5 6 7 8 9 11 12 13 14 16 17 18 19 21 22 23 24 26 27 28 29}
+set ring_chains {10 15 20 25 30}
+set core_scan_in {}
+set core_scan_out {}
+foreach chain $core_chains {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set ring_scan_in {}
+set ring_scan_out {}
+foreach chain $ring_chains {
+  lappend ring_scan_in "scan_in\[$chain\]"
+  lappend ring_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 400 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 400 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring -max 4000 [get_ports $ring_scan_in]
+set_input_delay {*}$ring -min 0 [get_ports $ring_scan_in]
+set_output_delay {*}$ring -max 4000 [get_ports $ring_scan_out]
+set_output_delay {*}$ring -min 0 [get_ports $ring_scan_out]
 
 # Asynchronous resets
 # rst_n must reach its synchronizer and the scan bypass within one core period.

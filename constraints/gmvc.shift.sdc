@@ -32,18 +32,36 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# Scan chains by clock
+# The top's own chains are bits 0 to 10 and each bank's five follow, so the ring_clk chains are
+# 10, 15, 20, 25 and 30.
+set core_chains {0 1 2 3 4 5 6 7 8 9 11 12 13 14 16 17 18 19 21 22 23 24 26 27 28 29}
+set ring_chains {10 15 20 25 30}
+set core_scan_in {}
+set core_scan_out {}
+foreach chain $core_chains {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set ring_scan_in {}
+set ring_scan_out {}
+foreach chain $ring_chains {
+  lappend ring_scan_in "scan_in\[$chain\]"
+  lappend ring_scan_out "scan_out\[$chain\]"
+}
+
 # Core-clock ports
 # Every port gets 40% of the shift period outside the block.
-set core_in [get_ports {req_valid req_data* rsp_ready ld_valid ld_op* ld_addr* ld_data* scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8]}]
-set core_out [get_ports {req_ready rsp_valid rsp_data* ld_ready scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8]}]
+set core_in [get_ports [concat {req_valid req_data* rsp_ready ld_valid ld_op* ld_addr* ld_data*} $core_scan_in]]
+set core_out [get_ports [concat {req_ready rsp_valid rsp_data* ld_ready} $core_scan_out]]
 set_input_delay {*}$core -max 4000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # Ring-clock ports
-set ring_in_ports [get_ports {ring_in* scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[9]}]
-set ring_out_ports [get_ports {ring_out* scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[9]}]
+set ring_in_ports [get_ports [concat {ring_in*} $ring_scan_in]]
+set ring_out_ports [get_ports [concat {ring_out*} $ring_scan_out]]
 set_input_delay {*}$ring -max 4000 $ring_in_ports
 set_input_delay {*}$ring -min 0 $ring_in_ports
 set_output_delay {*}$ring -max 4000 $ring_out_ports

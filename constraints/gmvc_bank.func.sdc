@@ -56,16 +56,18 @@ set_input_delay {*}$ring -min 0 $ring_in_ports
 set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
-# Scan chains, one for each clock
-# The clk chain's ports get the lookup budget, since the top wires them across the same channel.
-set_input_delay {*}$core -max 550 [get_ports {scan_in[0]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$core -max 550 [get_ports {scan_out[0]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
-set_input_delay {*}$ring -max 4000 [get_ports {scan_in[1]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[1]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[1]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
+# Scan chains, 0 to 3 on clk and 4 on ring_clk
+# The clk chains' ports get the lookup budget, since the top wires them across the same channel.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$core -max 550 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 550 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$ring -max 4000 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]
+set_output_delay {*}$ring -max 4000 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 
 # Crossings between clk and ring_clk
 # Synchronizer inputs and handshake-held data settle within one core period, well before two synchronizer stages release them.

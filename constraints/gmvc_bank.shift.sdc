@@ -33,16 +33,16 @@ set ring [at_mean_arrival ring_clk]
 
 # Core-clock ports
 # Every port gets 40% of the shift period outside the bank.
-set core_in [get_ports {lk_valid lk_key* lk_fill* lk_slot* lk_vtx* fl_valid fl_record* ms_credit rst_n scan_in[0]}]
-set core_out [get_ports {lk_credit rs_* ms_valid ms_mshr* ms_key* ms_fill* scan_out[0]}]
+set core_in [get_ports {lk_valid lk_key* lk_fill* lk_slot* lk_vtx* fl_valid fl_record* ms_credit rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_out [get_ports {lk_credit rs_* ms_valid ms_mshr* ms_key* ms_fill* scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$core -max 4000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 
 # Ring-clock ports
-set ring_in_ports [get_ports {ring_in* ring_rst_n scan_in[1]}]
-set ring_out_ports [get_ports {ring_out* scan_out[1]}]
+set ring_in_ports [get_ports {ring_in* ring_rst_n scan_in[4]}]
+set ring_out_ports [get_ports {ring_out* scan_out[4]}]
 set_input_delay {*}$ring -max 4000 $ring_in_ports
 set_input_delay {*}$ring -min 0 $ring_in_ports
 set_output_delay {*}$ring -max 4000 $ring_out_ports
