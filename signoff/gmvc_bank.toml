@@ -13,13 +13,14 @@ gds = "build/gmvc_bank/6_final.gds"
 
 # Partition budgets. Every port is registered on both sides, so one set holds in all four placements.
 [[timing.port]]
-name = ["lk_*", "rs_*", "ms_*", "fl_*", "rst_n", "scan_in[0]", "scan_out[0]"]
+name = ["lk_*", "rs_*", "ms_*", "fl_*", "rst_n", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]",
+        "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 modes = ["func"]
 input_ns = [0.0, 0.550]
 output_ns = [0.0, 0.550]
 
 [[timing.port]]
-name = ["ring_*", "scan_in[1]", "scan_out[1]"]
+name = ["ring_*", "scan_in[4]", "scan_out[4]"]
 modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
