@@ -24,6 +24,7 @@ KIT_MODELS = [
 SEQ_MODELS = ROOT / "tb/cells/asap7_seq.v"
 MACRO_MODELS = ROOT / "tb/macros"
 BENCH = ROOT / "tb/scan_shift_tb.sv"
+SHIFT_PERIOD_NS = 10
 CELL_NAME = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICGx\d+(p\d+)?(DC)?$")
 
@@ -255,14 +256,23 @@ def read_models(paths):
     return models
 
 
+class ChainList:
+    def __init__(self, path):
+        self.path = path
+        self.order = {}
+        self.clocks = {}
+
+
 def read_chain_lists(entries, top):
-    """Read the flop order of each chain, by module."""
+    """Read the flop order of each chain, and its clock where the list gives one, by module."""
     lists = {}
     for entry in entries:
         module, _, path = entry.rpartition("=")
         module = module or top
+        if module in lists:
+            raise NetlistError(f"two chain lists are given for {module}")
         print(f"scan_shift: reading the chains of {module} from {path}")
-        chains = lists.setdefault(module, {})
+        listed = lists[module] = ChainList(path)
         try:
             lines = Path(path).read_text().splitlines()
         except OSError as error:
@@ -273,11 +283,54 @@ def read_chain_lists(entries, top):
                 continue
             if len(fields) not in (2, 3) or not fields[0].isdigit():
                 raise NetlistError(f"{path}:{number}: cannot read {line!r}")
+            chain = int(fields[0])
+            if len(fields) == 3:
+                clock = listed.clocks.setdefault(chain, fields[1])
+                if clock != fields[1]:
+                    raise NetlistError(f"{path}:{number}: chain {chain} is on {fields[1]} here and on {clock} above")
             # Placement writes the flop names as the database holds them, with escaped brackets.
-            chains.setdefault(int(fields[0]), []).append(fields[-1].replace("\\", ""))
-        if not chains:
+            listed.order.setdefault(chain, []).append(fields[-1].replace("\\", ""))
+        if not listed.order:
             raise NetlistError(f"{path} lists no chain")
     return lists
+
+
+def natural_key(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def chain_owners(module, modules):
+    """Return the number of a level's own chains and the owner of each of its chains.
+
+    The level's own chains come first.  Each hardened block instance follows with all of its
+    chains in the block's order, and the instances follow in the order of their names, so bank
+    chain c of u_bankb is chain own + 5b + c of the top.  An owner is None for an own chain, else
+    the block instance, its module and its chain."""
+    if "scan_out" not in module.ports or "scan_in" not in module.ports:
+        raise NetlistError(f"{module.name} has no scan_in or scan_out port")
+    blocks = sorted((instance for instance in module.instances if instance.cell in modules),
+                    key=lambda instance: natural_key(instance.name))
+    total = len(module.bits("scan_out"))
+    inner_counts = []
+    for block in blocks:
+        child = modules[block.cell]
+        if "scan_out" not in child.ports:
+            raise NetlistError(f"block {block.name} ({block.cell}) has no scan_out port")
+        inner_counts.append(len(child.bits("scan_out")))
+    own = total - sum(inner_counts)
+    if own < 0:
+        raise NetlistError(f"{module.name} has {total} scan outputs, fewer than its blocks' {sum(inner_counts)} chains")
+    owners = {chain: None for chain in range(own)}
+    chain = own
+    for block, count in zip(blocks, inner_counts):
+        for inner in range(count):
+            owners[chain] = (block.name, block.cell, inner)
+            chain += 1
+    return own, owners
+
+
+def owner_name(owner, level):
+    return f"{level}'s own" if owner is None else f"{owner[0]} chain {owner[2]}"
 
 
 class Tracer:
@@ -385,6 +438,7 @@ class Tracer:
         drivers = self.driver_map(module)
         flops = []
         own = []
+        passes = []
         inversions = 0
         bit = out_bit
         seen = set()
@@ -403,7 +457,9 @@ class Tracer:
             _, instance, pin, position = driver
             if instance.cell in self.modules:
                 child = self.modules[instance.cell]
-                start, inner, inner_inversions = self.segment(child, self.child_bit(instance, pin, position))
+                child_out = self.child_bit(instance, pin, position)
+                start, inner, inner_inversions, _ = self.segment(child, child_out)
+                passes.append((instance.name, instance.cell, child_out[1]))
                 for path, edge, source, inverted in reversed(inner):
                     parent_source, more = self.clock(module, self.parent_bit(instance, source), f"{instance.name}/{path}")
                     flops.append((f"{instance.name}/{path}", edge, parent_source, inverted ^ more))
@@ -417,7 +473,7 @@ class Tracer:
             elif family in ("rise_flop", "fall_flop") and pin == "QN":
                 source, inverted = self.clock(module, instance.pins["CLK"][0], instance.name)
                 flops.append((instance.name, family, source, inverted))
-                own.append(instance.name)
+                own.append((instance.name, source))
                 inversions += 1
                 bit = instance.pins["SI"][0]
             else:
@@ -425,20 +481,27 @@ class Tracer:
                                    f"{instance.name} ({instance.cell}, pin {pin})")
         flops.reverse()
         own.reverse()
+        passes.reverse()
         self.check_list(module, out_bit, bit, own)
-        result = (bit, flops, inversions)
+        result = (bit, flops, inversions, passes)
         self.segments[key] = result
         return result
 
     def check_list(self, module, out_bit, in_bit, own):
-        """Hold the module's own flops on a chain to the order that placement wrote."""
+        """Hold the module's own flops on a chain to the order and the clock that placement wrote."""
         name, chain = out_bit
         if name != "scan_out" or in_bit != ("scan_in", chain):
             raise NetlistError(f"{module.name}: {bit_name(out_bit)} leads back to {bit_name(in_bit)}, not scan_in[{chain}]")
         listed = self.chain_lists.get(module.name)
         if listed is None:
             return
-        expected = listed.get(chain, [])
+        clock = listed.clocks.get(chain)
+        for flop, source in own:
+            if clock is not None and bit_name(source) != clock:
+                raise NetlistError(f"{module.name} chain {chain}: {flop} is clocked from {bit_name(source)}, "
+                                   f"and the chain list puts the chain on {clock}")
+        own = [flop for flop, _ in own]
+        expected = listed.order.get(chain, [])
         if own == expected:
             return
         for position, (found, wanted) in enumerate(zip(own, expected)):
@@ -579,9 +642,15 @@ def main():
         if args.top not in modules:
             raise NetlistError(f"no netlist defines {args.top}")
         chain_lists = read_chain_lists(args.chains, args.top)
-        for name in chain_lists:
+        if args.top not in chain_lists:
+            raise NetlistError(f"no chain list is given for {args.top}")
+        for name, listed in chain_lists.items():
             if name not in modules:
                 raise NetlistError(f"a chain list is given for {name}, which no netlist defines")
+            own, _ = chain_owners(modules[name], modules)
+            strays = sorted(set(listed.order) - set(range(own)))
+            if strays:
+                raise NetlistError(f"{listed.path} lists chain {strays[0]}, and {name} has only its own chains 0 to {own - 1}")
         kit_files = [STDCELL / name for name in KIT_MODELS]
         macro_files = sorted(MACRO_MODELS.glob("*.v"))
         for path in kit_files + [SEQ_MODELS, BENCH] + macro_files:
@@ -591,26 +660,55 @@ def main():
         macro_models = read_models(macro_files)
         models.update(macro_models)
 
-        # Trace every chain of the level
+        # Map the level's chains to itself and to its blocks
         top = modules[args.top]
-        if "scan_out" not in top.ports or "scan_in" not in top.ports:
-            raise NetlistError(f"{args.top} has no scan_in or scan_out port")
+        own, owners = chain_owners(top, modules)
+        print(f"scan_shift: {args.top}: {len(owners)} chains, {own} of them its own")
+        for chain in range(own, len(owners)):
+            name, cell, inner = owners[chain]
+            if inner == 0:
+                last = chain + len(modules[cell].bits("scan_out")) - 1
+                print(f"scan_shift: {name} ({cell}) on scan_in[{last}:{chain}] and scan_out[{last}:{chain}]")
+
+        # Trace every chain of the level
         tracer = Tracer(modules, models, chain_lists)
         chains = []
+        groups = {}
         for out_bit in sorted(top.bits("scan_out"), key=lambda bit: bit[1]):
-            _, flops, inversions = tracer.segment(top, out_bit)
+            _, flops, inversions, passes = tracer.segment(top, out_bit)
             chain = out_bit[1]
+            owner = owners[chain]
+            if passes != ([] if owner is None else [owner]):
+                found = ", ".join(f"{name} chain {inner}" for name, _, inner in passes) or "no block"
+                raise NetlistError(f"chain {chain} is for {owner_name(owner, args.top)} flops, and it runs through {found}")
             if not flops:
                 raise NetlistError(f"chain {chain} holds no flop")
             clocks = sorted({bit_name(source) + ("(inverted)" if inverted else "") for _, _, source, inverted in flops})
             cycles = shift_cycles(flops)
             invert = inversions % 2
             chains.append((chain, cycles, invert))
-            print(f"scan_shift: chain {chain}: {len(flops)} flops on {', '.join(clocks)}, "
+            label = args.top if owner is None else f"{owner[0]} chain {owner[2]}"
+            print(f"scan_shift: chain {chain} ({label}): {len(flops)} flops on {', '.join(clocks)}, "
                   f"{inversions} inverting cells, {cycles} cycles, {'inverts' if invert else 'keeps polarity'}")
-            for name in set(source for _, _, source, _ in flops):
-                if name[0] not in ("clk", "ring_clk"):
-                    raise NetlistError(f"chain {chain} has flops clocked from {bit_name(name)}, which the bench does not run")
+            domains = sorted({bit_name(source) for _, _, source, _ in flops})
+            for name in domains:
+                if name not in ("clk", "ring_clk"):
+                    raise NetlistError(f"chain {chain} has flops clocked from {name}, which the bench does not run")
+            if len(domains) > 1:
+                raise NetlistError(f"chain {chain} mixes flops of {' and '.join(domains)}")
+            level = args.top if owner is None else owner[1]
+            groups.setdefault((level, domains[0]), []).append(len(flops))
+
+        # Sum up each clock of each level
+        # The spread is the gap between the longest and the shortest chain, as a share of the longest.
+        print("scan_shift: level       clock     chains  longest  shortest  spread")
+        for (level, clock), lengths in groups.items():
+            longest = max(lengths)
+            shortest = min(lengths)
+            spread = 100.0 * (longest - shortest) / longest
+            print(f"scan_shift: {level:<10}  {clock:<8}  {len(lengths):>6}  {longest:>7,}  {shortest:>8,}  {spread:>5.1f}%")
+        load = max(cycles for _, cycles, _ in chains)
+        print(f"scan_shift: {load:,} cycles per load, {load * SHIFT_PERIOD_NS / 1000:.2f} us at the {SHIFT_PERIOD_NS} ns shift clock")
 
         # Write the cell models and the chain table
         if out.exists():
@@ -659,7 +757,7 @@ def main():
     except NetlistError as error:
         print(f"scan_shift: FAIL, {error}")
         return 1
-    print(f"scan_shift: {args.top}: {len(chains)} chains shifted, PASS")
+    print(f"scan_shift: {args.top}: {len(chains)} chains shifted, {load:,} cycles per load, PASS")
     return 0
 
 
