@@ -38,8 +38,8 @@ Port               Dir    Bits  Clock       Meaning
 ``ring_out``       out    24    ring_clk    ring frame out
 ``scan_en``        in     1                 scan shift enable
 ``scan_mode``      in     1                 scan test mode (reset synchronizers bypassed)
-``scan_in``        in     10                one bit a chain
-``scan_out``       out    10                one bit a chain
+``scan_in``        in     31                one bit a chain (see Scan)
+``scan_out``       out    31                one bit a chain (see Scan)
 =================  =====  ====  ==========  ==================================================
 
 In functional operation ``scan_en`` and ``scan_mode`` are held low.
@@ -489,16 +489,51 @@ Scan
 ----
 
 Shift mode holds ``scan_en`` and ``scan_mode`` high, with both clocks at
-10 ns.  There are ten chains, kept apart by clock domain and by level.
+10 ns.  There are 31 chains, kept apart by clock domain and by level.  Bit n
+of ``scan_in`` enters the chain that leaves at bit n of ``scan_out``.  The top
+has ten ``clk`` chains and one ``ring_clk`` chain of its own, on bits 0 to 10.
+Each bank has four ``clk`` chains and one ``ring_clk`` chain, numbered 0 to 4
+inside the partition, and bank b takes bits 11 + 5b to 15 + 5b in that order.
 
-========  =========================
-Chain     Registers
-========  =========================
-0         top, ``clk``
-1         top, ``ring_clk``
-2 + 2b    bank b, ``clk``
-3 + 2b    bank b, ``ring_clk``
-========  =========================
+=====  ===========  ============  =====
+Bit    Level        Clock         Chain
+=====  ===========  ============  =====
+0      top          ``clk``       0
+1      top          ``clk``       1
+2      top          ``clk``       2
+3      top          ``clk``       3
+4      top          ``clk``       4
+5      top          ``clk``       5
+6      top          ``clk``       6
+7      top          ``clk``       7
+8      top          ``clk``       8
+9      top          ``clk``       9
+10     top          ``ring_clk``  10
+11     ``u_bank0``  ``clk``       0
+12     ``u_bank0``  ``clk``       1
+13     ``u_bank0``  ``clk``       2
+14     ``u_bank0``  ``clk``       3
+15     ``u_bank0``  ``ring_clk``  4
+16     ``u_bank1``  ``clk``       0
+17     ``u_bank1``  ``clk``       1
+18     ``u_bank1``  ``clk``       2
+19     ``u_bank1``  ``clk``       3
+20     ``u_bank1``  ``ring_clk``  4
+21     ``u_bank2``  ``clk``       0
+22     ``u_bank2``  ``clk``       1
+23     ``u_bank2``  ``clk``       2
+24     ``u_bank2``  ``clk``       3
+25     ``u_bank2``  ``ring_clk``  4
+26     ``u_bank3``  ``clk``       0
+27     ``u_bank3``  ``clk``       1
+28     ``u_bank3``  ``clk``       2
+29     ``u_bank3``  ``clk``       3
+30     ``u_bank3``  ``ring_clk``  4
+=====  ===========  ============  =====
+
+The layout must keep every chain at 1,100 flops or fewer, so that a load takes
+at most 1,100 shift cycles (11 us at 10 ns), and the chains of one clock in one
+level within 2% of each other in length.
 
 Scan flops hold the complement of the functional value on their outputs, so a
 chain shifts an inverted copy for each odd number of cells.
@@ -539,8 +574,8 @@ Port            Bits  Dir    Meaning
 ``ring_out``    24    out    ring frame to the next node
 ``scan_en``     1     in     scan shift enable
 ``scan_mode``   1     in     scan test mode
-``scan_in``     2     in     chain 0 ``clk``, chain 1 ``ring_clk``
-``scan_out``    2     out    chain 0 ``clk``, chain 1 ``ring_clk``
+``scan_in``     5     in     chains 0 to 3 ``clk``, chain 4 ``ring_clk``
+``scan_out``    5     out    chains 0 to 3 ``clk``, chain 4 ``ring_clk``
 ==============  ====  =====  =====================================================
 
 The fill context, formed at the intake, carries what the fill server needs:
