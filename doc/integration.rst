@@ -25,17 +25,19 @@ south  ``req_*``, ``rsp_*``                              332     under the spine
 north  ``ld_*``                                          141     over the spine, 2 um in from
                                                                  each spine wall
 west   ``ring_clk``                                      1       middle of the west channel, M4
-west   ``ring_in``, ``ring_out``, ``rst_n``,             72      west channel, 1 um clear of each
+west   ``ring_in``, ``ring_out``, ``rst_n``,             114     west channel, 1 um clear of each
        ``ring_rst_n``, ``scan_*``                                partition
 =====  ================================================  ======  ==================================
 
-The partition's 693 pins all lie on the east edge of the drawn master (R0).
+The partition's 699 pins all lie on the east edge of the drawn master (R0).
 The 636 functional pins (``clk``, ``lk_``, ``rs_``, ``ms_``, ``fl_``) run down
-from 1 um below the north corner, with ``clk`` first.  After a 2 um gap the 57
+from 1 um below the north corner, with ``clk`` first.  After a 2 um gap the 63
 ring, reset and scan pins follow.  Pins use every other M4 track and both
 partition tracks of each M6 group.  In the partition's floorplan at
-``MSHR_COUNT`` 12 (run S2) the functional pins span y 103.256 to 70.304 um and
-the others end at y 65.280 um.
+``MSHR_COUNT`` 12 (run S2) the functional pins span y 103.256 to 70.304 um.
+The other pins ended at y 65.280 um in that floorplan, which still had release
+1.1's four scan data pins, so the six pins added in release 1.2 move that end
+further south.
 
 Placing the partition
 ---------------------
@@ -101,6 +103,33 @@ top pipelines and times like data, so never drive them from an asynchronous
 source.  What each reset does at the ports, in mid-traffic as well, is in the
 interface specification (sections Resets and Where requests meet).
 
+Scan
+----
+
+Release 1.2 splits the scan chains, so its port list is not pin-compatible with
+release 1.1.  ``scan_in`` and ``scan_out`` grow from 10 to 31 bits at the top
+and from 2 to 5 bits at the partition, and every chain moves to other bits.
+The longest chain of release 1.1, the top's ``clk`` chain, held 9,752 flops,
+which took 97.5 us a load at the 10 ns shift clock.  Release 1.2 keeps every
+chain at 1,100 flops or fewer (11 us a load).  Each bit of both levels is
+listed in the interface specification (section Scan).
+
+==========================  ================  ====================
+Chains                      Release 1.1 bits  Release 1.2 bits
+==========================  ================  ====================
+top, ``clk``                0                 0 to 9
+top, ``ring_clk``           1                 10
+bank b, ``clk``             2 + 2b            11 + 5b to 14 + 5b
+bank b, ``ring_clk``        3 + 2b            15 + 5b
+partition, ``clk``          0                 0 to 3
+partition, ``ring_clk``     1                 4
+==========================  ================  ====================
+
+Bank 0 is ``u_bank0`` and takes bits 11 to 15, and bank 3 is ``u_bank3`` and
+takes bits 26 to 30.  The ``ring_clk`` chains of the top are therefore bits 10,
+15, 20, 25 and 30, and every other bit is a ``clk`` chain.  Patterns and tester
+channels of release 1.1 must be made again for these chains.
+
 Port budgets
 ------------
 
@@ -114,8 +143,8 @@ Top ports                               Mode    Input delay     Output delay
 ``req_*``, ``rsp_*``                    func    400 ps          400 ps
 ``ld_*``                                func    550 ps          550 ps
 ``ring_in``, ``ring_out``               func    4 ns            4 ns
-``scan_in``, ``scan_out``, even bits    func    400 ps          400 ps
-``scan_in``, ``scan_out``, odd bits     func    4 ns            4 ns
+``scan_*`` of the ``clk`` chains        func    400 ps          400 ps
+``scan_*`` of the ``ring_clk`` chains   func    4 ns            4 ns
 every port                              shift   4 ns            4 ns
 ======================================  ======  ==============  ==============
 
@@ -127,9 +156,9 @@ a mode, and as a table in the hand-off views.
 Partition ports                                         Mode    In and out
 ======================================================  ======  ==============
 ``lk_*``, ``rs_*``, ``ms_*``, ``fl_*``, ``rst_n``,      func    550 ps
-``scan_in[0]``, ``scan_out[0]``
-``ring_*``, ``ring_rst_n``, ``scan_in[1]``,             func    4 ns
-``scan_out[1]``
+``scan_in[3:0]``, ``scan_out[3:0]``
+``ring_*``, ``ring_rst_n``, ``scan_in[4]``,             func    4 ns
+``scan_out[4]``
 every port                                              shift   4 ns
 ======================================================  ======  ==============
 
