@@ -188,8 +188,71 @@ outputs are held low until the last copy of the core reset has been released,
 so that no port accepts a transfer while the logic behind it is in reset.
 
 In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at
-10 ns.  The chains are kept apart by clock domain and by level: each bank has
-one chain a clock domain, and so has the top.
+10 ns.  The chains are kept apart by clock domain and by level, so no chain
+needs a lockup latch.
+
+Scan chains
+~~~~~~~~~~~
+
+The longest chain sets the shift time of every pattern, so the ``clk`` flops
+of each level are split into chains of equal length.  Each bank has four
+``clk`` chains and one ``ring_clk`` chain, and the top has ten ``clk`` chains
+and one ``ring_clk`` chain.  With the four banks that makes 31 chains, each
+with its own ``scan_in`` and ``scan_out`` bit:
+
+=================  ================================  =========================
+Level              ``clk`` chains                    ``ring_clk`` chain
+=================  ================================  =========================
+top                ``scan_in[9:0]``                  ``scan_in[10]``
+bank ``u_bankB``   ``scan_in[11+5B]`` to             ``scan_in[15+5B]``
+                   ``scan_in[14+5B]``
+=================  ================================  =========================
+
+Each bank holds about 4,140 ``clk`` flops with its spare flops, so its
+chains hold about 1,035, and the top's 9,780 make ten chains of 978.  A load
+then takes at most 1,100 shift cycles, 11 us at the 100 MHz shift clock,
+against 9,752 cycles in release 1.1.  Nine top chains would have held about
+1,087 flops each, too close to that bar, so the top takes ten and the banks
+set the longest chain.
+
+The chains are stitched after global placement.  The flops of one clock are
+cut by height into strips of equal count, one strip a chain, and each strip
+is swept in an even number of bands of alternating direction.  A chain
+therefore starts and ends on the side of its pins, the east edge in the bank
+and the west side of the spine at the top.  Each bank ``clk`` chain's pins
+stand on the east edge at the height of its strip.  A chain never ends on a
+synchronizer's first stage.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups are spread over each core so that a later logic change can be
+made in the metal layers alone.  Each group holds these cells, named in the
+flow's settings:
+
+=====================  =======  ==========================================
+Cell                   Count    Use
+=====================  =======  ==========================================
+``NAND2x1``            2
+``NOR2x1``             2
+``INVx1``              2        also the select inverter of a mux
+``BUFx4``              1
+``AOI22x1``            1
+``OAI22x1``            1
+``XOR2x2``             1
+``AO22x1``             1        with an inverter, a 2-input mux
+``SDFHx1``             1        scan flop on ``clk``, D tied low
+``TIELOx1``            1        ties every spare input
+=====================  =======  ==========================================
+
+The groups stand at the centres of equal tiles of at most 20 um in the bank's
+core and 30 um in the top's spine and channels, and a tile over an SRAM or a
+partition gets none.  They are created after global placement, and the gates
+and the tie are marked dont_touch so that repair leaves them alone.  The spare
+flop is not, because the clock tree builder needs to drive it.  It is
+stitched into its level's chains before they are balanced, so a flop that a
+change takes is already clocked and on a chain.  The bank's core is sized with
+the spare groups counted in its 53% starting utilization.
 
 Clock gates
 ~~~~~~~~~~~
@@ -348,7 +411,7 @@ Channels and die
 ~~~~~~~~~~~~~~~~
 
 The two partitions of one side stand 10 um apart, under the specification's
-12 um.  The west channel takes the 73 ring, scan, reset and ``ring_clk`` pins
+12 um.  The west channel takes the 115 ring, scan, reset and ``ring_clk`` pins
 in its middle 8 um, on M4 and M6 tracks (about 170 and 127 of them in that
 span), and keeps rows for taps and for the buffers that repair puts on those
 wires.
