@@ -39,6 +39,9 @@ C4     gmvc_bank   sign-off, PASS      +36.8     0            +6.2    0         
 C4     gmvc        sign-off, PASS      +84.9     0            +11.4   0         0    70,454 die
 R4     gmvc_bank   release, PASS       +36.8     0            +6.2    0         0    10,156 die
 R4     gmvc        release, PASS       +84.9     0            +11.4   0         0    70,454 die
+P4     gmvc_bank   sign-off, FAIL      +42.0     0            +8.2    0         0    10,262 die
+                   (record only)
+P4     gmvc        partial, no drc     +70.8     0            +10.4   0         \-   71,012 die
 =====  ==========  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
