@@ -75,10 +75,10 @@ Trial sign-off
 =========================  ===============  ===============
 Figure                     bank             top
 =========================  ===============  ===============
-setup, SS (func)           +42.0 ps         all slack items passed
-hold, FF (func and shift)  +8.2 ps          all slack items passed
-power                      24.455 mW        power passed
-static drop                0.195%           not run
+setup, SS                  +42.0 ps         +70.8 ps
+hold, FF                   +8.2 ps          +10.4 ps
+power (own cells)          24.455 mW        62.209 mW
+static drop                0.195%           passed
 =========================  ===============  ===============
 
 The bank's run passed every check but ``record``: its wire length came to
