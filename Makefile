@@ -47,6 +47,7 @@ help:
 	@echo "signoff      build both levels to GDS and run both whole sign-offs and the closing checks"
 	@echo "handoff      write the hand-off views and their manifest into build/handoff"
 	@echo "handoff-check  read every hand-off view back"
+	@echo "spare-cases  show the spare-cell list check failing on each bad input"
 	@echo "assertions   show each bank assertion failing on its bad input"
 	@echo "xcheck       four-state reset check on the RTL and the routed netlists"
 	@echo "mshr-sweep   synthesize the bank at each MSHR_COUNT and tabulate its size"

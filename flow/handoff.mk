@@ -13,11 +13,15 @@ HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12 2>/dev/null)
 HANDOFF_SIGNOFF_DIR ?= build/signoff
 
 BANK_HANDOFF := $(BANK_VIEWS)/gmvc_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(BANK_VIEWS)/gmvc_bank_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),$(BANK_VIEWS)/gmvc_bank.$(mode).sdc) $(BANK_VIEWS)/gmvc_bank_budgets.csv
+  $(foreach mode,$(HANDOFF_MODES),$(BANK_VIEWS)/gmvc_bank.$(mode).sdc) $(BANK_VIEWS)/gmvc_bank_budgets.csv \
+  $(BANK_VIEWS)/gmvc_bank_spares.csv
 TOP_HANDOFF := $(TOP_VIEWS)/gmvc.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/gmvc_$(corner).lib) \
-  $(foreach mode,$(HANDOFF_MODES),$(TOP_VIEWS)/gmvc.$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(TOP_VIEWS)/gmvc.$(mode).sdc) $(TOP_VIEWS)/gmvc_spares.csv
+# The spare cells' sizes for the hand-off check
+SPARE_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARE_CASES_DIR := build/spare-cases
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check spare-cases
 
 # Resolve the partition's constraints of each mode on its final layout
 $(BANK_VIEWS)/constraints.sum: $(BANK_DIR)/6_final.gds content-check
@@ -36,6 +40,13 @@ $(BANK_VIEWS)/gmvc_bank_budgets.csv: $(foreach mode,$(HANDOFF_MODES),$(BANK_VIEW
   $(HANDOFF_FLOW)/budgets.py
 	python3 $(HANDOFF_FLOW)/budgets.py $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(BANK_VIEWS)/gmvc_bank.$(mode).sdc) \
 	  --out $@
+
+# List each level's spare cells from its final DEF
+$(BANK_VIEWS)/gmvc_bank_spares.csv: $(BANK_FINAL_DEF) $(HANDOFF_FLOW)/spares.py
+	python3 $(HANDOFF_FLOW)/spares.py write --def $(BANK_FINAL_DEF) --out $@
+
+$(TOP_VIEWS)/gmvc_spares.csv: $(TOP_FINAL_DEF) $(HANDOFF_FLOW)/spares.py
+	python3 $(HANDOFF_FLOW)/spares.py write --def $(TOP_FINAL_DEF) --out $@
 
 # Write the top's abstract, timing models and constraints, each corner in a session of its own
 $(TOP_VIEWS)/views.sum: $(TOP_DIR)/6_final.gds content-check
@@ -68,7 +79,12 @@ handoff: $(BANK_HANDOFF) $(TOP_HANDOFF)
 	python3 $(HANDOFF_FLOW)/assemble.py --out $(HANDOFF_DIR) --bank-dir $(BANK_DIR) --top-dir $(TOP_DIR) \
 	  --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" --signoff-dir $(HANDOFF_SIGNOFF_DIR)
 
-# Read every view of the manifest back
+# Read every view of the manifest back, and hold the spare-cell lists to the final DEFs
 handoff-check:
 	python3 scripts/check_handoff.py --manifest $(HANDOFF_DIR)/MANIFEST.csv --layout-tool "$(PNR)" \
-	  --logs $(HANDOFF_CHECK_LOGS) --signoff-dir $(HANDOFF_SIGNOFF_DIR)
+	  --logs $(HANDOFF_CHECK_LOGS) --signoff-dir $(HANDOFF_SIGNOFF_DIR) \
+	  --def gmvc_bank=$(BANK_FINAL_DEF) --def gmvc=$(TOP_FINAL_DEF) $(foreach lef,$(SPARE_LEFS),--cell-lef $(lef))
+
+# Show the spare-cell list check failing on each bad input of the fixture
+spare-cases:
+	python3 scripts/spare_cases.py --out $(SPARE_CASES_DIR)

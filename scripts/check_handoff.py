@@ -14,6 +14,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow/handoff"))
 from liberty_power import PowerError, compare, signoff_power  # noqa: E402
+from spares import VIEW as SPARE_VIEW, Layout, SpareError, check_list, read_sizes  # noqa: E402
 
 CORNERS = ("SS", "TT", "FF")
 COLUMNS = ("file", "level", "view", "corner", "estimate", "run", "commit", "sha256")
@@ -157,6 +158,45 @@ def check_power(path, level, signoff_dir, note):
     return f"{summary}, from {report}"
 
 
+def check_spares(rows, folder, defs, lefs, results):
+    """Hold every level's spare-cell list to the level's final DEF and to its partitions' dies."""
+    layouts = {}
+
+    def layout(level):
+        if level not in defs:
+            raise SpareError(f"no final DEF given for {level}")
+        if level not in layouts:
+            layouts[level] = Layout(defs[level])
+        return layouts[level]
+
+    try:
+        sizes = read_sizes(lefs)
+        if not sizes:
+            raise SpareError("no cell sizes in the LEF files given")
+    except SpareError as error:
+        results.report(False, "spare-cell lists", str(error))
+        return
+    levels = sorted({row["level"] for row in rows})
+    for level in levels:
+        lists = [row for row in rows if row["level"] == level and row["view"] == SPARE_VIEW]
+        if len(lists) != 1:
+            results.report(False, f"spares of {level}", f"the manifest has {len(lists)} spare-cell lists, not one")
+            continue
+        name = lists[0]["file"]
+        if not (folder / name).is_file():
+            results.report(False, f"spares {name}", "not checked, because the list is missing")
+            continue
+        try:
+            # Take as partitions the levels that the netlists or the DEF instantiate
+            parts = instantiated_levels(rows, folder, level)
+            parts |= {other for other in levels if other != level and other in defs
+                      and layout(level).instances_of(layout(other).design)}
+            others = [layout(other) for other in sorted(parts)]
+            results.report(True, f"spares {name}", check_list(folder / name, layout(level), others, sizes))
+        except SpareError as error:
+            results.report(False, f"spares {name}", str(error))
+
+
 def in_folder(rows, folder_name, suffix, level=None):
     """Return the files of one kind in one folder of the manifest, of one level or of any."""
     return [row for row in rows if row["file"].endswith(suffix) and str(Path(row["file"]).parent) == folder_name
@@ -255,7 +295,11 @@ def main():
                         help="the layout tool's read-back script")
     parser.add_argument("--logs", required=True, help="folder for the sessions' logs")
     parser.add_argument("--signoff-dir", required=True, help="folder with each level's sign-off report.json")
+    parser.add_argument("--def", dest="defs", action="append", required=True, metavar="LEVEL=DEF",
+                        help="a level's final DEF, which its spare-cell list must match")
+    parser.add_argument("--cell-lef", action="append", required=True, help="LEF with the spare cells' sizes")
     args = parser.parse_args()
+    defs = dict(entry.split("=", 1) for entry in args.defs)
     results = Results()
 
     # Read the manifest
@@ -288,6 +332,8 @@ def main():
     # Read back the GDS, the abstracts' pins and the budget table
     for row in present:
         path = folder / row["file"]
+        if row["view"] == SPARE_VIEW:
+            continue
         checks = {".gds": lambda: check_gds(path, row["level"], instantiated_levels(rows, folder, row["level"])),
                   ".lef": lambda: check_lef(path, row["level"]),
                   ".csv": lambda: check_table(path)}
@@ -307,6 +353,9 @@ def main():
                 results.report(True, f"power {row['file']}", message)
             except (OSError, PowerError) as error:
                 results.report(False, f"power {row['file']}", str(error))
+
+    # Hold the spare-cell lists to the final layouts
+    check_spares(rows, folder, defs, args.cell_lef, results)
 
     # Load the abstracts and timing models in the layout tool, link each netlist, read its parasitics and SDC
     logs = Path(args.logs)

@@ -9,6 +9,7 @@ import sys
 from pathlib import Path
 
 from liberty_power import PowerError, add_power, signoff_power
+from spares import VIEW as SPARE_VIEW
 
 COLUMNS = ["file", "level", "view", "corner", "mode", "estimate", "run", "commit", "source", "sha256", "note"]
 ALL_CORNERS = "all"
@@ -19,6 +20,8 @@ EXCEPTION_NOTE = ("The model leaves out the path exceptions that use -to ({}), s
                   "paths tighter than the SDC asks.")
 POWER_NOTE = ("Power: the sign-off power check's TT figures on the bench workload, {:.3f} mW, of which {:.3f} mW "
               "leakage, in the views of every corner, from {}.")
+SPARE_NOTE = ("Every instance named spare_* in the final DEF, with its cell, the lower-left corner of its "
+              "placement in um and its orientation. {}")
 SPEF_NOTE = ("The kit has one set of extraction rules, with one model and no corners, so this one "
              "extraction serves SS, TT and FF.")
 
@@ -54,6 +57,9 @@ def entries(bank, top):
         ("gmvc_bank/gmvc_bank.v", bank / "6_final.v", "gmvc_bank", "netlist", ALL_CORNERS, "", "",
          "Final netlist without tap, fill and decap cells."),
         ("gmvc_bank/gmvc_bank.spef", bank / "6_final.spef", "gmvc_bank", "SPEF", "SS TT FF", "", "", SPEF_NOTE),
+        ("gmvc_bank/gmvc_bank_spares.csv", bank_views / "gmvc_bank_spares.csv", "gmvc_bank", SPARE_VIEW,
+         ALL_CORNERS, "", "", SPARE_NOTE.format("Places are relative to the partition's origin, and every spare "
+                                                "lies inside its die.")),
         ("gmvc/gmvc.gds", top / "6_final.gds", "gmvc", "GDS, partitions merged", ALL_CORNERS, "", "",
          "The four partitions are merged in from the partition's GDS. The kit's SRAMs have no layout "
          "and stand as empty cells."),
@@ -76,6 +82,9 @@ def entries(bank, top):
          "gmvc_bank.v, or with the partition's LEF and Liberty."),
         ("gmvc/gmvc_bank.v", bank / "6_final.v", "gmvc_bank", "netlist", ALL_CORNERS, "", "",
          "The partition netlist, the same file as gmvc_bank/gmvc_bank.v."),
+        ("gmvc/gmvc_spares.csv", top_views / "gmvc_spares.csv", "gmvc", SPARE_VIEW, ALL_CORNERS, "", "",
+         SPARE_NOTE.format("The top's own spares only, each clear of the four partitions, whose spares are in "
+                           "gmvc_bank/gmvc_bank_spares.csv.")),
         ("gmvc/gmvc.spef", top / "6_final.spef", "gmvc", "SPEF", "SS TT FF", "", "",
          f"The top's own nets, with the partitions as blocks. {SPEF_NOTE}"),
         ("gmvc/gmvc_bank.spef", bank / "6_final.spef", "gmvc_bank", "SPEF", "SS TT FF", "", "",
