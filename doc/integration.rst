@@ -210,12 +210,14 @@ Level          View                                           Corners or modes
 ``gmvc_bank``  GDS and netlist
 ``gmvc_bank``  SPEF                                           each extraction
                                                               corner
+``gmvc_bank``  spare-cell list
 ``gmvc``       GDS with the partitions merged
 ``gmvc``       LEF abstract
 ``gmvc``       Liberty                                        SS, TT, FF
 ``gmvc``       netlist, with the partition's netlist beside
 ``gmvc``       SPEF of the top and of the partition
 ``gmvc``       SDC                                            ``func``, ``shift``
+``gmvc``       spare-cell list, the top's own spares
 =============  =============================================  ====================
 
 Each Liberty view is written in a session that has only its own corner loaded,
@@ -223,6 +225,29 @@ from the SDC without its driving-cell lines.  A view written with several
 corners loaded would carry the slow clock-to-output into the fast view and hide
 hold misses at the top.  The kit has one set of extraction rules, so one
 extraction serves the slow and the fast corner.
+
+Each spare-cell list is written from the level's final DEF and holds every
+instance named ``spare_*``, one row each, with the columns below.  A
+partition's places are relative to its own origin, so they hold for every
+copy of it.  ``make handoff`` stops when a final DEF holds no spare.
+
+===============  ======================================================
+Column           Contents
+===============  ======================================================
+``instance``     instance name, ``spare_gNNN_ROLE``
+``cell``         the kit cell
+``x_um``         lower-left corner of the placement, in um
+``y_um``
+``orientation``  DEF orientation (``N``, ``FS`` and so on)
+===============  ======================================================
+
+``make handoff-check`` reads each list back against the final DEF of its
+level and fails unless both hold the same instances with the same cells,
+places and orientations.  It also fails on an empty list, on a partition's
+spare whose cell reaches outside the partition's die, and on a top spare that
+overlaps the box of any partition instance, so that no top spare is placed
+over a partition's own.  ``make spare-cases`` shows that check failing on
+bad inputs (Verification, section Hand-off spare lists).
 
 Every Liberty view also carries the level's power from its sign-off report,
 as the cell's leakage and as an energy on each rising ``clk`` edge that makes

@@ -128,6 +128,31 @@ true, ``both_ways`` ended without a failure, and with ``reset_seen`` left out
 of the result port's qualification, ``clean`` failed on the completion before
 the first reset.
 
+Hand-off spare lists
+--------------------
+
+``make spare-cases`` runs the spare-cell list check of ``make handoff-check``
+on two small hand-made layouts in ``tests/cases/``, a partition with seven
+spares and a top with four spares between two partition instances.  It writes
+both lists from their DEF files, checks that both pass, and then fails unless
+each bad input below fails with its own message.  The logs are in
+``build/spare-cases/``.
+
+==================  ==============================================================
+Case                Bad input
+==================  ==============================================================
+``moved``           one spare's x moved by 0.054 um in the partition's list
+``turned``          one spare's orientation changed from ``FS`` to ``N``
+``cell``            one spare's cell changed from NAND2x1 to NOR2x1
+``dropped``         one spare left out of the list
+``empty``           a list with its header and no spare
+``no_spares``       a top layout whose spares were renamed, so no list is written
+``outside_die``     a partition spare moved so that its cell crosses the die edge
+``over_partition``  a top spare moved onto the first partition instance
+==================  ==============================================================
+
+The check has not yet run on a released layout with spare cells.
+
 Results
 -------
 
