@@ -188,9 +188,18 @@ low, or every gate stays open and the power rises to about release 1.0's.
 
 The SRAMs' gates take their ``ce``, so a deselected macro gets no clock edge
 and keeps its last read word.  The fill server reads a descriptor or a
-displacement word only when its macro does not already hold it.  A compiled
-memory put in place of the kit's model must therefore hold its read data while
-deselected.
+displacement word only when its macro does not already hold it, and it does
+not read again a word that a load's hold catches in flight.  A memory put in
+place of the SRAM models must therefore hold its read data while deselected,
+that is while its clock is gated.  If it cannot, the fill server's read
+skipping must be disabled, and the fill server must also read again every
+word that a hold catches in flight, because disabling the skipping alone
+still failed 5 of the bench's 11 runs (Verification, section SRAM read data).
+
+The models that the bench and sign-off simulate are the project's own, in
+``tb/macros/``, and not the kit's.  They drive X on the read data at a clock
+edge with ``ce`` low, so an X that the bench shows there after a deselected
+edge comes from those models, and it means that the edge passed the gate.
 
 Hand-off views
 --------------

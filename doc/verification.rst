@@ -128,6 +128,47 @@ true, ``both_ways`` ended without a failure, and with ``reset_seen`` left out
 of the result port's qualification, ``clean`` failed on the completion before
 the first reset.
 
+SRAM read data
+--------------
+
+The bench, and every simulation that the sign-off command runs, takes both
+SRAMs from the project's own models in ``tb/macros/``, not from the kit.  At a
+rising clock edge a model reads the addressed word when ``ce`` is high, and it
+drives X on its read data when ``ce`` is low.  In the design no such edge
+arrives, because each wrapper gates the macro's clock with ``ce``, so the read
+data keeps the last word read.  An X that the bench sees on a memory's read
+data after a deselected clock edge therefore comes from the project's model,
+and it means that a deselected edge has reached the macro.
+
+The fill server relies on the held word twice.  It skips a descriptor or
+displacement read while the macro still holds the word, and it does not issue
+again a read that a load's hold catches in flight.  The sign-off command's
+``faults`` check plants ``tests/faults/sram_gate_open.patch``, which holds the
+enable of every SRAM clock gate high, and requires the bench to fail.  In run
+V3 every one of the top's 11 runs stopped after 20 errors, and the check took
+88 s.  The runs of the same bench with narrower changes, also part of V3,
+show which reliance fails:
+
+=======================================================  ===========
+Change to the RTL                                        Runs passed
+=======================================================  ===========
+the fill server's descriptor gates held open             0 of 11
+the fill server's displacement gates held open           0 of 11
+every bank's lookup SRAM gates held open                 11 of 11
+read skipping off, every gate as designed                11 of 11
+read skipping off, every SRAM gate held open             6 of 11
+read skipping off, descriptor gates held open            6 of 11
+as above, and the in-flight slot read again in a hold    11 of 11
+=======================================================  ===========
+
+The bank does not rely on the held word.  Turning the read skipping off is
+not enough by itself: the runs that mix loads with fills (``workload``,
+``core_reset``, ``loads`` and both ``random`` runs) still fail on reads that a
+hold caught in flight.  A memory put in place of the model, in simulation or
+on silicon, must therefore hold its read data while deselected, that is while
+its clock is gated.  Otherwise the fill server must stop skipping reads and
+must also read again every word that a hold catches in flight.
+
 Hand-off spare lists
 --------------------
 
@@ -211,10 +252,6 @@ Known weaknesses
   were.  The mutants are drawn in the RTL, so the gates that synthesis inserts
   are not mutated, and no run held a gate's enable high: that would change
   power, not function.
-* The fill server skips a read when its SRAM still holds the word, which
-  rests on the SRAM's clock gate.  Without the gate the kit's model returns
-  unknown data after a deselected edge, but no run removed the gate to show
-  that the bench then fails.
 * The scan shift simulation (``make scan-sim-bank``, ``scan-sim-top``) is the
   project's own check of the chains, and the four-state reset check
   (``tools/xcheck.sh``) checks that no control output is unknown after reset.

@@ -61,4 +61,6 @@ C3     closing checks after both sign-offs                    pass, top scan shi
 D2     DRC group with four more seeds, both levels            one top sample fails
 C4     closing checks after both sign-offs                    pass
 R4     release run of 1.1 (v1.1), hand-off and its check      pass, 93 of 93
+V3     top bench with every SRAM clock gate held open         fails as it must, 11 of 11
+                                                              runs
 =====  =====================================================  ========================
