@@ -194,7 +194,8 @@ place of the SRAM models must therefore hold its read data while deselected,
 that is while its clock is gated.  If it cannot, the fill server's read
 skipping must be disabled, and the fill server must also read again every
 word that a hold catches in flight, because disabling the skipping alone
-still failed 5 of the bench's 11 runs (Verification, section SRAM read data).
+still failed 5 of the bench's 11 runs in run V3 (Verification, section SRAM
+read data).
 
 The models that the bench and sign-off simulate are the project's own, in
 ``tb/macros/``, and not the kit's.  They drive X on the read data at a clock
