@@ -121,7 +121,38 @@ proc read_summary {file} {
   return $lines
 }
 
-# Write the table of boundary paths from the sessions' summaries
+# Write rows as a simple table
+proc write_rst {file title header rows} {
+  set widths {}
+  for {set column 0} {$column < [llength $header]} {incr column} {
+    set width [string length [lindex $header $column]]
+    foreach row $rows {
+      set width [expr {max($width, [string length [lindex $row $column]])}]
+    }
+    lappend widths $width
+  }
+  set rule [join [lmap width $widths { string repeat = $width }] "  "]
+  set table [open $file w]
+  puts $table $title
+  puts $table ""
+  puts $table $rule
+  foreach row [concat [list $header] [list {}] $rows] {
+    if {![llength $row]} {
+      puts $table $rule
+      continue
+    }
+    set cells {}
+    foreach cell $row width $widths {
+      lappend cells [format "%-*s" $width $cell]
+    }
+    puts $table [string trimright [join $cells "  "]]
+  }
+  puts $table $rule
+  close $table
+  puts "flat_timing: wrote $file"
+}
+
+# Write the tables of boundary paths and scan flop counts from the sessions' summaries
 # Setup counts at SS and hold at FF. Every placement must have both directions in every mode, and
 # a negative slack fails.
 proc write_table {} {
@@ -164,40 +195,33 @@ proc write_table {} {
     }
   }
 
-  # Lay the rows out as a simple table
-  set header {Mode Instance Path Check "Slack (ps)" Clock Startpoint Endpoint}
-  set widths {}
-  for {set column 0} {$column < [llength $header]} {incr column} {
-    set width [string length [lindex $header $column]]
-    foreach row $rows {
-      set width [expr {max($width, [string length [lindex $row $column]])}]
+  write_rst $out_dir/boundary_paths.rst "Worst boundary paths of each placement, setup at SS and hold at FF" \
+    {Mode Instance Path Check "Slack (ps)" Clock Startpoint Endpoint} $rows
+
+  # Tabulate the scan flops with a timed path to SI or D
+  set rows {}
+  foreach mode [setting FLAT_MODES "func shift"] {
+    foreach corner {SS FF} {
+      set found 0
+      foreach line [read_summary $out_dir/${corner}_${mode}_summary.txt] {
+        if {[regexp {^\S+ \S+ scan_flops (\S+) timed (\d+) of (\d+)$} $line -> level timed count]} {
+          lappend rows [list $mode $corner $level $timed $count [expr {$count - $timed}]]
+          puts "flat_timing: $mode $corner scan flops of $level timed $timed of $count"
+          set found [expr {$found || $level eq "all"}]
+        }
+      }
+      if {!$found} {
+        lappend problems "no scan flop count in $corner $mode"
+      }
     }
-    lappend widths $width
   }
-  set rule [join [lmap width $widths { string repeat = $width }] "  "]
-  set table [open $out_dir/boundary_paths.rst w]
-  puts $table "Worst boundary paths of each placement, setup at SS and hold at FF"
-  puts $table ""
-  puts $table $rule
-  foreach row [concat [list $header] [list {}] $rows] {
-    if {![llength $row]} {
-      puts $table $rule
-      continue
-    }
-    set cells {}
-    foreach cell $row width $widths {
-      lappend cells [format "%-*s" $width $cell]
-    }
-    puts $table [string trimright [join $cells "  "]]
-  }
-  puts $table $rule
-  close $table
-  puts "flat_timing: wrote $out_dir/boundary_paths.rst"
+  write_rst $out_dir/scan_flops.rst "Scan flops (SDF*) with a timed path to SI or D" \
+    {Mode Corner Level Timed "Scan flops" Untimed} $rows
 
   if {[llength $problems]} {
     fail [join $problems ", "]
   }
-  puts "flat_timing: boundary paths PASS"
+  puts "flat_timing: boundary paths and scan flop counts PASS"
 }
 
 if {[setting FLAT_STEP time] eq "table"} {
@@ -314,6 +338,14 @@ if {[catch {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 
+  # Free scan_en in shift
+  # Some timers pass no clock edge through a clock gate whose test enable a case analysis holds
+  # at 1, which leaves most scan flops and every SRAM untimed, so shift times both values.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    puts "flat_timing: scan_en left free"
+  }
+
   # Report the worst paths
   puts "flat_timing: timing"
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > ${prefix}_setup.rpt
@@ -332,6 +364,46 @@ if {[catch {
   if {![dict exists $registers $top]} {
     fail "$top has no registers of its own"
   }
+
+  # Count the scan flops with a timed path to SI or D, by level
+  set scan_flops [dict create]
+  foreach level [concat $top $instances] {
+    dict set scan_flops $level {0 0}
+  }
+  foreach level [dict keys $registers] {
+    foreach cell [dict get $registers $level] {
+      if {![string match SDF* [get_property $cell ref_name]]} continue
+      set timed 0
+      foreach name {SI D} {
+        set pin [get_pins -of_objects $cell -filter "lib_pin_name == $name"]
+        if {[llength $pin] != 1} {
+          fail "[get_full_name $cell] has no pin $name"
+        }
+        # An unconstrained pin reads INF, which Tcl also takes for a number
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack]} {
+          fail "cannot read the slack '$slack' of [get_full_name $pin]"
+        }
+        if {abs($slack) < 1e29} {
+          set timed 1
+        }
+      }
+      lassign [dict get $scan_flops $level] count timed_count
+      dict set scan_flops $level [list [incr count] [incr timed_count $timed]]
+    }
+  }
+  set all_count 0
+  set all_timed 0
+  foreach level [dict keys $scan_flops] {
+    lassign [dict get $scan_flops $level] count timed_count
+    lappend results "scan_flops $level timed $timed_count of $count"
+    incr all_count $count
+    incr all_timed $timed_count
+  }
+  if {!$all_count} {
+    fail "no scan flop (SDF*) found"
+  }
+  lappend results "scan_flops all timed $all_timed of $all_count"
 
   # Time the boundary paths, top register to bank register and back
   set missing {}
@@ -434,6 +506,10 @@ if {[catch {
   }
   if {[llength $missing]} {
     fail "$corner $mode: no boundary path for [join $missing {, }]"
+  }
+  # Every scan flop is on a chain, so in shift each must have a timed path to SI or D
+  if {$mode eq "shift" && $all_timed < $all_count} {
+    fail "$corner $mode: [expr {$all_count - $all_timed}] of $all_count scan flops have no timed path to SI or D"
   }
   puts "flat_timing: $corner $mode PASS"
 } message]} {
