@@ -63,4 +63,6 @@ C4     closing checks after both sign-offs                    pass
 R4     release run of 1.1 (v1.1), hand-off and its check      pass, 93 of 93
 V3     top bench with every SRAM clock gate held open         fails as it must, 11 of 11
                                                               runs
+F2     flat shift timing with scan_en free, 1.1 layouts       pass, 26,805 of 26,805
+                                                              scan flops timed
 =====  =====================================================  ========================
