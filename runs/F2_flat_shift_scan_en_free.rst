@@ -23,6 +23,7 @@ Timer           Corner  ``scan_en``         Setup WNS  Hold WNS  Scan flops time
 ``sta``         SS      free                +721.3 ps  +23.2 ps  26,805 of 26,805
 ``sta``         FF      free                +848.9 ps  +6.5 ps   26,805 of 26,805
 router's timer  SS      held at 1           +715.5 ps  +23.7 ps  26,805 of 26,805
+router's timer  FF      held at 1           +845.5 ps  +6.5 ps   26,805 of 26,805
 router's timer  SS      free                +715.5 ps  +23.7 ps  26,805 of 26,805
 router's timer  FF      free                +845.5 ps  +6.5 ps   26,805 of 26,805
 ==============  ======  ==================  =========  ========  =================
