@@ -282,7 +282,8 @@ An SRAM that is not enabled takes no clock edge, so its outputs keep the last
 word read.  The fill server relies on that: it reads a descriptor or a
 displacement word only when the macro does not already hold it.  A compiled
 memory must therefore hold its read data while deselected, as the wrapper's
-gate makes the kit's model do.  At the top, each SRAM's gate is hung on a copy
+gate makes the project's SRAM models in ``tb/macros`` do (Verification,
+section SRAM read data).  At the top, each SRAM's gate is hung on a copy
 of the nearest leaf buffer of the register tree, as the SRAMs themselves were
 in release 1.0, so that the tree builder does not put them on one macro tree
 with the partitions.
