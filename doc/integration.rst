@@ -31,13 +31,15 @@ west   ``ring_in``, ``ring_out``, ``rst_n``,             114     west channel, 1
 
 The partition's 699 pins all lie on the east edge of the drawn master (R0).
 The 636 functional pins (``clk``, ``lk_``, ``rs_``, ``ms_``, ``fl_``) run down
-from 1 um below the north corner, with ``clk`` first.  After a 2 um gap the 63
-ring, reset and scan pins follow.  Pins use every other M4 track and both
-partition tracks of each M6 group.  In the partition's floorplan at
-``MSHR_COUNT`` 12 (run S2) the functional pins span y 103.256 to 70.304 um.
-The other pins ended at y 65.280 um in that floorplan, which still had release
-1.1's four scan data pins, so the six pins added in release 1.2 move that end
-further south.
+from 1 um below the north corner, with ``clk`` first.  After a 2 um gap the
+ring, reset, ``scan_en`` and ``scan_mode`` pins and the ``ring_clk`` chain's
+scan pair follow.  Each ``clk`` chain's ``scan_in`` and ``scan_out`` pair then
+stands further south, at the height of the strip of flops that its chain
+sweeps.  Pins use every other M4 track and both partition tracks of each M6
+group.  In run P4's floorplan the functional pins span y 100.568 to 67.744 um,
+the ring, reset and mode pins end at y 63.008 um, the ``ring_clk`` chain's
+pair comes next, and the pairs of chains 0 to 3 end at y 61.856, 60.768,
+38.592 and 13.856 um.
 
 Placing the partition
 ---------------------
