@@ -132,3 +132,75 @@ Second review
        after all responses that name it have been taken.  The bench asserts
        that its own stimulus keeps the rule.
      - bench assertion in every run
+
+Release 1.2
+-----------
+
+These findings came from the checks and runs of release 1.2, which splits the
+scan chains and adds spare cells.  Each has the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The top's one ``clk`` chain held 9,752 flops, so every pattern took
+       9,752 shift cycles (97.5 us) while the other nine chains waited.
+     - medium
+     - 31 chains, four ``clk`` chains a bank and ten at the top, cut by
+       placement into strips of equal count.  The port lists grow to 31 and
+       5 bits.
+     - floorplan checks ``chain length`` and ``chain balance``; measurement
+       script; scan shift check on the routed top (runs P4, C5)
+   * - V2
+     - The first stitcher compared a band height in microns with coordinates
+       in database units, so each strip was ordered by height alone and a
+       bank chain took 26 mm of wire, with a median hop of 20 um.
+     - low
+     - The band height is converted to database units.  The stitcher
+       reports each chain's wire from flop to flop.
+     - the placement log of each level (run P4)
+   * - V3
+     - Neither level had a spare cell, so any logic change after tape-out
+       needed new base layers.
+     - medium
+     - Spare groups on a grid of 20 um in the bank and 30 um at the top,
+       with a scan flop on a chain in each.
+     - floorplan checks ``spare groups`` to ``spare grid``; hand-off spare
+       lists and their check; ECO rehearsal (run E2)
+   * - V4
+     - The first spare grid skipped every tile whose centre lay on a macro,
+       which left the set-backs and pin channel beside the top's SRAM
+       columns 94.6 um from the nearest group.
+     - medium
+     - Such a tile takes its free point nearest the centre, and any point
+       still out of reach gets a group of its own.
+     - floorplan check ``spare grid`` (run P4)
+   * - V5
+     - A bank 0.48 um wider than release 1.1 put a VSS strap across the tag
+       SRAM's stripes at their ends, where no landing fits, and the power
+       grid stage stopped.
+     - low
+     - Such a via is dropped and reported.
+     - the power grid stage's report; sign-off's grid, lvs and drc
+   * - V6
+     - The fill server skips a read while its SRAM holds the word, but no
+       test showed that the bench fails without the SRAM's clock gate.
+     - medium
+     - A sign-off fault holds every SRAM gate open.  The bench fails in all
+       11 runs, and the notes now also name the fill server's second use of
+       the held word, a read caught in flight by a hold.
+     - sign-off ``faults`` (run V3)
+   * - V7
+     - The project's flat shift timing held ``scan_en`` at 1, so the timer
+       passed no clock through the clock gates and timed only 5,896 of
+       26,805 scan flops.
+     - medium
+     - ``scan_en`` is left free in shift, and a shift run fails unless it
+       times every scan flop.
+     - flat timing (run F2)
