@@ -1,10 +1,10 @@
 E2: ECO rehearsal on the routed bank
 ====================================
 
-The bank partition of release 1.2 carries 19 spare groups of 13 cells each
+The bank partition of release 1.2 carries spare groups of 13 cells each
 (``spare_gNNN_ROLE``), so that a late fix can be made in the metal layers
-alone.  This run rehearsed such a fix with the ECO stage (``make eco-bank``)
-on a scratch copy of the routed bank of release 1.2, and judged the result
+alone.  This run, on a development layout with 19 groups, rehearsed such a fix with the ECO stage (``make eco-bank``)
+on a scratch copy of that routed bank, and judged the result
 with the sign-off checks that an ECO must pass.  The rehearsal layout is not
 released.
 

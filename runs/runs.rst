@@ -68,4 +68,8 @@ V3     top bench with every SRAM clock gate held open         fails as it must, 
                                                               runs
 F2     flat shift timing with scan_en free, 1.1 layouts       pass, 26,805 of 26,805
                                                               scan flops timed
+E2     ECO rehearsal on a development bank, four pairs        routing, frozen, equiv,
+                                                              rtl pass
+E3     ECO rehearsal on the release candidate's bank          routing, frozen, equiv,
+                                                              rtl pass
 =====  =====================================================  ========================
