@@ -176,6 +176,7 @@ def read_flat_summary(path):
     latency = {}
     ports = {}
     skews = []
+    scan = {}
     for line in read_text(path).splitlines():
         words = line.split()
         if len(words) < 3:
@@ -198,13 +199,20 @@ def read_flat_summary(path):
             if not match:
                 raise MeasureError(f"{path}: cannot read {line!r}")
             skews.append(float(match.group(1)))
+        elif words[2] == "scan_flops":
+            match = re.match(r"\S+ \S+ scan_flops (\S+) timed (\d+) of (\d+)$", line)
+            if not match:
+                raise MeasureError(f"{path}: cannot read {line!r}")
+            scan[match.group(1)] = (int(match.group(2)), int(match.group(3)))
         elif words[2] not in ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "boundary"):
             raise MeasureError(f"{path}: cannot read {line!r}")
     if not latency:
         raise MeasureError(f"{path} holds no clock latency")
     if not ports:
         raise MeasureError(f"{path} holds no port register arrivals")
-    return latency, ports, skews
+    if not scan:
+        raise MeasureError(f"{path} holds no scan flop count")
+    return latency, ports, skews, scan
 
 
 def read_chain_clocks(path):
@@ -393,7 +401,7 @@ def main():
         path = Path(args.flat) / f"{corner}_{args.mode}_summary.txt"
         print(f"measure: reading {path}")
         try:
-            latency, ports, skews = read_flat_summary(path)
+            latency, ports, skews, scan = read_flat_summary(path)
         except MeasureError as error:
             problems.append(str(error))
             continue
@@ -421,6 +429,9 @@ def main():
             record(f"{clock} skew at port registers, {corner}", instance, f"{skew:.1f} ps", path)
         if skews:
             record(f"worst boundary path skew at {corner}", "both", f"{max(skews, key=abs):.1f} ps", path)
+        timed, total = scan.get("all", (0, 0))
+        record(f"scan flops timed at {corner}, {args.mode}", "both", f"{timed} of {total}", path, "all",
+               total > 0 and timed == total)
 
     # Print the table
     rows.insert(0, ("Measure", "Level", "Value", "Target", "Result", "Source"))
