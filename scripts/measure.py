@@ -252,13 +252,20 @@ def read_chains(path, clocks=None):
 
 
 def spare_groups(components):
-    """Return the spare cells of a level by group, from its placed components."""
+    """Return the spare cells of a level by group, and the tie cells that repair added to the groups."""
     groups = {}
+    added_ties = {}
     for name, (master, *_rest) in components.items():
         match = re.match(r"spare_g(\d+)_(\w+)$", name)
-        if match:
+        if not match:
+            continue
+        if re.match(r"^(nand2|nor2|inv)_\d$|^(buf|aoi22|oai22|xor2|ao22|flop|tie)$", match.group(2)):
             groups.setdefault(match.group(1), {})[match.group(2)] = master
-    return groups
+        elif master.startswith("TIELO"):
+            added_ties[name] = master
+        else:
+            raise MeasureError(f"spare instance {name} ({master}) has no known role")
+    return groups, added_ties
 
 
 def main():
@@ -343,10 +350,13 @@ def main():
                 level_sizes.update(read_lef_sizes(extra))
             share, area, components = utilization(path, level_sizes)
             record("final utilization", level, f"{share:.1f}% of {area:.0f} um2", path)
-            groups = spare_groups(components)
+            groups, added_ties = spare_groups(components)
             cells = sum(len(group) for group in groups.values())
             spare_area = sum(level_sizes[master][0] * level_sizes[master][1]
                              for group in groups.values() for master in group.values())
+            tie_area = sum(level_sizes[master][0] * level_sizes[master][1] for master in added_ties.values())
+            record("tie cells that repair split off the spare groups", level,
+                   f"{len(added_ties)} cells, {tie_area:.1f} um2", path)
             logic = [master for name, (master, *_rest) in components.items()
                      if master in level_sizes and not PHYSICAL_ONLY.match(master) and not master.startswith("TAPCELL")
                      and master not in ("gmvc_bank", "fakeram_256x64", "fakeram7_128x64")]
