@@ -42,6 +42,8 @@ R4     gmvc        release, PASS       +84.9     0            +11.4   0         
 P4     gmvc_bank   sign-off, FAIL      +42.0     0            +8.2    0         0    10,262 die
                    (record only)
 P4     gmvc        partial, no drc     +70.8     0            +10.4   0         \-   71,012 die
+C5     gmvc_bank   sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
+C5     gmvc        sign-off, PASS      +70.8     0            +10.4   0         0    71,012 die
 =====  ==========  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
@@ -72,4 +74,6 @@ E2     ECO rehearsal on a development bank, four pairs        routing, frozen, e
                                                               rtl pass
 E3     ECO rehearsal on the release candidate's bank          routing, frozen, equiv,
                                                               rtl pass
+C5     closing checks after both sign-offs                    pass, measure after its
+                                                              parser fix
 =====  =====================================================  ========================
