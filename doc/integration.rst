@@ -270,7 +270,11 @@ extraction serves the slow and the fast corner.
 Each spare-cell list is written from the level's final DEF and holds every
 instance named ``spare_*``, one row each, with the columns below.  A
 partition's places are relative to its own origin, so they hold for every
-copy of it.  ``make handoff`` stops when a final DEF holds no spare.
+copy of it.  ``make handoff`` stops when a final DEF holds no spare.  At the
+top the list also holds the 779 TIELOx1 that the clock tree stage's repair
+split off the groups' ties, one for each spare input, named after the input's
+group and role with a number (``spare_g000_ao22_2``, run C5).  To use a spare
+gate, take its inputs off those ties as you would off the group's own.
 
 ===============  ======================================================
 Column           Contents
