@@ -140,8 +140,7 @@ reaches ``scan_out[i]``.  The clock of each flop is traced from its ``CLK``
 pin back through clock gates, buffers and inverters to a port.  The checks
 below are shared by both levels.
 
-=================  ====================================================
-
+=================  ===========================================================
 Check              Target
 =================  ===========================================================
 ``chain N``        the chain runs from ``scan_in[N]`` to ``scan_out[N]`` with
@@ -190,7 +189,7 @@ within their tiles, with extra sites where no tile reached, and run P4's
 placed layouts met the spare grid too (13.99 um in the bank, 19.77 um in the
 top), so ``make floorplan-faults`` showed all 12 bad inputs of each level
 failing as expected.
-=======
+
 SRAM read data
 --------------
 
