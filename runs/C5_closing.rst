@@ -77,14 +77,14 @@ Chains and spares
 The scan shift check shifted a pattern through all 31 chains of the routed
 top, the banks' included:
 
-===============  ===========  ==================  ===============
-Level            Clock        Chains              Flops a chain
-===============  ===========  ==================  ===============
-top              ``clk``      10                  979 to 980
-top              ``ring_clk`` 1                   117
-each bank        ``clk``      4                   1,036 to 1,037
-each bank        ``ring_clk`` 1                   112
-===============  ===========  ==================  ===============
+===============  ============  ==================  ===============
+Level            Clock         Chains              Flops a chain
+===============  ============  ==================  ===============
+top              ``clk``       10                  979 to 980
+top              ``ring_clk``  1                   117
+each bank        ``clk``       4                   1,036 to 1,037
+each bank        ``ring_clk``  1                   112
+===============  ============  ==================  ===============
 
 A load takes 1,037 shift cycles, 10.37 us at the 100 MHz shift clock, against
 9,752 cycles in release 1.1.  The chains of one clock in one level differ by
