@@ -260,9 +260,12 @@ Results
 -------
 
 The figures below are from the sign-off command's checks on the current
-bench in the closing run C3 of release 1.1: bench, coverage and mutants at
+bench in the closing run C5 of release 1.2: bench, coverage and mutants at
 both levels, and the gate-level runs on each level's synthesized and routed
-netlists.  The bench is the one of release 1.0, unchanged.
+netlists.  The bench is the one of release 1.0, with only the widths of the
+scan ports changed for release 1.2 (``gmvc_tb.sv`` and ``gmvc_xcheck_tb.sv``)
+and the scan shift bench's default chain count raised from 2 to 5: three files
+and five lines against release 1.1.  No check was removed or weakened.
 
 ======================================  ===================  ===============
 Figure                                  Result               Bar
@@ -272,7 +275,7 @@ hit latency, each bank                  7 cycles             at most 8
 distinct-bank throughput                1000 per kcycle      at least 1000
 line coverage, top / bank               100% / 100%          90%
 branch coverage, top / bank             99.7% / 100%         90%
-mutants, top (all / control)            28 of 30 / 20 of 20  26 / 14
+mutants, top (all / control)            29 of 30 / 20 of 20  26 / 14
 mutants, bank (all / control)           30 of 30 / 19 of 20  26 / 14
 gate-level runs, bank / top             22 of 22 / 22 of 22  all
 ======================================  ===================  ===============
@@ -283,8 +286,10 @@ synchronizer, which only shift mode uses.  It is not excluded.
 Known weaknesses
 ----------------
 
-* Two mutants survive at the top and one in the bank.  The bank's mutant and
-  one at the top hold the load enable of the result port
+* One mutant survives at the top and one in the bank.  In run C5 the
+  sign-off command set the top's second one of release 1.1 (number 12) aside
+  by its rule, without proof, and drew another, which was caught.  The bank's
+  survivor, like that one, holds the load enable of the result port
   (``rtl/gmvc_bank_result.sv``) at 1, so that ``rs_kind``, ``rs_slot``,
   ``rs_vtx``, ``rs_mshr`` and ``rs_vertex`` load in every cycle.  The extra
   loads come only when no lookup is at compare and no completion is due, and
@@ -293,7 +298,7 @@ Known weaknesses
   specification gives the fields a meaning only with ``rs_valid``, and the
   top's result capture reads them only then, so no port of the top shows the
   change.
-* The other mutant at the top lets a bank's ring node copy its held counts
+* The top's survivor (number 7) lets a bank's ring node copy its held counts
   into its ``COUNT`` registers whenever the synchronized acknowledge is high,
   not only while its snapshot request is raised
   (``rtl/gmvc_ring_node.sv``).  The held counts change only at the start of a
@@ -312,8 +317,9 @@ Known weaknesses
   failing.  The case lengthened ``misses`` from 16,603 to 65,623 cycles.
 * Release 1.1's clock gates and fewer SRAM reads left the survivors as they
   were.  The mutants are drawn in the RTL, so the gates that synthesis inserts
-  are not mutated, and no run held a gate's enable high: that would change
-  power, not function.
+  are not mutated.  A register gate held open changes power, not function.
+  An SRAM gate held open does change function, and the sign-off fault of
+  section SRAM read data shows the bench failing on it.
 * The scan shift simulation (``make scan-sim-bank``, ``scan-sim-top``) is the
   project's own check of the chains, and the four-state reset check
   (``tools/xcheck.sh``) checks that no control output is unknown after reset.
