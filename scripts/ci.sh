@@ -68,6 +68,8 @@ top_bench_lane=$!
     step synth-top layout_make synth-top
     step early-top signoff_step build/ci/early-top signoff/gmvc.toml --early build/gmvc/gmvc.synth.v -j $layout_threads
     step slvt layout_make count-slvt SLVT_NETLISTS="build/gmvc_bank/3_place.v build/gmvc/gmvc.synth.v"
+    step scan-cases python3 tests/cases/scan_cases.py
+    step spare-cases layout_make spare-cases
 ) &
 layout_lane=$!
 
@@ -78,7 +80,7 @@ passed=0
 failed=0
 failures=()
 for name in lock bench-bank bench-top synth-bank place-bank gate-bank floorplan-bank equiv-bank \
-        early-bank synth-top early-top slvt; do
+        early-bank synth-top early-top slvt scan-cases spare-cases; do
     echo "ci: --- $name"
     cat "$steps/$name.out" 2>/dev/null
     status=missing
