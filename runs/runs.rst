@@ -44,6 +44,8 @@ P4     gmvc_bank   sign-off, FAIL      +42.0     0            +8.2    0         
 P4     gmvc        partial, no drc     +70.8     0            +10.4   0         \-   71,012 die
 C5     gmvc_bank   sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
 C5     gmvc        sign-off, PASS      +70.8     0            +10.4   0         0    71,012 die
+R5     gmvc_bank   release, PASS       +42.0     0            +8.2    0         0    10,262 die
+R5     gmvc        release, PASS       +70.8     0            +10.4   0         0    71,012 die
 =====  ==========  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
@@ -76,4 +78,5 @@ E3     ECO rehearsal on the release candidate's bank          routing, frozen, e
                                                               rtl pass
 C5     closing checks after both sign-offs                    pass, measure after its
                                                               parser fix
+R5     release run of 1.2 (v1.2), hand-off and its check      pass, 97 of 97
 =====  =====================================================  ========================
