@@ -79,4 +79,6 @@ E3     ECO rehearsal on the release candidate's bank          routing, frozen, e
 C5     closing checks after both sign-offs                    pass, measure after its
                                                               parser fix
 R5     release run of 1.2 (v1.2), hand-off and its check      pass, 97 of 97
+D3     DRC group with four more seeds, both levels, 1.2       pass, 74 of 121 and 268
+                                                              of 736 windows
 =====  =====================================================  ========================
