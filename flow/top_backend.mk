@@ -8,6 +8,7 @@ TOP_ROUTE_THREADS ?= $(THREADS)
 TOP_SIGNOFF_JOBS ?= 8
 TOP_SIGNOFF_CONFIG := signoff/gmvc.toml
 TOP_SIGNOFF_OUT := build/signoff/gmvc
+TOP_POWER_CONFIG := signoff/gmvc.shared.toml
 BANK_GDS ?= $(BANK_DIR)/6_final.gds
 
 # Run one back-end stage's script with its log, and show its summary lines
@@ -58,8 +59,8 @@ top-power-sources: $(TOP_DIR)/2_pdn.def
 	python3 -c 'import re, sys; config = open(sys.argv[1]).read(); sources = open(sys.argv[2]).read().split("\n", 1)[1].strip(); \
 	  begin, end = "# Supply sources, copied by make top-power-sources\n", "# End of supply sources\n"; \
 	  config = re.sub(re.escape(begin) + ".*?" + re.escape(end), lambda m: begin + sources + "\n" + end, config, flags=re.S); \
-	  open(sys.argv[1], "w").write(config)' $(TOP_SIGNOFF_CONFIG) $(TOP_DIR)/power_sources.toml
-	@grep -c '"M9"' $(TOP_SIGNOFF_CONFIG) | sed 's/^/power: source points in the configuration: /'
+	  open(sys.argv[1], "w").write(config)' $(TOP_POWER_CONFIG) $(TOP_DIR)/power_sources.toml
+	@grep -c '"M9"' $(TOP_POWER_CONFIG) | sed 's/^/power: source points in the configuration: /'
 
 # Whole sign-off of the top
 # Only one whole sign-off may run on the machine at a time. Runs with --only or --early are

@@ -1,90 +1,32 @@
-include = "signoff/gmvc_bank.limits.toml"
-design = "designs/gmvc_bank.json"
+include = ["signoff/gmvc_bank_eco.limits.toml", "signoff/gmvc_bank.shared.toml"]
+design = "designs/gmvc_bank_eco.json"
 
-# Folder of the ECO stage's output; its start/ holds the copy of the layout that the ECO began from
+# Folder of the ECO stage's output, whose start/ holds the copy of the layout that the ECO began from,
+# and the synthesis of the RTL that the edits implement
 [vars]
-eco = "build/eco_rehearsal"
+eco = "build/gmvc_bank_eco"
+synth = "build/eco/synth/gmvc_bank.synth.v"
 
 # Power on the bench workload, release 1.1's target (18% under release 1.0)
 [[goal]]
 figure = "power_mw"
 max = 26.0
 
-# The ECO changes wiring alone, so the netlist is still compared with the bank's synthesis
+# Hit latency of bank 0, the copy that the gate-level runs simulate as a netlist, and throughput
+[[goal]]
+figure = "bench_max_hit_latency_bank0_cycles"
+max = 8
+
+[[goal]]
+figure = "bench_min_distinct_bank_triangles_per_kcycle"
+min = 1000
+
 [files]
-synth = "build/gmvc_bank/gmvc_bank.synth.v"
+synth = "$synth"
 def = "$eco/6_final.def"
 gds = "$eco/6_final.gds"
 
+# Metal-only change: every cell of release 1.2's bank in its place, fill included
 [frozen]
 start = "$eco/start/6_final.def"
 keep = ["base_layers"]
-
-# Partition budgets. Every port is registered on both sides, so one set holds in all four placements.
-[[timing.port]]
-name = ["lk_*", "rs_*", "ms_*", "fl_*", "rst_n", "scan_in[0]", "scan_out[0]"]
-modes = ["func"]
-input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.550]
-
-[[timing.port]]
-name = ["ring_*", "scan_in[1]", "scan_out[1]"]
-modes = ["func"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
-[[mode]]
-name = "func"
-sdc = ["constraints/gmvc_bank.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gmvc_bank.shift.sdc"]
-
-# SRAMs of the partition, and the descriptor SRAMs that the top's RTL brings into the bench
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/macros/fakeram7_128x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after placement, and the RTL ties scan_out low"
-
-# Ring and core crossings of the bank's ring node
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.u_node.snapshot_request", "u_ring.u_node.clear_request", "u_ring.u_node.inject_request"]
-reason = "ring control bits enter the core domain through two-stage synchronizers"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.u_node.acknowledge", "u_ring.u_node.core_in_reset"]
-reason = "the snapshot acknowledge and the core-in-reset flag enter the ring domain through two-stage synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.u_node.hold"]
-reason = "the counter snapshot holds still while the synchronized acknowledge is high, and only then is copied"
-
-# The partition has no reset synchronizer for scan_mode to bypass
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the partition's resets arrive synchronized from the top, so scan_mode has nothing to bypass here, and the interface specification keeps the port in the partition's scan interface"

@@ -1,0 +1,93 @@
+{
+  "top": "gmvc",
+  "files": [
+    "build/eco/src/rtl/gmvc_sync.sv",
+    "build/eco/src/rtl/gmvc_ring_node.sv",
+    "build/eco/src/rtl/gmvc_sram_256x64.sv",
+    "build/eco/src/rtl/gmvc_reset_sync.sv",
+    "build/eco/src/rtl/gmvc_clock_gate.sv",
+    "build/eco/src/rtl/gmvc_sram_128x64.sv",
+    "build/eco/src/rtl/gmvc_fill_decoder.sv",
+    "build/eco/src/rtl/gmvc_bank_lookup.sv",
+    "build/eco/src/rtl/gmvc_bank_mshr.sv",
+    "build/eco/src/rtl/gmvc_bank_result.sv",
+    "build/eco/src/rtl/gmvc_bank_ring.sv",
+    "build/eco/src/rtl/gmvc_bank.sv",
+    "build/eco/src/rtl/gmvc_intake.sv",
+    "build/eco/src/rtl/gmvc_xbar.sv",
+    "build/eco/src/rtl/gmvc_collect.sv",
+    "build/eco/src/rtl/gmvc_fill_server.sv",
+    "build/eco/src/rtl/gmvc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "gmvc_tb",
+    "files": [
+      "build/eco/src/tb/macros/fakeram_256x64.v",
+      "build/eco/src/tb/macros/fakeram7_128x64.v",
+      "build/eco/src/tb/gmvc_ref_pkg.sv",
+      "build/eco/src/tb/gmvc_stim_pkg.sv",
+      "build/eco/src/tb/gmvc_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=misses",
+      "+test=loads",
+      "+test=parity",
+      "+test=ring",
+      "+test=fill_hazards",
+      "+test=mesh",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco/src/tb/gmvc_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "gmvc_bank"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/settings.tcl",
+    "sdc": [
+      "constraints/gmvc.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_min_distinct_bank_triangles_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
