@@ -8,6 +8,8 @@ kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 models=("$kit"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_201020.v "$kit"/asap7sc7p5t_SEQ_RVT_TT_220101.v "$kit"/empty.v)
 threads=${THREADS:-4}
 variant=${1:-}
+rtl_dir=${XCHECK_RTL:-rtl}
+out_root=${XCHECK_OUT:-build/xcheck}
 
 fail() {
   echo "xcheck: FAIL, $*"
@@ -18,6 +20,7 @@ fail() {
 case "$variant" in
   rtl)
     [ $# -eq 1 ] || fail "rtl takes no more arguments"
+    ls "$rtl_dir"/*.sv > /dev/null 2>&1 || fail "no RTL in $rtl_dir"
     ;;
   netlist)
     [ $# -eq 3 ] || fail "usage: tools/xcheck.sh netlist TOP_NETLIST BANK_NETLIST"
@@ -35,7 +38,7 @@ for file in tb/gmvc_xcheck_tb.sv tb/macros/fakeram_256x64.v tb/macros/fakeram7_1
   [ -r "$file" ] || fail "cannot read $file"
 done
 
-out=build/xcheck/$variant
+out=$out_root/$variant
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -45,7 +48,7 @@ mkdir -p "$out"
 # are RVT copies renamed in the work folder, without the shared primitives that would be defined twice.
 {
   if [ "$variant" = rtl ]; then
-    ls rtl/*.sv
+    ls "$rtl_dir"/*.sv
     echo "-v $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v"
   else
     echo "$bank_netlist"
