@@ -26,8 +26,8 @@ database spells them, escapes included, and words are split at white space.
 Edit                                               Effect
 =================================================  ==========================================
 ``insert_inverter_pair NET SPARE_A SPARE_B``       NET's driver feeds SPARE_A, SPARE_A feeds
-                                                   SPARE_B, and SPARE_B drives every load of
-                                                   NET
+                                                      SPARE_B, and SPARE_B drives every load of
+                                                      NET
 ``insert_inverter_pair NET SPARE_A SPARE_B I/P``   as above, for the one load pin ``I/P``
 ``connect INST PIN NET``                           moves the pin from its net onto NET
 ``disconnect INST PIN``                            leaves the pin on no net
@@ -65,3 +65,51 @@ variable names ``ECO_OUT``, and whose ``[frozen]`` table holds the base layers
 to the start copy::
 
     signoff run signoff/gmvc_bank_eco.toml -D eco=build/NAME --only routing,equiv,rtl,frozen --out build/so-NAME
+
+For a rehearsal whose edits keep the function, give also
+``-D synth=build/gmvc_bank/gmvc_bank.synth.v``, since the configuration
+compares the layout with the synthesis of the patched RTL by default.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the bank node's parity-error count made to
+saturate, by metal alone.  The files of this folder that make it are listed
+below.  ``rtl/``, ``tb/``, the constraints and the layout flow stay as
+released in 1.2, so that ``make`` rebuilds 1.2's layouts of both levels
+exactly.
+
+===========================  ===================================================
+File                         Contents
+===========================  ===================================================
+``rtl.patch``                The RTL change, a ``SATURATE`` parameter of the ring
+                             node set for counter 4 in the bank's node
+``bench.patch``              The testbench change: the reference model's
+                             saturating count and the case ``parity_saturate``
+``parity_saturate.edits``    The edit list that makes the change on 1.2's routed
+                             bank, with the derivation of each edit
+``base.sha256``              Checksums of 1.2's final DEF and GDS of both levels,
+                             as rebuilt here
+===========================  ===================================================
+
+``make eco-src`` applies both patches to a copy of ``rtl/`` and ``tb/`` in
+``build/eco/src``, which the ECO sign-off configurations read, and
+``make eco-synth`` synthesizes the patched bank into
+``build/eco/synth/gmvc_bank.synth.v``.  ``make eco-release`` then checks the
+base layouts against ``base.sha256`` and stops on any difference, makes the
+edits on ``build/gmvc_bank`` into ``build/gmvc_bank_eco``, writes the ECO'd
+bank's abstract and timing models, copies the top's final files unchanged into
+``build/gmvc_eco`` with the ECO'd bank's GDS merged in, runs both ECO
+sign-offs whole and repeats the project's own checks in
+``build/scripts_eco``.  ``make signoff`` runs all of this after release 1.2's
+own build and sign-off.
+
+The GDS checksums are taken with the dates of the library and of each
+structure set to zero, since the streamer stamps every GDS with the time of
+its run.  ``make eco-base-sums`` writes the file again, and is run only when
+the base release changes.
+
+``make eco-drc-windows ECO_DRC_SEEDS="..."`` runs the DRC group once for each
+seed on the ECO'd bank and lists every 10 um window that holds a wire of a
+net whose wiring changed, with the runs that drew it.  It fails while a window
+is left undrawn.

@@ -48,3 +48,110 @@ eco-base-check:
 eco-base-sums:
 	python3 scripts/layout_sums.py write $(ECO_BASE_SUMS) $(ECO_BASE_FILES)
 	cat $(ECO_BASE_SUMS)
+
+.PHONY: eco-release eco-release-bank eco-release-views eco-release-top eco-release-signoff eco-release-checks
+
+# The bank's ECO on the checked base
+# The stage removes its output folder first, so its stamp lives beside it.
+ECO_RELEASE_INPUTS := $(ECO_BASE_SUMS) $(ECO_BASE_FILES) $(BANK_DIR)/6_final.odb $(BANK_DIR)/6_final.spef \
+  $(BANK_DIR)/6_final.v $(ECO_RELEASE_EDITS) $(BANK_BACKEND) $(BANK_FLOW)/eco.tcl $(BANK_FLOW)/stream.py flow/eco.mk
+
+build/eco/bank.sum: content-check
+	$(call content_stamp,$(ECO_RELEASE_INPUTS),$(PNR_VERSION))
+
+$(ECO_BANK_DIR)/6_final.gds: build/eco/bank.sum
+	python3 scripts/layout_sums.py check $(ECO_BASE_SUMS)
+	$(MAKE) --no-print-directory eco-bank ECO_START=$(BANK_DIR) ECO_EDITS=$(ECO_RELEASE_EDITS) ECO_OUT=$(ECO_BANK_DIR)
+
+eco-release-bank: $(ECO_BANK_DIR)/6_final.gds
+
+# Abstract and timing models of the ECO'd bank, each corner in a session of its own
+ECO_BANK_VIEWS := $(ECO_BANK_DIR)/views
+ECO_VIEWS_ENV = BANK_NETLIST=$(ECO_BANK_NETLIST) BANK_SDC=$(BANK_SDC) BANK_OUT=$(ECO_BANK_DIR) PNR_HOOKS=$(PNR_HOOKS)
+
+build/eco/views.sum: $(ECO_BANK_DIR)/6_final.gds content-check
+	$(call content_stamp,$(ECO_BANK_DIR)/6_final.def $(ECO_BANK_DIR)/6_final.spef $(BANK_SDC) $(BANK_BACKEND) $(BANK_FLOW)/views.tcl,$(PNR_VERSION))
+
+$(ECO_BANK_VIEWS)/gmvc_bank.lef: build/eco/views.sum
+	@echo "layout: ECO'd gmvc_bank abstract"
+	@mkdir -p $(ECO_BANK_VIEWS)
+	$(ECO_VIEWS_ENV) BANK_VIEW=abstract $(PNR) $(BANK_FLOW)/views.tcl > $(ECO_BANK_VIEWS)/abstract.log 2>&1 || (tail -20 $(ECO_BANK_VIEWS)/abstract.log; false)
+	@grep '^views:' $(ECO_BANK_VIEWS)/abstract.log
+
+$(ECO_BANK_VIEWS)/gmvc_bank_%.lib: build/eco/views.sum
+	@echo "layout: ECO'd gmvc_bank $* timing model"
+	@mkdir -p $(ECO_BANK_VIEWS)
+	$(ECO_VIEWS_ENV) BANK_VIEW=$* $(PNR) $(BANK_FLOW)/views.tcl > $(ECO_BANK_VIEWS)/$*.log 2>&1 || (tail -20 $(ECO_BANK_VIEWS)/$*.log; false)
+	@grep '^views:' $(ECO_BANK_VIEWS)/$*.log
+
+eco-release-views: $(ECO_BANK_VIEWS)/gmvc_bank.lef $(foreach corner,ss tt ff,$(ECO_BANK_VIEWS)/gmvc_bank_$(corner).lib)
+
+# The top's final files, unchanged, with the ECO'd bank's GDS merged in
+build/eco/top.sum: $(ECO_BANK_DIR)/6_final.gds content-check
+	$(call content_stamp,$(ECO_BANK_DIR)/6_final.gds $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
+	  $(TOP_DIR)/6_final.spef $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/merge.tcl $(TOP_FLOW)/stream.py,$(PNR_VERSION))
+
+$(ECO_TOP_DIR)/6_final.gds: build/eco/top.sum
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	$(TOP_ENV) TOP_RESULTS=$(ECO_TOP_DIR) TOP_BASE=$(TOP_DIR) BANK_GDS=$(ECO_BANK_DIR)/6_final.gds \
+	  $(PNR) -log $(ECO_TOP_DIR)/logs/merge.log $(TOP_FLOW)/merge.tcl < /dev/null > /dev/null \
+	  || (tail -20 $(ECO_TOP_DIR)/logs/merge.log; false)
+	@grep -E '^(merge|stream)' $(ECO_TOP_DIR)/logs/merge.log
+
+eco-release-top: $(ECO_TOP_DIR)/6_final.gds
+
+# Whole sign-off of both ECO configurations, the bank's first, since the top's levels check reads it
+eco-release-signoff: eco-src eco-synth eco-release-views eco-release-top
+	$(SIGNOFF_RUN) signoff/gmvc_bank_eco.toml --out build/signoff/gmvc_bank_eco $(SIGNOFF_FLAGS)
+	@if pgrep -af "[s]ignoff run" | grep -v -e "--only" -e "--early" > /dev/null; then \
+	  echo "signoff: another whole run is going, wait for it"; false; fi
+	$(SIGNOFF) run signoff/gmvc_eco.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/gmvc_eco $(SIGNOFF_FLAGS)
+
+# The project's own checks on the ECO'd bank inside the unchanged top, in folders of their own
+# Chains, floorplan logs and the top's files are the base build's, since no cell moved.
+ECO_CHECKS_DIR := build/scripts_eco
+ECO_CHECK_VARS := CHECKS_DIR=$(ECO_CHECKS_DIR) \
+  BANK_SCAN_NETLIST=$(ECO_BANK_DIR)/6_final.v BANK_FINAL_NETLIST=$(ECO_BANK_DIR)/6_final.v \
+  BANK_FINAL_DEF=$(ECO_BANK_DIR)/6_final.def BANK_ABSTRACT=$(ECO_BANK_VIEWS)/gmvc_bank.lef \
+  BANK_SPEF_SS=$(ECO_BANK_DIR)/6_final.spef BANK_SPEF_FF=$(ECO_BANK_DIR)/6_final.spef \
+  BANK_CHAINS=$(BANK_DIR)/scan_chains.txt BANK_FLOORPLAN_LOG=$(BANK_DIR)/2_floorplan.log \
+  TOP_SCAN_NETLIST=$(ECO_TOP_DIR)/6_final.v TOP_FINAL_NETLIST=$(ECO_TOP_DIR)/6_final.v \
+  TOP_FINAL_DEF=$(ECO_TOP_DIR)/6_final.def TOP_SPEF_SS=$(ECO_TOP_DIR)/6_final.spef \
+  TOP_SPEF_FF=$(ECO_TOP_DIR)/6_final.spef
+
+$(ECO_CHECKS_DIR)/xcheck_rtl.pass: $(ECO_SRC)/patched
+	@rm -f $@
+	@mkdir -p $(@D)
+	THREADS=$(THREADS) XCHECK_RTL=$(ECO_SRC)/rtl XCHECK_OUT=build/xcheck_eco tools/xcheck.sh rtl
+	@touch $@
+
+$(ECO_CHECKS_DIR)/xcheck_netlist.pass: $(ECO_BANK_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.gds
+	@rm -f $@
+	@mkdir -p $(@D)
+	THREADS=$(THREADS) XCHECK_OUT=build/xcheck_eco tools/xcheck.sh netlist $(ECO_TOP_DIR)/6_final.v $(ECO_BANK_DIR)/6_final.v
+	@touch $@
+
+eco-release-checks: eco-release-views eco-release-top
+	$(MAKE) --no-print-directory -k scan-sim-bank scan-sim-top flat-timing measure $(ECO_CHECK_VARS)
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS_DIR)/xcheck_rtl.pass $(ECO_CHECKS_DIR)/xcheck_netlist.pass
+
+# The ECO and its sign-off after release 1.2's, as make signoff runs them
+eco-release:
+	$(MAKE) --no-print-directory eco-src eco-synth
+	$(MAKE) --no-print-directory eco-release-bank eco-release-views eco-release-top
+	$(MAKE) --no-print-directory eco-release-signoff
+	$(MAKE) --no-print-directory -k eco-release-checks
+
+# DRC on every window that holds a wire the ECO laid, from sign-off's own sample and seeded runs
+ECO_DRC_SEEDS ?= 22
+ECO_DRC_JOBS ?= 3
+
+.PHONY: eco-drc-windows
+
+eco-drc-windows:
+	for seed in $(ECO_DRC_SEEDS); do \
+	  test -f build/drc/gmvc_bank_eco-s$$seed/report.json || \
+	  $(SIGNOFF) run signoff/gmvc_bank_eco.toml --only drc --seed $$seed -j $(ECO_DRC_JOBS) --out build/drc/gmvc_bank_eco-s$$seed || exit 1; \
+	done
+	python3 scripts/eco_windows.py --start $(BANK_DIR)/6_final.def --final $(ECO_BANK_DIR)/6_final.def \
+	  build/signoff/gmvc_bank_eco $(foreach seed,$(ECO_DRC_SEEDS),build/drc/gmvc_bank_eco-s$(seed))

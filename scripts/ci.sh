@@ -75,12 +75,23 @@ layout_lane=$!
 
 wait $bank_bench_lane $top_bench_lane $layout_lane
 
+# Release 1.3's testbench on the patched copy of the RTL and bench, both ECO configurations
+eco_checks=lock,design,bench
+step eco-src make --no-print-directory eco-src
+step eco-bench-bank signoff_step build/ci/eco-bench-bank signoff/gmvc_bank_eco.toml --only $eco_checks -j $bank_threads &
+eco_bank_lane=$!
+step eco-bench-top signoff_step build/ci/eco-bench-top signoff/gmvc_eco.toml --only $eco_checks -j $top_threads &
+eco_top_lane=$!
+step layout-sums-cases python3 tests/cases/layout_sums_cases.py
+wait $eco_bank_lane $eco_top_lane
+
 # Report every step in order, counting one that left no result as failed
 passed=0
 failed=0
 failures=()
 for name in lock bench-bank bench-top synth-bank place-bank gate-bank floorplan-bank equiv-bank \
-        early-bank synth-top early-top slvt scan-cases spare-cases; do
+        early-bank synth-top early-top slvt scan-cases spare-cases eco-src eco-bench-bank eco-bench-top \
+        layout-sums-cases; do
     echo "ci: --- $name"
     cat "$steps/$name.out" 2>/dev/null
     status=missing

@@ -208,6 +208,34 @@ foreach edit $edits {
     lappend measured [list $number $pins [worst_slack $pins max slow] [worst_slack $pins min fast]]
 }
 
+# Measure each net that an edit names or takes a pin from, through all its pins
+set net_names {}
+foreach edit $edits {
+    set words [lassign $edit number command]
+    switch -- $command {
+        insert_inverter_pair - reroute { lappend net_names [lindex $words 0] }
+        connect {
+            lappend net_names [lindex $words 2]
+            set iterm [find_iterm [lindex $words 0] [lindex $words 1]]
+            if {[$iterm getNet] ne "NULL"} { lappend net_names [[$iterm getNet] getName] }
+        }
+        disconnect {
+            set iterm [find_iterm {*}$words]
+            if {[$iterm getNet] ne "NULL"} { lappend net_names [[$iterm getNet] getName] }
+        }
+    }
+}
+proc net_pins {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { return {} }
+    return [lmap iterm [$net getITerms] { pin_name $iterm }]
+}
+set net_slacks {}
+foreach name [lsort -unique $net_names] {
+    set pins [net_pins $name]
+    dict set net_slacks $name [list [worst_slack $pins max slow] [worst_slack $pins min fast]]
+}
+
 # Make the edits
 global_route -start_incremental
 foreach edit $edits {
@@ -376,5 +404,16 @@ foreach entry $measured {
         report_checks -path_delay min -scenes fast -through [get_pins $live] -fields {slew capacitance fanout} -digits 1 \
             >> $report_dir/eco_nets_hold.rpt
     }
+}
+puts $report ""
+puts $report [format "%-32s %-23s %-23s %s" net "setup slow (ps)" "hold fast (ps)" pins]
+puts $report [format "%-32s %-11s %-11s %-11s %-11s" "" before after before after]
+dict for {name before} $net_slacks {
+    lassign $before setup_before hold_before
+    set pins [net_pins $name]
+    set setup_after [worst_slack $pins max slow]
+    set hold_after [worst_slack $pins min fast]
+    puts $report [format "%-32s %-11s %-11s %-11s %-11s %d" $name $setup_before $setup_after $hold_before $hold_after [llength $pins]]
+    puts "eco: net $name: setup slow $setup_before -> $setup_after ps, hold fast $hold_before -> $hold_after ps"
 }
 close $report
