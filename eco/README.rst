@@ -70,6 +70,39 @@ For a rehearsal whose edits keep the function, give also
 ``-D synth=build/gmvc_bank/gmvc_bank.synth.v``, since the configuration
 compares the layout with the synthesis of the patched RTL by default.
 
+Top level
+---------
+
+The top (``gmvc``) takes the same edit lists.  ``make eco-top
+TOP_ECO_EDITS=eco/NAME.edits TOP_ECO_OUT=build/NAME`` copies the final files
+of ``TOP_ECO_START`` (by default ``build/gmvc``) into ``TOP_ECO_OUT/start``,
+makes the edits, routes the changed nets again on M2 to M7 and writes
+``6_final.odb``, ``.def``, ``.v``, ``.gds`` and ``.spef`` into
+``TOP_ECO_OUT``.  The GDS is merged as in the top's final stage.  The
+partition's layout, its LEF and its SS and FF Liberty views are taken from
+``TOP_ECO_BANK`` (by default ``build/gmvc_bank``).
+``make eco-top-spares TOP_ECO_OUT=build/NAME`` writes the survey, with
+``TOP_ECO_MIN_SLACK`` as its threshold.  Nets that reach a partition or SRAM
+pin are left out of it, because their timing is budgeted at the macro.
+The procedures that both levels use stand in ``flow/common/eco_edits.tcl``.
+
+The clock tree stage's repair split the ties of the top's spare groups.  Each
+input of the AND-OR, OR-AND, XOR and NOR spares and the spare flop's ``D``
+has a TIELOx1 of its own, named after its group and role with a number
+(``spare_g000_ao22_2``).  The inverters, NAND gates and buffer still share the
+group's tie (``spare_gNNN_tie``).  A spare is free when every input is on a
+net driven by tie cells alone and its output drives nothing.  A tie cell
+whose spare input is moved stays in place, because no cell may change, and
+the log names what it still drives.
+
+The checks and reports are those of the bank, in ``TOP_ECO_OUT/reports``,
+except the table of touched nets, which only the bank's stage writes.
+Sign-off runs with ``signoff/gmvc_eco.toml``, whose ``top`` variable names
+``TOP_ECO_OUT``.  A rehearsal is held to its own start copy with
+``kept=rehearsal``::
+
+    signoff run signoff/gmvc_eco.toml -D top=build/NAME -D kept=rehearsal -D bank=build/gmvc_bank --only routing,equiv,rtl,frozen --out build/so-NAME
+
 Release 1.3
 -----------
 

@@ -54,7 +54,7 @@ eco-base-sums:
 # The bank's ECO on the checked base
 # The stage removes its output folder first, so its stamp lives beside it.
 ECO_RELEASE_INPUTS := $(ECO_BASE_SUMS) $(ECO_BASE_FILES) $(BANK_DIR)/6_final.odb $(BANK_DIR)/6_final.spef \
-  $(BANK_DIR)/6_final.v $(ECO_RELEASE_EDITS) $(BANK_BACKEND) $(BANK_FLOW)/eco.tcl $(BANK_FLOW)/stream.py flow/eco.mk
+  $(BANK_DIR)/6_final.v $(ECO_RELEASE_EDITS) $(BANK_BACKEND) $(BANK_FLOW)/eco.tcl flow/common/eco_edits.tcl $(BANK_FLOW)/stream.py flow/eco.mk
 
 build/eco/bank.sum: content-check
 	$(call content_stamp,$(ECO_RELEASE_INPUTS),$(PNR_VERSION))
