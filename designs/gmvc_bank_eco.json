@@ -62,6 +62,7 @@
       "+test=misses",
       "+test=loads",
       "+test=parity",
+      "+test=parity_saturate",
       "+test=ring",
       "+test=fill_hazards",
       "+test=mesh",
