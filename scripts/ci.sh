@@ -83,6 +83,7 @@ eco_bank_lane=$!
 step eco-bench-top signoff_step build/ci/eco-bench-top signoff/gmvc_eco.toml --only $eco_checks -j $top_threads &
 eco_top_lane=$!
 step layout-sums-cases python3 tests/cases/layout_sums_cases.py
+step spare-usage-cases python3 tests/cases/spare_usage_cases.py
 wait $eco_bank_lane $eco_top_lane
 
 # Report every step in order, counting one that left no result as failed
@@ -91,7 +92,7 @@ failed=0
 failures=()
 for name in lock bench-bank bench-top synth-bank place-bank gate-bank floorplan-bank equiv-bank \
         early-bank synth-top early-top slvt scan-cases spare-cases eco-src eco-bench-bank eco-bench-top \
-        layout-sums-cases; do
+        layout-sums-cases spare-usage-cases; do
     echo "ci: --- $name"
     cat "$steps/$name.out" 2>/dev/null
     status=missing

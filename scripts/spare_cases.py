@@ -11,8 +11,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SPARES = ROOT / "flow/handoff/spares.py"
-BANK_DEF = ROOT / "tests/cases/spares_bank.def"
-TOP_DEF = ROOT / "tests/cases/spares_top.def"
+BANK_DEF = ROOT / "tests/cases/spares_bank_nets.def"
+TOP_DEF = ROOT / "tests/cases/spares_top_nets.def"
+# Release 1.2's fixture, without nets
+PLAIN_DEF = ROOT / "tests/cases/spares_bank.def"
 CELL_LEF = "platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"
 
 
@@ -55,6 +57,11 @@ def main():
     empty = out / "empty.csv"
     empty.write_text(header + "\n")
 
+    # Lists of release 1.2's form, without the used column
+    def unmarked(source, target):
+        target.write_text("".join(line.rsplit(",", 1)[0] + "\n" for line in source.read_text().splitlines()))
+        return target
+
     bank = ["--def", BANK_DEF]
     top = ["--def", TOP_DEF, "--partition-def", BANK_DEF]
     cases = [
@@ -74,6 +81,17 @@ def main():
         ("no_spares", "write", out / "no_spares.csv",
          ["--def", renamed(TOP_DEF, out / "no_spares.def")],
          r"holds no instance named spare_\*"),
+        ("used_unmarked", "check",
+         edit(bank_list, out / "used_unmarked.csv", "4.860,4.320,N,yes", "4.860,4.320,N,no"),
+         bank, r"spare_g000_inv_0 is marked free in the list, used in the DEF \(A on u_lookup/q, Y on eco_lookup_qn\)"),
+        ("free_marked", "check",
+         edit(bank_list, out / "free_marked.csv", "4.320,4.320,N,no", "4.320,4.320,N,yes"),
+         bank, r"spare_g000_nand2_0 is marked used in the list, free in the DEF"),
+        ("no_nets", "write", out / "no_nets.csv", ["--def", PLAIN_DEF],
+         r"no NETS section, so the used spares are unknown"),
+        ("release_1_2_top", "check", unmarked(top_list, out / "release_1_2_top.csv"), top, None),
+        ("release_1_2_used", "check", unmarked(bank_list, out / "release_1_2_bank.csv"), bank,
+         r"the list has no used column, and 1 spares of the DEF are used \(spare_g000_inv_0\)"),
     ]
 
     # A spare at the die's edge, and a top spare over a partition, each written from its own DEF
@@ -110,7 +128,8 @@ def main():
     if failures:
         print(f"spare cases: FAIL, {', '.join(failures)}")
         return 1
-    print(f"spare cases: PASS, both clean lists passed and each of {len(cases) - 2} bad inputs failed on its own problem")
+    clean = sum(1 for case in cases if case[4] is None)
+    print(f"spare cases: PASS, {clean} clean lists passed and each of {len(cases) - clean} bad inputs failed on its own problem")
     return 0
 
 

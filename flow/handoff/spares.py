@@ -8,11 +8,19 @@ import re
 import sys
 from pathlib import Path
 
-COLUMNS = ["instance", "cell", "x_um", "y_um", "orientation"]
+COLUMNS = ["instance", "cell", "x_um", "y_um", "orientation", "used"]
+# Release 1.2's lists have no used column, and were written while every spare waited on its tie
+COLUMNS_1_2 = COLUMNS[:5]
+USED = {"yes": True, "no": False}
 PATTERN = "spare_*"
 VIEW = "spare-cell list"
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 ROTATED = {"E", "W", "FE", "FW"}
+# A waiting flop keeps its clock, scan enable and chain, and its output may feed the chain alone
+FLOP_STANDING_PINS = {"CLK", "SE", "SI"}
+SCAN_IN = "SI"
+SCAN_OUT = "scan_out"
+PIN_PAIR = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
 class SpareError(Exception):
@@ -28,18 +36,21 @@ class Layout:
         self.units = None
         self.die = None
         self.components = {}
+        self.nets = None
         self._read()
 
     def _read(self):
         statement = []
-        section = False
+        section = None
+        heading = False
+        done = set()
         try:
             with open(self.path, errors="replace") as text:
                 for line in text:
                     words = line.split()
                     if not words:
                         continue
-                    if not section:
+                    if section is None:
                         if words[0] == "DESIGN":
                             self.design = words[1]
                         elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
@@ -48,22 +59,48 @@ class Layout:
                             points = [int(value) for value in re.findall(r"-?\d+", line)]
                             xs, ys = points[0::2], points[1::2]
                             self.die = (min(xs), min(ys), max(xs), max(ys))
-                        elif words[0] == "COMPONENTS":
-                            section = True
+                        elif words[0] in ("COMPONENTS", "NETS"):
+                            section = words[0]
+                            statement = []
+                            if section == "NETS":
+                                self.nets = {}
                         continue
-                    if words[:2] == ["END", "COMPONENTS"]:
-                        break
-                    statement.append(line)
-                    if ";" in line:
-                        self._component(" ".join(statement))
-                        statement = []
-                else:
-                    raise SpareError(f"{self.path}: no END COMPONENTS")
+                    if words[:2] == ["END", section]:
+                        done.add(section)
+                        section = None
+                        continue
+                    if section == "COMPONENTS":
+                        statement.append(line)
+                        if ";" in line:
+                            self._component(" ".join(statement))
+                            statement = []
+                    else:
+                        # Keep a net's pin list only, and skip its routing
+                        if words[0] == "-":
+                            statement = [line]
+                            heading = "+" not in line
+                        elif heading:
+                            statement.append(line)
+                            heading = "+" not in line
+                        if ";" in line and statement:
+                            self._net(" ".join(statement))
+                            statement = []
         except OSError as error:
             raise SpareError(f"cannot read {self.path}: {error}") from error
         for key, value in (("DESIGN", self.design), ("UNITS", self.units), ("DIEAREA", self.die)):
             if value is None:
                 raise SpareError(f"{self.path}: no {key}")
+        if "COMPONENTS" not in done:
+            raise SpareError(f"{self.path}: no END COMPONENTS")
+        if self.nets is not None and "NETS" not in done:
+            raise SpareError(f"{self.path}: no END NETS")
+
+    def _net(self, text):
+        head = text.split("+")[0].split(";")[0]
+        words = head.split()
+        if len(words) < 2 or words[0] != "-":
+            raise SpareError(f"{self.path}: cannot read the net '{text.strip()[:80]}'")
+        self.nets[words[1]] = PIN_PAIR.findall(head)
 
     def _component(self, text):
         words = text.split()
@@ -81,6 +118,48 @@ class Layout:
 
     def spares(self):
         return {name: component for name, component in self.components.items() if fnmatch.fnmatchcase(name, PATTERN)}
+
+    def used(self):
+        """Return {spare: [(pin, net)]} of the spares that left their waiting state.
+
+        A waiting gate has its inputs on a tie net and its outputs on no net or a net of their own.
+        A waiting flop also keeps its clock, scan enable and chain, and its output feeds only scan
+        inputs, through buffers or hold cells."""
+        if self.nets is None:
+            raise SpareError(f"{self.path}: no NETS section, so the used spares are unknown")
+        pins_of = {}
+        for net, pins in self.nets.items():
+            for instance, pin in pins:
+                pins_of.setdefault(instance, []).append((pin, net))
+        ties = {name for name, (cell, _) in self.components.items() if cell.startswith("TIE")}
+        tie_nets = {net for net, pins in self.nets.items() if any(instance in ties for instance, _ in pins)}
+        found = {}
+        for name, (cell, _) in self.spares().items():
+            if cell.startswith("TIE"):
+                continue
+            flop = cell.startswith("SDF")
+            for pin, net in pins_of.get(name, []):
+                if flop and pin in FLOP_STANDING_PINS or net in tie_nets:
+                    continue
+                others = [(instance, other) for instance, other in self.nets[net] if (instance, other) != (name, pin)]
+                if not others or flop and self._scan_link(net, {name}, pins_of):
+                    continue
+                found.setdefault(name, []).append((pin, net))
+        return found
+
+    def _scan_link(self, net, seen, pins_of):
+        for instance, pin in self.nets[net]:
+            if instance in seen:
+                continue
+            cell = self.components.get(instance, ("",))[0]
+            if pin == SCAN_IN and cell.startswith("SDF") or instance == "PIN" and pin.startswith(SCAN_OUT):
+                continue
+            if not re.match(r"(BUF|HB)", cell):
+                return False
+            onward = [other for other_pin, other in pins_of.get(instance, []) if other_pin == "Y"]
+            if len(onward) != 1 or not self._scan_link(onward[0], seen | {instance}, pins_of):
+                return False
+        return True
 
     def instances_of(self, master):
         return {name: place for name, (cell, place) in self.components.items() if cell == master}
@@ -116,6 +195,7 @@ def write_list(def_path, out):
     unplaced = sorted(name for name, (_, place) in spares.items() if place is None)
     if unplaced:
         raise SpareError(f"{len(unplaced)} spares of {def_path} are not placed: {', '.join(unplaced[:5])}")
+    used = layout.used()
     out = Path(out)
     out.parent.mkdir(parents=True, exist_ok=True)
     with open(out, "w", newline="") as table:
@@ -123,31 +203,36 @@ def write_list(def_path, out):
         writer.writerow(COLUMNS)
         for name in sorted(spares):
             cell, (x, y, orientation) = spares[name]
-            writer.writerow([name, cell, layout.um(x), layout.um(y), orientation])
-    return len(spares)
+            writer.writerow([name, cell, layout.um(x), layout.um(y), orientation, "yes" if name in used else "no"])
+    return len(spares), len(used)
 
 
 def read_list(path):
-    """Return {instance: (cell, x_um, y_um, orientation)} of a spare-cell list."""
+    """Return {instance: (cell, x_um, y_um, orientation, used)} of a spare-cell list.
+
+    used is None in a list of release 1.2's form, which has no used column."""
     try:
         with open(path, newline="") as table:
             rows = list(csv.reader(table))
     except OSError as error:
         raise SpareError(f"cannot read {path}: {error}") from error
-    if not rows or rows[0] != COLUMNS:
+    if not rows or rows[0] not in (COLUMNS, COLUMNS_1_2):
         raise SpareError(f"{path}: the header is not {','.join(COLUMNS)}")
+    marked = rows[0] == COLUMNS
     spares = {}
     for number, row in enumerate(rows[1:], start=2):
         try:
-            name, cell, x, y, orientation = row
+            name, cell, x, y, orientation, *mark = row
             place = (float(x), float(y))
+            if len(mark) != marked or marked and mark[0] not in USED:
+                raise ValueError(f"{len(row)} fields")
         except ValueError as error:
             raise SpareError(f"{path} line {number}: cannot read {row}") from error
         if not fnmatch.fnmatchcase(name, PATTERN):
             raise SpareError(f"{path} line {number}: {name} is not named {PATTERN}")
         if name in spares:
             raise SpareError(f"{path} line {number}: {name} is listed twice")
-        spares[name] = (cell, *place, orientation)
+        spares[name] = (cell, *place, orientation, USED[mark[0]] if marked else None)
     if not spares:
         raise SpareError(f"{path} lists no spare cell")
     return spares
@@ -156,11 +241,17 @@ def read_list(path):
 def check_list(list_path, layout, others, sizes):
     """Hold a spare-cell list to its level's final DEF, and return a summary.
 
-    Every spare must be the DEF's, with the same cell and place, and its cell must lie inside the
-    level's die and outside the box of every instance of another level (a partition)."""
+    Every spare must be the DEF's, with the same cell, place and use, and its cell must lie inside the
+    level's die and outside the box of every instance of another level (a partition). A list without
+    the used column holds only while no spare of the DEF is used."""
     listed = read_list(list_path)
     placed = layout.spares()
     problems = []
+    try:
+        used = layout.used()
+    except SpareError as error:
+        used = None
+        problems.append(str(error))
     missing = sorted(set(placed) - set(listed))
     extra = sorted(set(listed) - set(placed))
     if missing:
@@ -181,8 +272,12 @@ def check_list(list_path, layout, others, sizes):
         if not layout.instances_of(other.design):
             problems.append(f"{layout.design} holds no instance of {other.design}")
     for name in sorted(set(listed) & set(placed)):
-        cell, x, y, orientation = listed[name]
+        cell, x, y, orientation, mark = listed[name]
         def_cell, def_place = placed[name]
+        if used is not None and mark is not None and mark != (name in used):
+            connections = ", ".join(f"{pin} on {net}" for pin, net in used.get(name, [])[:3])
+            problems.append(f"{name} is marked {'used' if mark else 'free'} in the list, "
+                            f"{'used in the DEF (' + connections + ')' if name in used else 'free in the DEF'}")
         where = f"{name} at ({layout.um(round(x * layout.units))}, {layout.um(round(y * layout.units))})"
         if cell != def_cell:
             problems.append(f"{name} is {cell} in the list, {def_cell} in the DEF")
@@ -206,10 +301,17 @@ def check_list(list_path, layout, others, sizes):
         for partition, (px0, py0, px1, py1) in partitions:
             if x0 < px1 - half_unit and px0 < x1 - half_unit and y0 < py1 - half_unit and py0 < y1 - half_unit:
                 problems.append(f"{where} lies over partition {partition}")
+    unmarked = sorted(name for name in used or {} if name in listed and listed[name][4] is None)
+    if unmarked:
+        problems.append(f"the list has no used column, and {len(unmarked)} spares of the DEF are used "
+                        f"({', '.join(unmarked[:3])})")
     if problems:
         raise SpareError(f"{len(problems)} problem{'s' if len(problems) > 1 else ''}: {'; '.join(problems[:5])}")
     cells = sorted({cell for cell, *_ in listed.values()})
-    summary = f"{len(listed)} spares of {len(cells)} cells, placed as in {layout.path}, inside the die"
+    marks = ("used marks as its nets give" if any(entry[4] is not None for entry in listed.values())
+             else "no used column and no spare of the DEF used")
+    summary = (f"{len(listed)} spares of {len(cells)} cells, {len(used)} used, placed as in {layout.path}, "
+               f"{marks}, inside the die")
     if others:
         summary += f", clear of {len(partitions)} partitions"
     return summary
@@ -231,8 +333,8 @@ def main():
 
     try:
         if args.command == "write":
-            count = write_list(args.def_path, args.out)
-            print(f"spares: wrote {count} spares of {args.def_path} to {args.out}")
+            count, used = write_list(args.def_path, args.out)
+            print(f"spares: wrote {count} spares of {args.def_path}, {used} used, to {args.out}")
         else:
             layout = Layout(args.def_path)
             others = [Layout(path) for path in args.partition_def]
