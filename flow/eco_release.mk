@@ -97,15 +97,18 @@ $(ECO_TOP_DIR)/6_final.gds: build/eco/top.sum
 	  $(PNR) -log $(ECO_TOP_DIR)/logs/merge.log $(TOP_FLOW)/merge.tcl < /dev/null > /dev/null \
 	  || (tail -20 $(ECO_TOP_DIR)/logs/merge.log; false)
 	@grep -E '^(merge|stream)' $(ECO_TOP_DIR)/logs/merge.log
+	sed -n 's|  $(TOP_DIR)/6_final.def$$|  $(ECO_TOP_DIR)/6_final.def|p' $(ECO_BASE_SUMS) > build/eco/top_def.sha256
+	python3 scripts/layout_sums.py check build/eco/top_def.sha256
 
 eco-release-top: $(ECO_TOP_DIR)/6_final.gds
 
 # Whole sign-off of both ECO configurations, the bank's first, since the top's levels check reads it
 eco-release-signoff: eco-src eco-synth eco-release-views eco-release-top
-	$(SIGNOFF_RUN) signoff/gmvc_bank_eco.toml --out build/signoff/gmvc_bank_eco $(SIGNOFF_FLAGS)
 	@if pgrep -af "[s]ignoff run" | grep -v -e "--only" -e "--early" > /dev/null; then \
 	  echo "signoff: another whole run is going, wait for it"; false; fi
-	$(SIGNOFF) run signoff/gmvc_eco.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/gmvc_eco $(SIGNOFF_FLAGS)
+	status=0; $(SIGNOFF_RUN) signoff/gmvc_bank_eco.toml --out build/signoff/gmvc_bank_eco $(SIGNOFF_FLAGS) || status=1; \
+	  $(SIGNOFF) run signoff/gmvc_eco.toml -j $(TOP_SIGNOFF_JOBS) --out build/signoff/gmvc_eco $(SIGNOFF_FLAGS) || status=1; \
+	  exit $$status
 
 # The project's own checks on the ECO'd bank inside the unchanged top, in folders of their own
 # Chains, floorplan logs and the top's files are the base build's, since no cell moved.
@@ -132,15 +135,17 @@ $(ECO_CHECKS_DIR)/xcheck_netlist.pass: $(ECO_BANK_DIR)/6_final.gds $(ECO_TOP_DIR
 	@touch $@
 
 eco-release-checks: eco-release-views eco-release-top
-	$(MAKE) --no-print-directory -k scan-sim-bank scan-sim-top flat-timing measure $(ECO_CHECK_VARS)
-	$(MAKE) --no-print-directory -k $(ECO_CHECKS_DIR)/xcheck_rtl.pass $(ECO_CHECKS_DIR)/xcheck_netlist.pass
+	status=0; $(MAKE) --no-print-directory -k scan-sim-bank scan-sim-top flat-timing measure $(ECO_CHECK_VARS) || status=1; \
+	  $(MAKE) --no-print-directory -k $(ECO_CHECKS_DIR)/xcheck_rtl.pass $(ECO_CHECKS_DIR)/xcheck_netlist.pass \
+	    eco-spare-usage eco-views-compare || status=1; \
+	  exit $$status
 
 # The ECO and its sign-off after release 1.2's, as make signoff runs them
 eco-release:
 	$(MAKE) --no-print-directory eco-src eco-synth
 	$(MAKE) --no-print-directory eco-release-bank eco-release-views eco-release-top
-	$(MAKE) --no-print-directory eco-release-signoff
-	$(MAKE) --no-print-directory -k eco-release-checks
+	status=0; $(MAKE) --no-print-directory eco-release-signoff || status=1; \
+	  $(MAKE) --no-print-directory eco-release-checks || status=1; exit $$status
 
 # DRC on every window that holds a wire the ECO laid, from sign-off's own sample and seeded runs
 ECO_DRC_SEEDS ?= 22
