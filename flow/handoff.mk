@@ -11,6 +11,8 @@ HANDOFF_RUN ?= make $(MAKECMDGOALS)
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12 2>/dev/null)
 # The Liberty views take their power from each level's passing sign-off report in this folder
 HANDOFF_SIGNOFF_DIR ?= build/signoff
+# --accept-open lets the check take a sign-off report whose failures are all pending
+HANDOFF_CHECK_FLAGS ?=
 
 BANK_HANDOFF := $(BANK_VIEWS)/gmvc_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(BANK_VIEWS)/gmvc_bank_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(BANK_VIEWS)/gmvc_bank.$(mode).sdc) $(BANK_VIEWS)/gmvc_bank_budgets.csv \
@@ -83,7 +85,8 @@ handoff: $(BANK_HANDOFF) $(TOP_HANDOFF)
 handoff-check:
 	python3 scripts/check_handoff.py --manifest $(HANDOFF_DIR)/MANIFEST.csv --layout-tool "$(PNR)" \
 	  --logs $(HANDOFF_CHECK_LOGS) --signoff-dir $(HANDOFF_SIGNOFF_DIR) \
-	  --def gmvc_bank=$(BANK_FINAL_DEF) --def gmvc=$(TOP_FINAL_DEF) $(foreach lef,$(SPARE_LEFS),--cell-lef $(lef))
+	  --def gmvc_bank=$(BANK_FINAL_DEF) --def gmvc=$(TOP_FINAL_DEF) $(foreach lef,$(SPARE_LEFS),--cell-lef $(lef)) \
+	  $(HANDOFF_CHECK_FLAGS)
 
 # Show the spare-cell list check failing on each bad input of the fixture
 spare-cases:

@@ -145,9 +145,9 @@ def check_table(path):
     return f"{len(rows)} rows"
 
 
-def check_power(path, level, signoff_dir, note):
+def check_power(path, level, signoff_dir, note, accept_open):
     """Hold a Liberty view's power, and the figures in its manifest note, to the level's sign-off report."""
-    total, leakage, report = signoff_power(signoff_dir, level)
+    total, leakage, report = signoff_power(signoff_dir, level, accept_open)
     summary = compare(Path(path).read_text(), level, total, leakage)
     noted = re.search(r"bench workload, ([\d.]+) mW, of which ([\d.]+) mW leakage", note)
     if not noted:
@@ -295,6 +295,8 @@ def main():
                         help="the layout tool's read-back script")
     parser.add_argument("--logs", required=True, help="folder for the sessions' logs")
     parser.add_argument("--signoff-dir", required=True, help="folder with each level's sign-off report.json")
+    parser.add_argument("--accept-open", action="store_true",
+                        help="take a sign-off report whose failures are all pending (OPEN) as well as a passing one")
     parser.add_argument("--def", dest="defs", action="append", required=True, metavar="LEVEL=DEF",
                         help="a level's final DEF, which its spare-cell list must match")
     parser.add_argument("--cell-lef", action="append", required=True, help="LEF with the spare cells' sizes")
@@ -349,7 +351,8 @@ def main():
     for row in present:
         if row["file"].endswith(".lib"):
             try:
-                message = check_power(folder / row["file"], row["level"], args.signoff_dir, row.get("note") or "")
+                message = check_power(folder / row["file"], row["level"], args.signoff_dir, row.get("note") or "",
+                                      args.accept_open)
                 results.report(True, f"power {row['file']}", message)
             except (OSError, PowerError) as error:
                 results.report(False, f"power {row['file']}", str(error))

@@ -111,6 +111,8 @@ def main():
     parser.add_argument("--run", required=True, help="name of the run that the manifest records")
     parser.add_argument("--commit", required=True, help="commit of the tree that the views came from")
     parser.add_argument("--signoff-dir", required=True, help="folder with each level's sign-off report.json")
+    parser.add_argument("--accept-open", action="store_true",
+                        help="take a sign-off report whose failures are all pending (OPEN) as well as a passing one")
     args = parser.parse_args()
     if not args.commit.strip():
         sys.exit("handoff: no commit given")
@@ -129,7 +131,7 @@ def main():
             continue
         try:
             if level not in power:
-                power[level] = signoff_power(args.signoff_dir, level)
+                power[level] = signoff_power(args.signoff_dir, level, args.accept_open)
                 total, leakage, report = power[level]
                 print(f"handoff: {level} power {total:.3f} mW, {leakage:.3f} mW leakage, from {report}")
             libraries[name] = add_power(source.read_text(), level, *power[level][:2])

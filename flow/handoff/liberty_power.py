@@ -17,15 +17,19 @@ class PowerError(Exception):
     pass
 
 
-def signoff_power(folder, level):
-    """Return the total and leakage power in mW of a level's passing sign-off report, and its path."""
+def signoff_power(folder, level, accept_open=False):
+    """Return the total and leakage power in mW of a level's passing sign-off report, and its path.
+
+    With accept_open, a report whose only failures are on the pending list (OPEN) is taken too."""
     path = Path(folder) / level / "report.json"
     try:
         report = json.loads(path.read_text())
     except (OSError, ValueError) as error:
         raise PowerError(f"cannot read the sign-off report {path}: {error}")
-    if str(report.get("verdict", "")).lower() != "pass":
-        raise PowerError(f"{path} has the verdict {report.get('verdict')}, not pass")
+    verdict = str(report.get("verdict", "")).lower()
+    if verdict != "pass" and not (accept_open and verdict == "open"):
+        wanted = "pass or open" if accept_open else "pass"
+        raise PowerError(f"{path} has the verdict {report.get('verdict')}, not {wanted}")
     if report.get("top") != level:
         raise PowerError(f"{path} is a report of {report.get('top')}, not {level}")
     figures = report.get("figures") or {}
