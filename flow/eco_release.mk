@@ -148,7 +148,7 @@ eco-release:
 	  $(MAKE) --no-print-directory eco-release-checks || status=1; exit $$status
 
 # DRC on every window that holds a wire the ECO laid, from sign-off's own sample and seeded runs
-ECO_DRC_SEEDS ?= 22
+ECO_DRC_SEEDS ?= 22 26
 ECO_DRC_JOBS ?= 3
 
 .PHONY: eco-drc-windows
