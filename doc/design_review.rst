@@ -204,3 +204,57 @@ scan chains and adds spare cells.  Each has the test or run that covers it.
      - ``scan_en`` is left free in shift, and a shift run fails unless it
        times every scan flop.
      - flat timing (run F2)
+
+Release 1.3
+-----------
+
+These findings came from a review of the interface specification's section
+Control ring and of the sign-off configurations of release 1.3, which changes
+the bank by metal alone.  Each has the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A line whose stored word keeps failing parity (a stuck bit in a vertex
+       SRAM) is cleared and refilled on each error, and fails again on the
+       next lookup after its refill.  The refill is written 17 cycles after
+       the compare, so the line fails about every 19 cycles.  One such line
+       wraps the bank's 16-bit parity-error count in about 1.2 ms, and 12 of
+       them, one in each miss register, in about 0.1 ms.  No snapshot can
+       tell n errors from n + 65,536, so a control plane that polls every few
+       milliseconds can read no errors after a burst.
+     - medium
+     - Counter 4 of a bank node stops at 0xFFFF until ``clear_counters`` or a
+       core reset, by a metal-only change of the bank.  The other counters of
+       both nodes still wrap.
+     - bench run ``parity_saturate``, which fails on release 1.2's RTL
+       (run V4)
+   * - W2
+     - The bank's ECO sign-off configuration was a hand copy of the bank's and
+       kept release 1.1's scan names.  In functional mode scan pair 1 took the
+       ring chain's 4 ns budget in place of 550 ps, and pairs 2 to 4 had no
+       budget at all.  Runs E2 and E3 ran only the routing, frozen, equiv and
+       rtl checks, so the drift never showed.
+     - medium
+     - Each level's port budgets, modes, macros, crossings, allowances and
+       inserted cells stand in one shared part, which the level's base and
+       ECO configurations both include.
+     - the shared part of each level, which both ECO configurations now read
+   * - W3
+     - A control plane reads the wrapping counters by difference, but the
+       specification gave no interval between reads.  Counter 0 of either
+       node can count once a cycle and wraps in 65.5 us, so reads a few
+       milliseconds apart give a difference that is off by an unknown
+       multiple of 65,536.
+     - low
+     - The interface specification gives the interval, less than 65,536
+       ``clk`` cycles between snapshots.  The counters are unchanged.
+     - no test of the interval.  Bench run ``parity_saturate`` shows that
+       the lookup count of a bank node still wraps.

@@ -300,6 +300,39 @@ up the rest of the total at 1.0 GHz.  The figures are the TT ones on the bench
 workload, in the SS and FF views as well, and they are estimates for the SRAM
 reason given below.
 
+Release 1.3
+-----------
+
+Release 1.3 makes one change to the bank's ring node, in the metal layers
+alone on release 1.2's base layers.  It is pin-compatible with release 1.2.
+No port, register address or reset value changes, and no other output changes
+in any cycle.
+
+Software sees the change in ``COUNT4`` of the bank nodes (nodes 1 to 4), the
+parity-error count.  It reads at most 0xFFFF and stays there until
+``clear_counters`` or a core reset clears it, so a reading of 0xFFFF means
+65,535 or more parity errors since the last clear.  In release 1.2 the count
+wrapped, and a burst of errors could read as none.  The other four counters
+of each bank node and all five of the top's node still wrap (interface
+specification, section Control ring).
+
+The partition keeps release 1.2's outline and pins, and its LEF abstract is
+release 1.2's byte for byte.  Its GDS, netlist and SPEF are those of the
+changed layout, and its Liberty views are characterized again from that
+layout, so use them in place of release 1.2's.  Against release 1.2's views,
+no boundary arc or pin capacitance moves by more than 0.04 ps or 1%.  The top's own
+layout, netlist, pins and outline are release 1.2's, and its GDS merges the
+changed partition into all four copies.  Scan patterns must be generated again
+from release 1.3's partition netlist, because the counter's logic changed.
+
+The change takes two spare cells of the partition's group 4, its first
+inverter (``spare_g004_inv_0``) and its OAI22 (``spare_g004_oai22``), which
+are then no longer free for a later change.  The hand-off's spare-cell list
+of the partition marks them as used.  Group 4 keeps ten free cells and every
+other group all twelve.  Group 4's OAI22 was the nearest to the partition's
+south-east corner, so the farthest point of the core from a free OAI22 grows
+from 19.8 to 39.2 um, while every other kind keeps its reach.
+
 Estimates
 ---------
 

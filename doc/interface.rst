@@ -339,24 +339,32 @@ Reg  Name              Type   Contents
 Unused bits read 0.  ``inject_parity`` exists in the bank nodes only and reads 0
 in node 0.
 
-=====  ========================  ==============================
-Count  Bank node (1 to 4)        Top node (0)
-=====  ========================  ==============================
-0      lookups                   requests accepted
-1      hits                      responses taken
-2      misses                    fill records broadcast
-3      fills delivered           loads accepted
-4      parity errors             invalidates accepted
-=====  ========================  ==============================
+=====  ===========================  ==============================
+Count  Bank node (1 to 4)           Top node (0)
+=====  ===========================  ==============================
+0      lookups                      requests accepted
+1      hits                         responses taken
+2      misses                       fill records broadcast
+3      fills delivered              loads accepted
+4      parity errors, saturating    invalidates accepted
+=====  ===========================  ==============================
 
-Counters are 16 bits, count on ``clk`` and wrap.  A lookup counts once, when
-it ends as a hit or a miss (a replayed lookup is not counted again).  A miss
-is any lookup that is not a hit, secondary misses and parity errors included.
-A fill counts when its completion is sent, installed or not.  At the top,
-counter 2 counts fill records (invalidate records are counted by counter 4),
-and counter 3 counts every accepted load with ``ld_op`` 0 or 1, beat 3
-included.  A no-operation load is not counted.  While the
-synchronized ``clear_counters`` is high the node's counters are held at 0.
+Counters are 16 bits and count on ``clk``.  Every counter wraps except
+counter 4 of a bank node, which from release 1.3 stops at 0xFFFF (up to
+release 1.2 it wraps as well).  It then reads 0xFFFF until ``clear_counters``
+or a core reset clears it, so that value means 65,535 or more parity errors
+since the last clear.  No counter counts more than once a cycle, and the
+difference of two snapshots of a wrapping counter is exact when they are
+taken less than 65,536 ``clk`` cycles (65.5 us) apart.
+
+A lookup counts once, when it ends as a hit or a miss (a replayed lookup is
+not counted again).  A miss is any lookup that is not a hit, secondary misses
+and parity errors included.  A fill counts when its completion is sent,
+installed or not.  At the top, counter 2 counts fill records (invalidate
+records are counted by counter 4), and counter 3 counts every accepted load
+with ``ld_op`` 0 or 1, beat 3 included.  A no-operation load is not counted.
+While the synchronized ``clear_counters`` is high the node's counters are held
+at 0.
 
 Snapshot.  A write to ``STATUS`` starts a snapshot unless one is busy.  The
 node copies all five counters in one ``clk`` cycle into its ``COUNT``
