@@ -1,5 +1,5 @@
 Bench change of release 1.3: the reference model saturates each bank node's parity-error count
-at 0xFFFF, and the case +test=parity_saturate drives bank 0 past it.
+at 0xFFFF, and the case +test=parity_saturate drives each bank's count past it in turn.
 Applied by make eco-src after eco/rtl.patch; tb/ itself stays at release 1.2.
 
 --- a/tb/gmvc_ref_pkg.sv
@@ -76,13 +76,19 @@ Applied by make eco-src after eco/rtl.patch; tb/ itself stays at release 1.2.
          if (node == 0 && c == 2 && window_invalidates > 0) continue;
          if (node == 0 && c == 3 && (window_invalidates > 0 || window_odd_loads)) continue;
          if (cache.known[node][c] && value !== expected)
-@@ -1768,6 +1769,91 @@
+@@ -1768,6 +1769,100 @@
      end
    endtask
  
-+  // Parity errors in bank 0 past the top of its count
++  // Parity errors past the top of each bank's count, one bank after another, so that the saturating
++  // logic of every bank partition is driven to 0xFFFF and past it
 +
 +  task automatic test_parity_saturate();
++    load_all_memories();
++    for (int bank = 0; bank < BANKS; bank++) saturate_parity_count(bank);
++  endtask
++
++  task automatic saturate_parity_count(int bank);
 +    request_t keys [$];
 +    int key_tag [$];
 +    int rounds [$];
@@ -90,36 +96,38 @@ Applied by make eco-src after eco/rtl.patch; tb/ itself stays at release 1.2.
 +    request_t request;
 +    vertex_triple_t vertices;
 +    vertex_t vertex;
++    int node;
 +    int lookups;
 +    int sent;
 +    logic [15:0] value;
 +    logic [15:0] expected;
 +
-+    load_all_memories();
++    node = bank + 1;
 +    invalidate_all();
 +    wait_ring_ready();
 +
-+    // Take a cold triangle for each response slot, with its bank-0 key in a set of its own.
++    // Take a cold triangle for each response slot, with its key in this bank in a set of its own.
 +    // Sixteen keys against twelve miss registers keep every register busy while responses return.
 +    stim.phase_reset();
 +    foreach (set_used[s]) set_used[s] = 0;
 +    for (int tries = 0; tries < 1000 && keys.size() < BLOCK_SLOTS; tries++) begin
-+      request = stim.cold_interior(0, 63, 0);
++      request = stim.cold_interior(0, 63, bank);
 +      vertices = request_vertices(request);
-+      foreach (vertices[n]) if (vertices[n].bank == 2'd0) vertex = vertices[n];
++      foreach (vertices[n]) if (int'(vertices[n].bank) == bank) vertex = vertices[n];
 +      if (set_used[vertex.set]) continue;
 +      set_used[vertex.set] = 1;
 +      keys.push_back(request);
 +      key_tag.push_back(-1);
 +      rounds.push_back(0);
 +    end
-+    if (keys.size() < BLOCK_SLOTS) fail($sformatf("bench: only %0d keys found in distinct sets of bank 0", keys.size()));
++    if (keys.size() < BLOCK_SLOTS)
++      fail($sformatf("bench: only %0d keys found in distinct sets of bank %0d", keys.size(), bank));
 +
 +    // Send each key again as soon as its response is taken, so that its lookup meets the bad line
 +    clear_counters();
-+    set_inject(0, 1);
++    set_inject(bank, 1);
 +    lookups = PARITY_ERRORS + keys.size();
-+    note($sformatf("%0d keys in bank 0 with parity injected, %0d lookups", keys.size(), lookups));
++    note($sformatf("%0d keys in bank %0d with parity injected, %0d lookups", keys.size(), bank, lookups));
 +    sent = 0;
 +    while (sent < lookups) begin
 +      foreach (keys[k])
@@ -127,48 +135,49 @@ Applied by make eco-src after eco/rtl.patch; tb/ itself stays at release 1.2.
 +          key_tag[k] = queue_request(keys[k]);
 +          rounds[k]++;
 +          sent++;
-+          if (sent % 8192 == 0) note($sformatf("%0d lookups sent", sent));
++          if (sent % 16384 == 0) note($sformatf("bank %0d: %0d lookups sent", bank, sent));
 +        end
 +      @(negedge clk);
 +    end
 +    wait_idle(8);
-+    set_inject(0, 0);
++    set_inject(bank, 0);
 +
 +    // Compare every counter of every node with the model
-+    cache.expect_reissued(keys, rounds, 0);
++    cache.expect_reissued(keys, rounds, bank);
 +    take_snapshot();
-+    for (int node = 0; node < NODES; node++) begin
-+      $display("[%8d] %s: node %0d counters %0d %0d %0d %0d %0d", cycle, test_name, node, ring_regs[node][2],
-+               ring_regs[node][3], ring_regs[node][4], ring_regs[node][5], ring_regs[node][6]);
++    for (int n = 0; n < NODES; n++) begin
++      $display("[%8d] %s: node %0d counters %0d %0d %0d %0d %0d", cycle, test_name, n, ring_regs[n][2],
++               ring_regs[n][3], ring_regs[n][4], ring_regs[n][5], ring_regs[n][6]);
 +      for (int c = 0; c < COUNTERS; c++) begin
-+        value = ring_regs[node][REG_COUNT0 + c];
-+        expected = cache.snapshot(node, c);
-+        if (cache.known[node][c] && value !== expected)
-+          fail($sformatf("node %0d counter %0d reads %h, expected %h", node, c, value, expected));
++        value = ring_regs[n][REG_COUNT0 + c];
++        expected = cache.snapshot(n, c);
++        if (cache.known[n][c] && value !== expected)
++          fail($sformatf("node %0d counter %0d reads %h, expected %h", n, c, value, expected));
 +      end
 +    end
-+    note($sformatf("bank 0: COUNT4 %h after %0d parity errors, COUNT0 %0d after %0d lookups",
-+                   ring_regs[1][6], cache.count[1][4], ring_regs[1][2], cache.count[1][0]));
-+    if (cache.count[1][4] <= 32'hFFFF || cache.count[1][0] <= 32'hFFFF)
-+      fail($sformatf("bench: %0d parity errors and %0d lookups do not pass 65535", cache.count[1][4],
-+                     cache.count[1][0]));
++    note($sformatf("bank %0d: COUNT4 %h after %0d parity errors, COUNT0 %0d after %0d lookups", bank,
++                   ring_regs[node][6], cache.count[node][4], ring_regs[node][2], cache.count[node][0]));
++    if (cache.count[node][4] <= 32'hFFFF || cache.count[node][0] <= 32'hFFFF)
++      fail($sformatf("bench: bank %0d: %0d parity errors and %0d lookups do not pass 65535", bank,
++                     cache.count[node][4], cache.count[node][0]));
 +
 +    // Clear the saturated count, then count one more error from zero
 +    clear_counters();
 +    take_snapshot();
-+    if (ring_regs[1][6] !== 16'h0)
-+      fail($sformatf("bank 0 COUNT4 reads %h after clear_counters, expected 0000", ring_regs[1][6]));
++    if (ring_regs[node][6] !== 16'h0)
++      fail($sformatf("bank %0d COUNT4 reads %h after clear_counters, expected 0000", bank, ring_regs[node][6]));
 +    send_sequential(keys[0]);
 +    take_snapshot();
-+    if (ring_regs[1][6] !== 16'h1)
-+      fail($sformatf("bank 0 COUNT4 reads %h after one more parity error, expected 0001", ring_regs[1][6]));
-+    note($sformatf("bank 0: COUNT4 %h after clear_counters and one more parity error", ring_regs[1][6]));
++    if (ring_regs[node][6] !== 16'h1)
++      fail($sformatf("bank %0d COUNT4 reads %h after one more parity error, expected 0001", bank,
++                     ring_regs[node][6]));
++    note($sformatf("bank %0d: COUNT4 %h after clear_counters and one more parity error", bank, ring_regs[node][6]));
 +  endtask
 +
    // Ring access: addressing, CTRL, snapshot, counters and a read during a core reset
  
    task automatic test_ring();
-@@ -2268,6 +2354,7 @@
+@@ -2268,6 +2363,7 @@
        "misses":       test_misses();
        "loads":        test_loads();
        "parity":       test_parity();

@@ -81,8 +81,33 @@ reads fffe, expected ffff") and ``SATURATE`` on counter 0 instead of 4
 Not exercised
 -------------
 
-The case does not clear a saturated count by core reset, does not saturate
-banks 1 to 3, and does not wrap bank 0's hit count.  The bench's
+The case does not clear a saturated count by core reset and does not wrap
+bank 0's hit count.  As first written it did not saturate banks 1 to 3
+either; the section below closes that gap.  The bench's
 ``check_invariants`` compares 16-bit counts and would be false once a count
 wraps or saturates, so the new case compares its snapshot in a loop of its
 own.  Gate-level run times of the case were not measured in this run.
+
+Every bank, after run C8
+------------------------
+
+The top's mutant run in the closing run C8 and the release run R6 drew a
+mutant in bank 3's copy of the new logic, ``&counter[index]`` with bit 68
+stuck at 0 in ``u_bank3.u_ring.u_node``, and it survived: 29 of 30 were
+caught, above the bar, but the case drove only bank 0's count to the top.
+The case now runs its loop once for each bank in turn, with that bank's
+inject bit, its own 16 keys in sets of their own, and the same comparisons,
+clear and single error.  It takes 561,153 cycles, and the bank
+configuration's twelve runs took 12.0 s together on this machine, of which
+the case took 8.7 s (``signoff run signoff/gmvc_bank_eco.toml --only bench``
+on the new patch; all 16 items passed).
+
+To see that it now reaches bank 3, a scratch copy of the patched RTL lost
+the saturation term in the node of ``u_bank3`` alone, chosen by the
+instance's path at the start of simulation.  The case then failed where it
+must, after banks 0 to 2 had passed::
+
+    ERROR [cycle 559534, 559534000] node 4 counter 4 reads 0040, expected ffff
+
+The scratch copy was deleted, and the release run R7 ran the mutants again
+with the new case.
