@@ -160,3 +160,22 @@ eco-drc-windows:
 	done
 	python3 scripts/eco_windows.py --start $(BANK_DIR)/6_final.def --final $(ECO_BANK_DIR)/6_final.def \
 	  build/signoff/gmvc_bank_eco $(foreach seed,$(ECO_DRC_SEEDS),build/drc/gmvc_bank_eco-s$(seed))
+
+# Picture of release 1.3's change: the nets that the ECO laid again and the cells whose pins it moved
+ECO_PICTURE := runs/gmvc_bank_eco.png
+ECO_PICTURE_NETS ?= _00573_ _00586_ _06401_ eco_parity_event eco_parity_event_gate_n spare_g004_tie_lo
+ECO_PICTURE_CELLS ?= spare_g004_inv_0 spare_g004_oai22 _22101_
+ECO_PICTURE_AREA ?= 78 5 106 32
+
+.PHONY: eco-picture
+
+eco-picture:
+	@test -f $(ECO_BANK_DIR)/6_final.def || { echo "picture: no $(ECO_BANK_DIR)/6_final.def, make eco-release-bank first"; exit 1; }
+	@echo "picture: ECO'd gmvc_bank"
+	BANK_NETLIST=$(ECO_BANK_NETLIST) BANK_SDC=$(BANK_SDC) BANK_OUT=$(ECO_BANK_DIR) PNR_HOOKS=$(PNR_HOOKS) \
+	  ECO_PICTURE_NETS="$(ECO_PICTURE_NETS)" ECO_PICTURE_CELLS="$(ECO_PICTURE_CELLS)" ECO_PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	  ECO_PICTURE_FILE=$(abspath $(ECO_BANK_DIR))/eco_picture.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init $(BANK_FLOW)/eco_picture.tcl > $(ECO_BANK_DIR)/eco_picture.log 2>&1 \
+	  || (tail -20 $(ECO_BANK_DIR)/eco_picture.log; false)
+	@grep '^picture:' $(ECO_BANK_DIR)/eco_picture.log
+	cp $(ECO_BANK_DIR)/eco_picture.png $(ECO_PICTURE)
