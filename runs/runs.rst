@@ -10,43 +10,52 @@ bank's standard cells alone, and the top's standard cells with its ten SRAMs.
 The other rows give the die area.  The record of each run is in this folder
 under its name.
 
-=====  ==========  ==================  ========  ===========  ======  ========  ===  ===================
-Run    Level       Stage reached       WNS (ps)  TNS (ps)     Hold    Overflow  DRC  Area (um2)
-=====  ==========  ==================  ========  ===========  ======  ========  ===  ===================
-S1     gmvc_bank   synthesis           -27       -317         \-      \-        \-   3,081 std cells
-S1     gmvc        synthesis           -134      -829         \-      \-        \-   10,181 cells, SRAMs
-P1     gmvc_bank   placement           -3,283    -6,407       \-      \-        \-   10,379 die
-P2     gmvc_bank   placement           +49.9     0            \-      \-        \-   10,379 die
-P3     gmvc        placement           +118.9    0            \-      \-        \-   71,626 die
-R1     gmvc_bank   sign-off, PASS      +46.2     0            +6.6    0         0    10,379 die
-T1     gmvc        sign-off, FAIL      +89.5     0            +8.8    0         130  71,625 die
-S2     gmvc_bank   synthesis x 5       -25.8 to  \-           \-      \-        \-   5,145 to 5,649 cells
-                                       -62.6                                             with SRAMs
-I1     gmvc_bank   partial (ir)        \-        \-           \-      \-        \-   10,814 die
-D1     gmvc_bank   kit deck, M4        \-        \-           \-      \-        0    10,814 die
-C1     gmvc_bank   sign-off, PASS      +36.1     0            +4.8    0         0    10,814 die
-C1     gmvc        sign-off, PASS      +71.3     0            +11.8   0         0    73,867 die
-E1     gmvc_bank   partial (power)     +36.8     0            +6.2    \-        \-   10,156 die
-E1     gmvc        partial (power)     \-        \-           \-      \-        \-   70,454 die
-C2     gmvc_bank   sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
-C2     gmvc        sign-off, stopped   \-        \-           \-      \-        \-   70,454 die
-C3     gmvc_bank   sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
-C3     gmvc        sign-off, PASS      +84.9     0            +11.4   0         0    70,454 die
-R3     gmvc_bank   release, PASS       +36.8     0            +6.2    0         0    10,156 die
-R3     gmvc        release, PASS       +84.9     0            +11.4   0         0    70,454 die
-D2     gmvc        DRC seed 13, FAIL   \-        \-           \-      \-        4    70,454 die
-C4     gmvc_bank   sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
-C4     gmvc        sign-off, PASS      +84.9     0            +11.4   0         0    70,454 die
-R4     gmvc_bank   release, PASS       +36.8     0            +6.2    0         0    10,156 die
-R4     gmvc        release, PASS       +84.9     0            +11.4   0         0    70,454 die
-P4     gmvc_bank   sign-off, FAIL      +42.0     0            +8.2    0         0    10,262 die
-                   (record only)
-P4     gmvc        partial, no drc     +70.8     0            +10.4   0         \-   71,012 die
-C5     gmvc_bank   sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
-C5     gmvc        sign-off, PASS      +70.8     0            +10.4   0         0    71,012 die
-R5     gmvc_bank   release, PASS       +42.0     0            +8.2    0         0    10,262 die
-R5     gmvc        release, PASS       +70.8     0            +10.4   0         0    71,012 die
-=====  ==========  ==================  ========  ===========  ======  ========  ===  ===================
+=====  =============  ==================  ========  ===========  ======  ========  ===  ===================
+Run    Level          Stage reached       WNS (ps)  TNS (ps)     Hold    Overflow  DRC  Area (um2)
+=====  =============  ==================  ========  ===========  ======  ========  ===  ===================
+S1     gmvc_bank      synthesis           -27       -317         \-      \-        \-   3,081 std cells
+S1     gmvc           synthesis           -134      -829         \-      \-        \-   10,181 cells, SRAMs
+P1     gmvc_bank      placement           -3,283    -6,407       \-      \-        \-   10,379 die
+P2     gmvc_bank      placement           +49.9     0            \-      \-        \-   10,379 die
+P3     gmvc           placement           +118.9    0            \-      \-        \-   71,626 die
+R1     gmvc_bank      sign-off, PASS      +46.2     0            +6.6    0         0    10,379 die
+T1     gmvc           sign-off, FAIL      +89.5     0            +8.8    0         130  71,625 die
+S2     gmvc_bank      synthesis x 5       -25.8 to  \-           \-      \-        \-   5,145 to 5,649 cells
+                                          -62.6                                             with SRAMs
+I1     gmvc_bank      partial (ir)        \-        \-           \-      \-        \-   10,814 die
+D1     gmvc_bank      kit deck, M4        \-        \-           \-      \-        0    10,814 die
+C1     gmvc_bank      sign-off, PASS      +36.1     0            +4.8    0         0    10,814 die
+C1     gmvc           sign-off, PASS      +71.3     0            +11.8   0         0    73,867 die
+E1     gmvc_bank      partial (power)     +36.8     0            +6.2    \-        \-   10,156 die
+E1     gmvc           partial (power)     \-        \-           \-      \-        \-   70,454 die
+C2     gmvc_bank      sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
+C2     gmvc           sign-off, stopped   \-        \-           \-      \-        \-   70,454 die
+C3     gmvc_bank      sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
+C3     gmvc           sign-off, PASS      +84.9     0            +11.4   0         0    70,454 die
+R3     gmvc_bank      release, PASS       +36.8     0            +6.2    0         0    10,156 die
+R3     gmvc           release, PASS       +84.9     0            +11.4   0         0    70,454 die
+D2     gmvc           DRC seed 13, FAIL   \-        \-           \-      \-        4    70,454 die
+C4     gmvc_bank      sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
+C4     gmvc           sign-off, PASS      +84.9     0            +11.4   0         0    70,454 die
+R4     gmvc_bank      release, PASS       +36.8     0            +6.2    0         0    10,156 die
+R4     gmvc           release, PASS       +84.9     0            +11.4   0         0    70,454 die
+P4     gmvc_bank      sign-off, FAIL      +42.0     0            +8.2    0         0    10,262 die
+                      (record only)
+P4     gmvc           partial, no drc     +70.8     0            +10.4   0         \-   71,012 die
+C5     gmvc_bank      sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
+C5     gmvc           sign-off, PASS      +70.8     0            +10.4   0         0    71,012 die
+R5     gmvc_bank      release, PASS       +42.0     0            +8.2    0         0    10,262 die
+R5     gmvc           release, PASS       +70.8     0            +10.4   0         0    71,012 die
+C8     gmvc_bank      sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
+C8     gmvc           sign-off, PASS      +70.8     0            +10.4   0         0    71,012 die
+C8     gmvc_bank_eco  sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
+C8     gmvc_eco       sign-off, OPEN      +70.8     0            +10.4   0         0    71,012 die
+D4     gmvc_bank_eco  DRC seeds 22, 26    \-        \-           \-      \-        0    10,262 die
+R6     gmvc_bank_eco  release, PASS       +42.0     0            +8.2    0         0    10,262 die
+R6     gmvc_eco       release, FAIL       +70.8     0            +10.4   0         0    71,012 die
+R7     gmvc_bank_eco  release, PASS       +42.0     0            +8.2    0         0    10,262 die
+R7     gmvc_eco       release, FAIL       +70.8     0            +10.4   0         0    71,012 die
+=====  =============  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
 
@@ -81,4 +90,18 @@ C5     closing checks after both sign-offs                    pass, measure afte
 R5     release run of 1.2 (v1.2), hand-off and its check      pass, 97 of 97
 D3     DRC group with four more seeds, both levels, 1.2       pass, 74 of 121 and 268
                                                               of 736 windows
+E4     ECO rehearsal on the top, spares of four groups        routing, frozen, equiv,
+                                                              rtl pass
+E5     parity-count ECO on the rebuilt 1.2 bank               checksums equal; 29
+                                                              pass, record not yet
+V4     case parity_saturate on 1.3's and 1.2's RTL            pass on 1.3, fails on
+                                                              1.2 as it must
+C8     closing checks on 1.2's and on 1.3's layouts           pass
+D4     DRC around the ECO's wires, seeds 22 and 26            pass, 3 of 3 windows
+R6     release run of 1.3 with the first bench patch          bank pass; top fails on
+                                                              its tool item; a bank-3
+                                                              mutant survives
+R7     release run of 1.3 with every bank saturated, then     bank pass; top fails on
+       the top's whole run, hand-off and its check            its tool item, then
+                                                              OPEN; hand-off 97 of 97
 =====  =====================================================  ========================
