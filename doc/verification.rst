@@ -41,7 +41,20 @@ Run                      What it covers
 ``mesh``                 R2 and R3: neighbours of opposite winding, decimation, all triangles
                          around one vertex
 ``random`` (seeds 1, 2)  6,000 mixed requests each with back-pressure, invalidates and reloads
+``parity_saturate``      each bank's parity-error count in turn driven past 65,535 by parity
+                         injection and lookups with its miss registers busy, read as 0xFFFF
+                         through the ring, cleared and read as 0, and the lookup count of the
+                         same node wrapping (release 1.3)
 =======================  =================================================================
+
+``parity_saturate`` comes with release 1.3's bench patch, which also makes the
+reference model's parity-error count stop at 0xFFFF.  On release 1.2's RTL
+the case fails with "node 1 counter 4 reads 0040, expected ffff" (run V4).
+It first drove bank 0 alone, and a mutant of bank 3's saturation survived
+the top's mutant run in runs C8 and R6, so it now drives the four banks one
+after another.  It takes 561,153 cycles, and the twelve runs took 12.0 s
+together, inside sign-off's bar of 40 s, so the case runs in sign-off's own
+bench, with its gate-level runs and mutants (run V4).
 
 Every run also asserts that the bench's own L1 stimulus keeps the two loading
 rules of the interface specification (S2).  That assertion was seen to fail
@@ -259,6 +272,89 @@ lists: 325 spares in the bank, and 1,312 at the top, where 779 are the tie
 cells that repair split off the groups.  All lie inside their die, and the
 top's are clear of the four partitions.
 
+Release 1.3 by metal alone
+--------------------------
+
+Release 1.3 changes the bank's RTL and the bench through two patches, which
+``make eco-src`` applies to a copy of ``rtl/`` and ``tb/`` in the build
+folder.  The RTL patch makes counter 4 of the bank's ring node stop at 0xFFFF,
+and the bench patch changes the reference model to match and adds
+``parity_saturate``.  ``rtl/`` and ``tb/`` stay at release 1.2, so that the
+flow rebuilds release 1.2's layouts of both levels exactly, and ``make
+eco-base-check`` compares the rebuilt final DEF and GDS of both levels with
+the checksums recorded for release 1.2, with the GDS dates zeroed.  Two
+separate builds of release 1.2 (runs C5 and E5) gave the same checksums, and
+every later stage of release 1.3 starts only after this comparison has
+passed.
+
+The ECO stage makes the change from an edit list with spare cells, on a copy
+of the rebuilt bank, and ``make eco-synth`` synthesizes the patched bank for
+comparison.  Two sign-off configurations judge the result, each with locked
+limits of its own that hold the same bars as its level's.  The bank's ECO
+sign-off configuration (``gmvc_bank_eco``) judges the changed bank, and the
+top's (``gmvc_eco``) judges release 1.2's top with that bank in place of the
+old one.  Both take their port budgets, modes, macros, crossings, allowances
+and inserted cells from the shared part of their level, which the base
+configuration reads too.  The bench, coverage, mutants and gate-level runs of
+both use the patched RTL and bench.
+
+=============  ==============================================  ==============================================
+Check          Changed bank (``gmvc_bank_eco``)                Top with it (``gmvc_eco``)
+=============  ==============================================  ==============================================
+``equiv``      routed netlist against the synthesis of the     routed netlist against release 1.2's synthesis
+               patched RTL                                     of the top
+``rtl``        routed netlist against the patched RTL          the top's routed netlist against the patched
+                                                               RTL
+``frozen``     base layers against the rebuilt release 1.2     base layers, netlist, pins and outline against
+               bank that the change started from               release 1.2's top
+``levels``     \-                                              the changed bank passed its own whole run, on
+                                                               the GDS and RTL that the top reads
+``goals``      power at most 26.0 mW, hit latency of bank 0    power of the block at most 170 mW, hit latency
+               at most 8 cycles, at least 1000 distinct-bank   of each bank at most 8 cycles, at least 1000
+               triangles per kcycle                            distinct-bank triangles per kcycle
+=============  ==============================================  ==============================================
+
+The top reads the changed bank's LEF abstract, Liberty views and GDS.
+
+In the closing run C8 both configurations ran their whole sign-off on the
+layouts of release 1.3, and the release runs R6 and R7 ran them again with
+the release bars.  The figures are R7's, with the bench that saturates every
+bank; C8 and R6 gave the same but for the top's mutants (below):
+
+======================================  ===================  ===================  ===============
+Figure                                  ``gmvc_bank_eco``    ``gmvc_eco``         Bar
+======================================  ===================  ===================  ===============
+bench runs, patched bench               12 of 12 pass        12 of 12 pass        all
+gate-level runs, synthesized and        24 of 24 pass        24 of 24 pass        all
+routed netlists
+line coverage                           100% (373 of 373)    100% (862 of 862)    90%
+branch coverage                         100% (194 of 194)    99.7% (390 of 391)   90%
+mutants (all / control)                 30 of 30 / 19 of 20  30 of 30 / 20 of 20  26 / 14
+hit latency, each bank                  7 cycles             7 cycles             at most 8
+distinct-bank throughput                1000 per kcycle      1000 per kcycle      at least 1000
+equiv, rtl                              pass                 pass                 pass
+frozen                                  pass, 0 cells        not judged: the      pass
+                                        added, removed,      check stops (tool
+                                        resized or moved,    item, below)
+                                        6 nets rerouted
+verdict                                 SIGNOFF PASS         SIGNOFF OPEN (C8),   PASS
+                                                             FAIL under the
+                                                             release bars (R6,
+                                                             R7)
+======================================  ===================  ===================  ===============
+
+The longest run is ``parity_saturate``, 561,153 cycles; it passes at gate
+level too, on the synthesized and the routed netlist of each configuration.
+In C8 and R6, when the case drove bank 0 alone, the top's draw left mutant 3
+alive: bit 68 of ``u_bank3.u_ring.u_node.counter`` stuck at 0 in the
+saturation term ``&counter[index]``, so bank 3's count would wrap.  The case
+now drives every bank in turn, and in R7 ``parity_saturate`` caught it.  The
+bank's survivor is release 1.2's (the result unit's ``rs_kind`` enable).  The frozen check of ``gmvc_eco`` stops with ``frozen.start is the
+final layout itself``, because the top's own layout is release 1.2's byte for
+byte.  That item stays open in ``signoff/pending`` as one that the sign-off
+command can't judge, and the project's checksum of the top's final DEF
+against release 1.2's stands in for it; it passed in C8.
+
 Results
 -------
 
@@ -323,6 +419,13 @@ Known weaknesses
   are not mutated.  A register gate held open changes power, not function.
   An SRAM gate held open does change function, and the sign-off fault of
   section SRAM read data shows the bench failing on it.
+* Release 1.3's case ``parity_saturate`` does not clear a saturated count by
+  core reset, only by ``clear_counters``, and it drives one bank's count at a
+  time; after each bank it compares every counter of every node with the
+  model.  Of the sign-off draws that were read, only the top's put a mutant
+  in the new saturation logic (mutant 3), so two more were made by hand in a
+  scratch copy (run V4), and a third, bank 3's term alone, checked the case
+  after it was widened to every bank.
 * The scan shift simulation (``make scan-sim-bank``, ``scan-sim-top``) is the
   project's own check of the chains, and the four-state reset check
   (``tools/xcheck.sh``) checks that no control output is unknown after reset.

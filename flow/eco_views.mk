@@ -100,7 +100,7 @@ define eco_signoff_links
 endef
 
 # Copy every view into the release 1.3 hand-off folder and write its manifest
-# The top's ECO sign-off holds a pending tool item, so an OPEN report is taken, and printed as such.
+# The top's ECO sign-off holds a pending tool item, so an OPEN report is taken too; the verdict is not printed.
 eco-handoff: $(ECO_BANK_HANDOFF) $(ECO_TOP_HANDOFF)
 	$(eco_signoff_links)
 	@test -n "$(HANDOFF_COMMIT)" || (echo "handoff: no commit found, give HANDOFF_COMMIT"; false)
