@@ -258,3 +258,17 @@ the bank by metal alone.  Each has the test or run that covers it.
        ``clk`` cycles between snapshots.  The counters are unchanged.
      - no test of the interval.  Bench run ``parity_saturate`` shows that
        the lookup count of a bank node still wraps.
+   * - W4
+     - The top's ``[frozen]`` table compared release 1.3's top layout with
+       release 1.2's top DEF for base layers, netlist, pins and outline.
+       The change lies inside the bank, so the top's final DEF is that file
+       byte for byte, and such a comparison can show nothing.  Sign-off
+       stopped it with "frozen.start is the final layout itself", and the
+       top stayed open in runs C8, R6 and R7.
+     - medium
+     - The top's ``[frozen]`` starts from release 1.2's top netlist as the
+       flow wrote it, and keeps ports, netlist, clock tree and logic.  The
+       top's DEF and GDS are held to release 1.2's by checksum
+       (``make eco-release-top``), which covers base layers, pins and
+       outline.
+     - sign-off ``frozen`` of ``gmvc_eco`` (run C9)

@@ -118,7 +118,9 @@ File                         Contents
 ``rtl.patch``                The RTL change, a ``SATURATE`` parameter of the ring
                              node set for counter 4 in the bank's node
 ``bench.patch``              The testbench change: the reference model's
-                             saturating count and the case ``parity_saturate``
+                             saturating count and the case ``parity_saturate``,
+                             which also clears one bank's saturated count by a
+                             core reset
 ``parity_saturate.edits``    The edit list that makes the change on 1.2's routed
                              bank, with the derivation of each edit
 ``base.sha256``              Checksums of 1.2's final DEF and GDS of both levels,
@@ -136,6 +138,13 @@ bank's abstract and timing models, copies the top's final files unchanged into
 sign-offs whole and repeats the project's own checks in
 ``build/scripts_eco``.  ``make signoff`` runs all of this after release 1.2's
 own build and sign-off.
+
+The top's own layout does not change, because the change lies inside the
+bank.  Its sign-off therefore holds the top's netlist to release 1.2's top
+netlist (``build/gmvc/6_final.v``), for ports, every cell and connection, the
+clock tree and logic, and ``make eco-release-top`` holds the top's DEF to
+release 1.2's checksum, which covers its base layers, pin shapes and outline.
+A comparison of the top's DEF with itself would show nothing.
 
 The GDS checksums are taken with the dates of the library and of each
 structure set to zero, since the streamer stamps every GDS with the time of

@@ -100,15 +100,14 @@ define eco_signoff_links
 endef
 
 # Copy every view into the release 1.3 hand-off folder and write its manifest
-# The top's ECO sign-off holds a pending tool item, so an OPEN report is taken too; the verdict is not printed.
 eco-handoff: $(ECO_BANK_HANDOFF) $(ECO_TOP_HANDOFF)
 	$(eco_signoff_links)
 	@test -n "$(HANDOFF_COMMIT)" || (echo "handoff: no commit found, give HANDOFF_COMMIT"; false)
 	python3 $(ECO_HANDOFF_FLOW)/assemble.py --out $(ECO_HANDOFF_DIR) --bank-dir $(ECO_BANK_DIR) --top-dir $(ECO_TOP_DIR) \
-	  --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" --signoff-dir $(ECO_HANDOFF_SIGNOFF) --accept-open
+	  --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" --signoff-dir $(ECO_HANDOFF_SIGNOFF)
 
 eco-handoff-check:
 	$(eco_signoff_links)
 	$(MAKE) --no-print-directory handoff-check HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_CHECK_LOGS=$(ECO_HANDOFF_CHECK_LOGS) \
-	  HANDOFF_SIGNOFF_DIR=$(ECO_HANDOFF_SIGNOFF) HANDOFF_CHECK_FLAGS=--accept-open BANK_FINAL_DEF=$(ECO_BANK_DIR)/6_final.def \
+	  HANDOFF_SIGNOFF_DIR=$(ECO_HANDOFF_SIGNOFF) BANK_FINAL_DEF=$(ECO_BANK_DIR)/6_final.def \
 	  TOP_FINAL_DEF=$(ECO_TOP_DIR)/6_final.def
