@@ -272,3 +272,13 @@ the bank by metal alone.  Each has the test or run that covers it.
        (``make eco-release-top``), which covers base layers, pins and
        outline.
      - sign-off ``frozen`` of ``gmvc_eco`` (run C9)
+   * - W5
+     - No bench case cleared a saturated parity-error count by core reset.
+       A count that survived core reset, against the interface
+       specification's section Control ring, passed every run.
+     - low
+     - Case ``parity_saturate`` saturates bank 1's count, asserts core reset
+       alone with lookups in flight and reads the count in the first
+       snapshot after the core has left reset, which must give 0.
+     - bench run ``parity_saturate``, which fails on a scratch RTL whose
+       count survives core reset (run V5)

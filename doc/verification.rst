@@ -44,7 +44,8 @@ Run                      What it covers
 ``parity_saturate``      each bank's parity-error count in turn driven past 65,535 by parity
                          injection and lookups with its miss registers busy, read as 0xFFFF
                          through the ring, cleared and read as 0, and the lookup count of the
-                         same node wrapping (release 1.3)
+                         same node wrapping; bank 1's saturated count cleared by a core reset
+                         with lookups in flight (release 1.3)
 =======================  =================================================================
 
 ``parity_saturate`` comes with release 1.3's bench patch, which also makes the
@@ -52,9 +53,13 @@ reference model's parity-error count stop at 0xFFFF.  On release 1.2's RTL
 the case fails with "node 1 counter 4 reads 0040, expected ffff" (run V4).
 It first drove bank 0 alone, and a mutant of bank 3's saturation survived
 the top's mutant run in runs C8 and R6, so it now drives the four banks one
-after another.  It takes 561,153 cycles, and the twelve runs took 12.0 s
-together, inside sign-off's bar of 40 s, so the case runs in sign-off's own
-bench, with its gate-level runs and mutants (run V4).
+after another.  After bank 1's comparison it asserts core reset alone with
+16 lookups in flight, and bank 1's ``COUNT4`` must read 0 in the first
+snapshot after the core has left reset.  A scratch RTL whose count survives
+core reset fails there (run V5).  The case takes 570,483 cycles, and the
+twelve runs took 16.6 s together, inside sign-off's bar of 40 s, so the case
+runs in sign-off's own bench, with its gate-level runs and mutants (runs V4
+and V5).
 
 Every run also asserts that the bench's own L1 stimulus keeps the two loading
 rules of the interface specification (S2).  That assertion was seen to fail
@@ -419,10 +424,10 @@ Known weaknesses
   are not mutated.  A register gate held open changes power, not function.
   An SRAM gate held open does change function, and the sign-off fault of
   section SRAM read data shows the bench failing on it.
-* Release 1.3's case ``parity_saturate`` does not clear a saturated count by
-  core reset, only by ``clear_counters``, and it drives one bank's count at a
-  time; after each bank it compares every counter of every node with the
-  model.  Of the sign-off draws that were read, only the top's put a mutant
+* Release 1.3's case ``parity_saturate`` drives one bank's count at a time,
+  and after each bank it compares every counter of every node with the model.
+  It clears a saturated count by core reset in bank 1 alone, and by
+  ``clear_counters`` in every bank.  Of the sign-off draws that were read, only the top's put a mutant
   in the new saturation logic (mutant 3), so two more were made by hand in a
   scratch copy (run V4), and a third, bank 3's term alone, checked the case
   after it was widened to every bank.

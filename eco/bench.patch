@@ -1,5 +1,6 @@
 Bench change of release 1.3: the reference model saturates each bank node's parity-error count
-at 0xFFFF, and the case +test=parity_saturate drives each bank's count past it in turn.
+at 0xFFFF, and the case +test=parity_saturate drives each bank's count past it in turn, then
+clears bank 1's saturated count by a core reset in mid-traffic.
 Applied by make eco-src after eco/rtl.patch; tb/ itself stays at release 1.2.
 
 --- a/tb/gmvc_ref_pkg.sv
@@ -59,15 +60,16 @@ Applied by make eco-src after eco/rtl.patch; tb/ itself stays at release 1.2.
      // followed by traffic on these keys alone, with at most two keys a set.
 --- a/tb/gmvc_tb.sv
 +++ b/tb/gmvc_tb.sv
-@@ -61,6 +61,7 @@
+@@ -61,6 +61,8 @@
    localparam int RING_RELEASE   = 7;
    localparam int HANG_CYCLES    = 20000;
    localparam int MISS_REGISTERS = 12;
 +  localparam int PARITY_ERRORS  = 65600;
++  localparam int RESET_BANK     = 1;
  
    // Cases that hold fills back
    localparam int HOLD_SLOT      = 127;
-@@ -774,7 +775,7 @@
+@@ -774,7 +776,7 @@
        if (node > 0) fill_sum += ring_regs[node][5];
        for (int c = 0; c < COUNTERS; c++) begin
          value = ring_regs[node][REG_COUNT0 + c];
@@ -76,19 +78,20 @@ Applied by make eco-src after eco/rtl.patch; tb/ itself stays at release 1.2.
          if (node == 0 && c == 2 && window_invalidates > 0) continue;
          if (node == 0 && c == 3 && (window_invalidates > 0 || window_odd_loads)) continue;
          if (cache.known[node][c] && value !== expected)
-@@ -1768,6 +1769,100 @@
+@@ -1768,6 +1770,160 @@
      end
    endtask
  
 +  // Parity errors past the top of each bank's count, one bank after another, so that the saturating
-+  // logic of every bank partition is driven to 0xFFFF and past it
++  // logic of every bank partition is driven to 0xFFFF and past it. One bank's saturated count is then
++  // cleared by a core reset in mid-traffic.
 +
 +  task automatic test_parity_saturate();
 +    load_all_memories();
-+    for (int bank = 0; bank < BANKS; bank++) saturate_parity_count(bank);
++    for (int bank = 0; bank < BANKS; bank++) saturate_parity_count(bank, bank == RESET_BANK);
 +  endtask
 +
-+  task automatic saturate_parity_count(int bank);
++  task automatic saturate_parity_count(int bank, bit reset_core);
 +    request_t keys [$];
 +    int key_tag [$];
 +    int rounds [$];
@@ -161,6 +164,14 @@ Applied by make eco-src after eco/rtl.patch; tb/ itself stays at release 1.2.
 +      fail($sformatf("bench: bank %0d: %0d parity errors and %0d lookups do not pass 65535", bank,
 +                     cache.count[node][4], cache.count[node][0]));
 +
++    // Clear the saturated count by a core reset, then refill one bad line, which the reset dropped
++    if (reset_core) begin
++      reset_saturated_count(bank, keys);
++      set_inject(bank, 1);
++      send_sequential(keys[0]);
++      set_inject(bank, 0);
++    end
++
 +    // Clear the saturated count, then count one more error from zero
 +    clear_counters();
 +    take_snapshot();
@@ -174,10 +185,61 @@ Applied by make eco-src after eco/rtl.patch; tb/ itself stays at release 1.2.
 +    note($sformatf("bank %0d: COUNT4 %h after clear_counters and one more parity error", bank, ring_regs[node][6]));
 +  endtask
 +
++  // Lookups on the bad lines keep the saturated count at 0xFFFF until the core reset, which is asserted
++  // alone with lookups in flight. The first snapshot after the core has left reset must read zeros.
++  task automatic reset_saturated_count(int bank, request_t keys [$]);
++    int key_tag [$];
++    int node;
++    int lookups;
++    int sent;
++    logic [15:0] status;
++
++    node = bank + 1;
++    foreach (keys[k]) key_tag.push_back(-1);
++    set_inject(bank, 1);
++    lookups = 4 * keys.size();
++    sent = 0;
++    while (sent < lookups) begin
++      foreach (keys[k])
++        if (sent < lookups && (key_tag[k] < 0 || !tag_busy[key_tag[k]])) begin
++          key_tag[k] = queue_request(keys[k]);
++          sent++;
++        end
++      @(negedge clk);
++    end
++
++    // Reset once every lookup is accepted and before their responses return
++    while (request_queue.size() > 0) @(negedge clk);
++    if (outstanding == 0) fail($sformatf("bench: bank %0d: no lookup in flight at the core reset", bank));
++    note($sformatf("bank %0d: core reset with COUNT4 at ffff and %0d requests outstanding", bank, outstanding));
++    assert_core_reset(0.3);
++    cycles(6);
++    release_core_reset();
++
++    // Wait for the core to leave reset, on the third clk edge after the release, and for STATUS to show it
++    cycles(3);
++    ring_cycles(4);
++    ring_read(node, REG_STATUS, status);
++    if (status[1] !== 1'b0)
++      fail($sformatf("bank %0d STATUS reads %h 4 ring cycles after the core left reset", bank, status));
++
++    // Compare every counter with the model, which the reset cleared
++    take_snapshot();
++    for (int n = 0; n < NODES; n++)
++      for (int c = 0; c < COUNTERS; c++)
++        if (cache.known[n][c] && ring_regs[n][REG_COUNT0 + c] !== cache.snapshot(n, c))
++          fail($sformatf("node %0d counter %0d reads %h after a core reset, expected %h", n, c,
++                         ring_regs[n][REG_COUNT0 + c], cache.snapshot(n, c)));
++    if (ring_regs[node][6] !== 16'h0)
++      fail($sformatf("bank %0d COUNT4 reads %h in the first snapshot after a core reset, expected 0000", bank,
++                     ring_regs[node][6]));
++    note($sformatf("bank %0d: COUNT4 %h in the first snapshot after the core reset", bank, ring_regs[node][6]));
++  endtask
++
    // Ring access: addressing, CTRL, snapshot, counters and a read during a core reset
  
    task automatic test_ring();
-@@ -2268,6 +2363,7 @@
+@@ -2268,6 +2424,7 @@
        "misses":       test_misses();
        "loads":        test_loads();
        "parity":       test_parity();
