@@ -165,7 +165,10 @@ every port                                              shift   4 ns
 ======================================================  ======  ==============
 
 The top's issue and capture flops for the partition sit at the die centre, so
-the 550 ps cover the top's flop and its leg to the farthest copy.
+the 550 ps cover the top's flop and its leg to the farthest copy.  The fill
+record is the exception, since it is issued from the fill server in the north
+of the spine.  Its longest leg in the flat timing of the placed design was
+478 ps (run P5), inside the same 550 ps.
 
 Power
 -----
