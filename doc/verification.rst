@@ -321,10 +321,10 @@ Check          Changed bank (``gmvc_bank_eco``)                Top with it (``gm
 
 The top reads the changed bank's LEF abstract, Liberty views and GDS.
 
-In the closing run C8 both configurations ran their whole sign-off on the
-layouts of release 1.3, and the release runs R6 and R7 ran them again with
-the release bars.  The figures are R7's, with the bench that saturates every
-bank; C8 and R6 gave the same but for the top's mutants (below):
+In the closing run C9 both configurations ran their whole sign-off on the
+layouts of release 1.3 and passed, and the release run R8 ran them again with
+the release bars on the same layouts and commit.  The figures are C9's, and
+R8 gave the same:
 
 ======================================  ===================  ===================  ===============
 Figure                                  ``gmvc_bank_eco``    ``gmvc_eco``         Bar
@@ -338,27 +338,28 @@ mutants (all / control)                 30 of 30 / 19 of 20  30 of 30 / 20 of 20
 hit latency, each bank                  7 cycles             7 cycles             at most 8
 distinct-bank throughput                1000 per kcycle      1000 per kcycle      at least 1000
 equiv, rtl                              pass                 pass                 pass
-frozen                                  pass, 0 cells        not judged: the      pass
-                                        added, removed,      check stops (tool
-                                        resized or moved,    item, below)
+frozen                                  pass, 0 cells        pass, 0 changes in   pass
+                                        added, removed,      ports, netlist,
+                                        resized or moved,    clock tree, logic
                                         6 nets rerouted
-verdict                                 SIGNOFF PASS         SIGNOFF OPEN (C8),   PASS
-                                                             FAIL under the
-                                                             release bars (R6,
-                                                             R7)
+verdict                                 SIGNOFF PASS         SIGNOFF PASS         PASS
 ======================================  ===================  ===================  ===============
 
-The longest run is ``parity_saturate``, 561,153 cycles; it passes at gate
+The longest run is ``parity_saturate``, 570,483 cycles; it passes at gate
 level too, on the synthesized and the routed netlist of each configuration.
 In C8 and R6, when the case drove bank 0 alone, the top's draw left mutant 3
 alive: bit 68 of ``u_bank3.u_ring.u_node.counter`` stuck at 0 in the
 saturation term ``&counter[index]``, so bank 3's count would wrap.  The case
-now drives every bank in turn, and in R7 ``parity_saturate`` caught it.  The
-bank's survivor is release 1.2's (the result unit's ``rs_kind`` enable).  The frozen check of ``gmvc_eco`` stops with ``frozen.start is the
-final layout itself``, because the top's own layout is release 1.2's byte for
-byte.  That item stays open in ``signoff/pending`` as one that the sign-off
-command can't judge, and the project's checksum of the top's final DEF
-against release 1.2's stands in for it; it passed in C8.
+now drives every bank in turn, and since R7 ``parity_saturate`` catches it.
+The bank's survivor is release 1.2's (the result unit's ``rs_kind`` enable).
+
+The top's frozen check compares the top's routed netlist with release 1.2's
+top netlist as the flow wrote it, for ports, every cell and connection, the
+clock tree and logic.  The top's DEF is release 1.2's file byte for byte,
+since the change lies inside the bank, so ``make eco-release-top`` holds it to
+release 1.2's recorded checksum, which covers base layers, pin shapes and
+outline.  Up to run R7 the frozen table compared that DEF with itself, which
+the sign-off command refused (design review, finding W4).
 
 Results
 -------

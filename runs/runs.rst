@@ -55,6 +55,17 @@ R6     gmvc_bank_eco  release, PASS       +42.0     0            +8.2    0      
 R6     gmvc_eco       release, FAIL       +70.8     0            +10.4   0         0    71,012 die
 R7     gmvc_bank_eco  release, PASS       +42.0     0            +8.2    0         0    10,262 die
 R7     gmvc_eco       release, FAIL       +70.8     0            +10.4   0         0    71,012 die
+C9     gmvc_bank      sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
+C9     gmvc           sign-off, PASS      +70.8     0            +10.4   0         0    71,012 die
+C9     gmvc_bank_eco  sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
+C9     gmvc_eco       sign-off, PASS      +70.8     0            +10.4   0         0    71,012 die
+R8     gmvc_bank_eco  release, PASS       +42.0     0            +8.2    0         0    10,262 die
+R8     gmvc_eco       release, PASS       +70.8     0            +10.4   0         0    71,012 die
+P5     gmvc_bank      placement, 1.1 GHz  +36.2     0            \-      0         \-   10,262 die
+P5     gmvc           placement, 1.1 GHz  +96.5     0            \-      0         \-   71,012 die
+P5     both, flat     placement, 1.1 GHz  +36.2     0            \-      \-        \-   71,012 die
+P5     gmvc_bank      placement, 1.0 GHz  +35.0     0            \-      \-        \-   10,262 die
+P5     gmvc           placement, 1.0 GHz  +133.2    0            \-      \-        \-   71,012 die
 =====  =============  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
@@ -104,4 +115,9 @@ R6     release run of 1.3 with the first bench patch          bank pass; top fai
 R7     release run of 1.3 with every bank saturated, then     bank pass; top fails on
        the top's whole run, hand-off and its check            its tool item, then
                                                               OPEN; hand-off 97 of 97
+V5     parity_saturate on a scratch RTL whose saturated       fails as it must
+       count survives core reset
+C9     closing checks on 1.2's and on 1.3's layouts           pass
+R8     release run of 1.3 with the top's netlist frozen,      pass, both; hand-off 97
+       hand-off and its check                                 of 97
 =====  =====================================================  ========================
