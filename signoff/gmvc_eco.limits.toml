@@ -1,4 +1,4 @@
-# Guardant-MVC top level, metal-only change: the same limits of the specification
+# Guardant-MVC top level, metal-only change: the same limits of the specification, 1.1 GHz grade
 
 kind = "block"
 kit = "asap7"
@@ -15,13 +15,14 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw = { fakeram_256x64 = 4.0, fakeram7_128x64 = 3.0 }
+# 4 mW per 256x64 and 3 mW per 128x64 at 1.0 GHz, scaled with the clock to 1.1 GHz
+macro_mw = { fakeram_256x64 = 4.4, fakeram7_128x64 = 3.3 }
 
-# Clocks in functional mode
+# Clocks in functional mode: the core clock of the 1.1 GHz grade
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

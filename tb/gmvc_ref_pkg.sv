@@ -456,6 +456,12 @@ package gmvc_ref_pkg;
       end
     endfunction
 
+    // Snapshot value of a counter. A bank's parity-error count stops at 0xFFFF, and every other count wraps.
+    function logic [15:0] snapshot(int node, int c);
+      if (node > 0 && c == 4 && count[node][c] > 32'hFFFF) return 16'hFFFF;
+      return 16'(count[node][c]);
+    endfunction
+
     // Hits, misses, fills and records can no longer be predicted
     function void forget_outcomes();
       for (int b = 1; b < NODES; b++)
@@ -571,6 +577,39 @@ package gmvc_ref_pkg;
             count[0][2]++;
           end
           seen[vertices[n].key] = 1;
+        end
+      end
+    endfunction
+
+    // Counts of a window that held only these requests, on cold keys with at most one key of the
+    // injected bank in a set, each sent again only after its last response. Every lookup of a key in
+    // that bank after the first then meets its bad line, and every other key hits once filled.
+    function void expect_reissued(request_t requests [$], int rounds [$], int bank);
+      vertex_triple_t vertices;
+      int node;
+      for (int b = 1; b < NODES; b++)
+        for (int c = 0; c < COUNTERS; c++) begin
+          count[b][c] = 0;
+          known[b][c] = 1;
+        end
+      count[0][2] = 0;
+      known[0][2] = 1;
+      foreach (requests[r]) begin
+        vertices = request_vertices(requests[r]);
+        for (int n = 0; n < 3; n++) begin
+          node = vertices[n].bank + 1;
+          count[node][0] += rounds[r];
+          if (int'(vertices[n].bank) == bank) begin
+            count[node][2] += rounds[r];
+            count[node][3] += rounds[r];
+            count[node][4] += rounds[r] - 1;
+            count[0][2] += rounds[r];
+          end else begin
+            count[node][1] += rounds[r] - 1;
+            count[node][2]++;
+            count[node][3]++;
+            count[0][2]++;
+          end
         end
       end
     endfunction
