@@ -11,9 +11,11 @@ module gmvc_bank_ring (
   output logic        inject_parity
 );
 
-  // Events: lookups, hits, misses, fills delivered, parity errors
+  // Events: lookups, hits, misses, fills delivered, parity errors.
+  // The parity-error count saturates, so that a snapshot never reads a wrapped count.
   gmvc_ring_node #(
-    .HAS_INJECT (1)
+    .HAS_INJECT (1),
+    .SATURATE   (5'b10000)
   ) u_node (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
