@@ -1,7 +1,8 @@
 # Guardant-MVC top, functional mode
 
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+source constraints/core_clock.tcl
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -82,23 +83,23 @@ set_output_delay {*}$ring -min 0 [get_ports $ring_scan_out]
 
 # Asynchronous resets
 # rst_n must reach its synchronizer and the scan bypass within one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n gets the same bound, because its synchronizer stands next to that of rst_n.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring_rst_n has no clock, so it has no hold check.
 set_false_path -hold -from [get_ports ring_rst_n]
-# The ready and valid outputs drop with the clear of ports_open, which gets 300 ps of the 450 ps that ld_ready's budget leaves in one core period.
-set_max_delay 300 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells ports_open*]
-# ring_out drops with the clear of ring_open, which the 1000 ps bound on ring_rst_n leaves well inside one ring period.
+# The ready and valid outputs drop with the clear of ports_open. ld_ready's 550 ps budget leaves the rest of one core period, of which 150 ps are kept for the path from ports_open to the pin.
+set_max_delay [expr {$core_period - 550 - 150}] -ignore_clock_latency -from [get_ports rst_n] -to [get_cells ports_open*]
+# ring_out drops with the clear of ring_open, which the one-core-period bound on ring_rst_n leaves well inside one ring period.
 
 # Crossings between clk and ring_clk
 # Synchronizer inputs and handshake-held data settle within one core period, well before two synchronizer stages release them.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same bound in the other direction.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

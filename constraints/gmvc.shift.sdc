@@ -1,6 +1,7 @@
 # Guardant-MVC top, scan shift
 
 # Clocks
+source constraints/core_clock.tcl
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -69,21 +70,21 @@ set_output_delay {*}$ring -min 0 $ring_out_ports
 
 # Asynchronous resets
 # With the bypass on, rst_n drives the reset pipeline directly and must reach it within one core period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no clock, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n gets the same bound, because its bypass stands next to that of rst_n.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring_rst_n has no clock, so it has no hold check.
 set_false_path -hold -from [get_ports ring_rst_n]
-# The ready and valid outputs and ring_out drop with the clears of ports_open and ring_open, which the 1000 ps bounds above keep well inside one shift period.
+# The ready and valid outputs and ring_out drop with the clears of ports_open and ring_open, which the one-core-period bounds above keep well inside one shift period.
 
 # Crossings between clk and ring_clk
 # The clocks stay asynchronous in shift, and the functional crossings keep their one-core-period bound.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same bound in the other direction.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -1,6 +1,7 @@
 # Bank partition, scan shift
 
 # Clocks
+source constraints/core_clock.tcl
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -50,10 +51,10 @@ set_output_delay {*}$ring -min 0 $ring_out_ports
 
 # Crossings between clk and ring_clk
 # The clocks stay asynchronous in shift, and the functional crossings keep their one-core-period bound.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same bound in the other direction.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "ring_clk",
@@ -61,6 +61,7 @@
       "+test=misses",
       "+test=loads",
       "+test=parity",
+      "+test=parity_saturate",
       "+test=ring",
       "+test=fill_hazards",
       "+test=mesh",
