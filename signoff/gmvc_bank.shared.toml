@@ -1,12 +1,19 @@
 # Bank partition sign-off: parts shared by the base and ECO configurations
 
 # Partition budgets. Every port is registered on both sides, so one set holds in all four placements.
+# The fill record keeps 550 ps for its leg from the fill server, and the other clk ports take the
+# top's longest measured leg with a margin (the plan, section Constraints).
 [[timing.port]]
-name = ["lk_*", "rs_*", "ms_*", "fl_*", "rst_n", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]",
-        "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+name = ["fl_*"]
 modes = ["func"]
 input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["lk_*", "rs_*", "ms_*", "rst_n", "scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]",
+        "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = ["ring_*", "scan_in[4]", "scan_out[4]"]
