@@ -12,3 +12,11 @@ proc build_clock_trees {max_skew args} {
 proc repair_failing_setup {margin} {
     repair_timing -setup -setup_margin $margin -few_cells
 }
+
+# Repair timing on the extracted routes
+# Each round extracts, sizes and buffers, routes the touched nets again and extracts once more,
+# and a round that loses slack is taken back.
+proc repair_routed {setup_margin hold_margin extract_args route_args} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args $extract_args -route_args $route_args
+}
