@@ -7,7 +7,7 @@ BANK_VIEWS := $(BANK_DIR)/views
 # Detailed routing may take 8 threads when the machine is idle.
 BANK_ROUTE_THREADS ?= $(THREADS)
 
-.PHONY: bank-cts bank-route bank-gds bank-views bank-signoff
+.PHONY: bank-cts bank-route bank-repair bank-gds bank-views bank-signoff
 
 # Clock trees, repair and legalization
 $(BANK_DIR)/cts.sum: $(BANK_DIR)/3_place.def content-check
@@ -31,9 +31,20 @@ $(BANK_DIR)/5_route.def: $(BANK_DIR)/route.sum
 
 bank-route: $(BANK_DIR)/5_route.def
 
+# Sizing and buffering on the extracted routes, where a check fails
+$(BANK_DIR)/repair.sum: $(BANK_DIR)/5_route.def content-check
+	$(call content_stamp,$(BANK_DIR)/5_route.def $(BANK_SDC) $(BANK_BACKEND) $(BANK_FLOW)/repair.tcl,$(PNR_VERSION))
+
+$(BANK_DIR)/5_2_repair.def: $(BANK_DIR)/repair.sum
+	@echo "layout: gmvc_bank repair after routing"
+	$(BANK_BACKEND_ENV) ROUTE_THREADS=$(BANK_ROUTE_THREADS) $(PNR) $(BANK_FLOW)/repair.tcl > $(BANK_DIR)/5_2_repair.log 2>&1 || (tail -20 $(BANK_DIR)/5_2_repair.log; false)
+	@grep '^repair' $(BANK_DIR)/5_2_repair.log
+
+bank-repair: $(BANK_DIR)/5_2_repair.def
+
 # Final database, netlist, GDS and parasitics
-$(BANK_DIR)/final.sum: $(BANK_DIR)/5_route.def content-check
-	$(call content_stamp,$(BANK_DIR)/5_route.def $(BANK_SDC) $(BANK_BACKEND) $(BANK_FLOW)/finish.tcl $(BANK_FLOW)/stream.py,$(PNR_VERSION))
+$(BANK_DIR)/final.sum: $(BANK_DIR)/5_2_repair.def content-check
+	$(call content_stamp,$(BANK_DIR)/5_2_repair.def $(BANK_SDC) $(BANK_BACKEND) $(BANK_FLOW)/finish.tcl $(BANK_FLOW)/stream.py,$(PNR_VERSION))
 
 $(BANK_DIR)/6_final.gds: $(BANK_DIR)/final.sum
 	@echo "layout: gmvc_bank final database and GDS"

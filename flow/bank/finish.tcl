@@ -6,8 +6,8 @@ set_thread_count $threads
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-# Read the routed partition
-read_db $out_dir/5_route.odb
+# Read the routed and repaired partition
+read_db $out_dir/5_2_repair.odb
 set block [ord::get_db_block]
 
 # Check both supply grids

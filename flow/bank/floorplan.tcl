@@ -60,24 +60,19 @@ proc die_span {core_end step} {
     return [expr {$count * $step}]
 }
 
-# Count the spare groups in, one for each tile of the grid
+# Take the held core, and count the taps and spare groups that it will hold
+# Estimate the taps as two end caps a row and taps every two distances, staggered by one
+# distance between rows. Each row beside the tag SRAM is cut in two and takes one more.
+set rows $core_rows
+set sites $core_sites
+set core_h [expr {$rows * $row_dbu}]
+set core_w [expr {$sites * $site_dbu}]
+set cut_rows [expr {int(ceil(($macro_height + 2 * [lindex $macro_halo 1]) / $row_height))}]
+set per_row [expr {1.5 + [to_um $core_w] / (2.0 * $tap_distance)}]
+set tap_count [expr {round($rows * $per_row) + $cut_rows}]
 set group_area [spare_group_area $spare_cells $spare_flop $spare_tie]
-set core_estimate [expr {($cell_area + $macro_area) / $target_utilization}]
-for {set pass 0} {$pass < 4} {incr pass} {
-    set rows [expr {round(sqrt($core_estimate) / $row_height)}]
-    set core_h [expr {$rows * $row_dbu}]
-    set sites [expr {int(ceil($core_estimate / [to_um $core_h] / $site_width))}]
-    set core_w [expr {$sites * $site_dbu}]
-
-    # Estimate the taps: two end caps a row, and taps every two distances, staggered by one
-    # distance between rows. Each row beside the tag SRAM is cut in two and takes one more.
-    set cut_rows [expr {int(ceil(($macro_height + 2 * [lindex $macro_halo 1]) / $row_height))}]
-    set per_row [expr {1.5 + [to_um $core_w] / (2.0 * $tap_distance)}]
-    set tap_count [expr {round($rows * $per_row) + $cut_rows}]
-    set groups [expr {int(ceil([to_um $core_w] / $spare_pitch) * ceil([to_um $core_h] / $spare_pitch))}]
-    set spare_area [expr {$groups * $group_area}]
-    set core_estimate [expr {($cell_area + $spare_area + $macro_area + $tap_count * $tap_area) / $target_utilization}]
-}
+set groups [expr {int(ceil([to_um $core_w] / $spare_pitch) * ceil([to_um $core_h] / $spare_pitch))}]
+set spare_area [expr {$groups * $group_area}]
 set die_h [die_span [expr {$margin_y + $core_h}] [to_dbu $die_height_step]]
 set die_w [die_span [expr {$margin_x + $core_w}] [to_dbu $die_width_step]]
 set utilization [expr {($cell_area + $spare_area + $macro_area + $tap_count * $tap_area) / ([to_um $core_w] * [to_um $core_h])}]

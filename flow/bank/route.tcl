@@ -55,11 +55,6 @@ set antennas [check_antennas -report_file $report_dir/5_route_antenna.rpt]
 puts "route: $antennas antenna violations"
 
 # Fill the rows
-# Each gap takes a filler of the threshold voltage beside it, so all three flavours are offered.
-set fill_cells {}
-foreach vt {R L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
-}
 filler_placement $fill_cells
 add_global_connection -net $power_net -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern {^VSS$} -ground

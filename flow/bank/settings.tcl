@@ -32,7 +32,11 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DHL* DLL* DFFASRHQ
 set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
-# Cells, taps and macros at synthesis over the core area.
+# The core is held at release 1.3's rows and sites, so that the partition keeps its outline and
+# pin places whatever the netlist's area. A new netlist must still fill it to the starting
+# utilization of cells, taps and macros at synthesis, within a point.
+set core_rows 366
+set core_sites 1832
 set target_utilization 0.53
 # Least margin between core and die. The core's lower-left corner sits on the site grid counted
 # from the die's corner, and the die grows past the upper margins to stay on the symmetric track grid.
@@ -175,3 +179,19 @@ set repair_buffer_cell BUFx4_ASAP7_75t_R
 # Routing layers
 set min_routing_layer M2
 set max_routing_layer M6
+
+# Routing: fill
+# Each gap takes a filler of the threshold voltage beside it, so all three flavours are offered.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
+# Repair after routing (ps)
+# Repair runs only where extracted setup fails or hold falls under its margin. Hold is aimed 5 ps
+# past zero, because flat timing has read hold inside a partition up to 6 ps worse than the
+# partition alone.
+set post_route_setup_margin 0
+set post_route_hold_margin 5
