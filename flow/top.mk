@@ -13,7 +13,7 @@ TOP_PICTURE := runs/gmvc_place.png
 TOP_SRAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef
 TOP_ENV = TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) BANK_LEF=$(BANK_LEF) \
-  BANK_LIBS="$(BANK_LIBS)" TOP_RESULTS=$(TOP_DIR) THREADS=$(THREADS)
+  BANK_LIBS="$(BANK_LIBS)" TOP_RESULTS=$(TOP_DIR) THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS)
 
 # Run one stage's script with its log, and show its summary lines
 # $(1) stage, $(2) script
@@ -52,7 +52,7 @@ top-pdn: $(TOP_DIR)/2_pdn.def
 
 # Placement
 TOP_PLACE_INPUTS = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/place.tcl flow/common/clock_gates.tcl flow/common/spares.tcl flow/common/scan_chains.tcl $(TOP_DIR)/2_pdn.def \
-  $(TOP_SDC) $(BANK_LIBS)
+  $(TOP_SDC) $(BANK_LIBS) $(PNR_HOOKS)
 
 $(TOP_DIR)/place.sum: $(TOP_DIR)/2_pdn.def content-check
 	$(call content_stamp,$(TOP_PLACE_INPUTS),$(PNR_VERSION))

@@ -22,11 +22,11 @@ define top_backend_stage
 	@grep -E '^($(2)|stream)' $(TOP_LOGS)/$(1).log
 endef
 
-.PHONY: top-cts top-route top-gds top-signoff top-power-sources
+.PHONY: top-cts top-route top-repair top-gds top-signoff top-power-sources
 
 # Clock trees, repair and legalization
 $(TOP_DIR)/cts.sum: $(TOP_DIR)/3_place.def content-check
-	$(call content_stamp,$(TOP_DIR)/3_place.def $(TOP_BACKEND) $(TOP_FLOW)/cts.tcl,$(PNR_VERSION))
+	$(call content_stamp,$(TOP_DIR)/3_place.def $(TOP_BACKEND) $(TOP_FLOW)/cts.tcl flow/common/spares.tcl,$(PNR_VERSION))
 
 $(TOP_DIR)/4_cts.def: $(TOP_DIR)/cts.sum
 	$(call top_backend_stage,4_cts,cts)
@@ -42,9 +42,18 @@ $(TOP_DIR)/5_route.def: $(TOP_DIR)/route.sum
 
 top-route: $(TOP_DIR)/5_route.def
 
+# Sizing and buffering on the extracted routes, where a check fails
+$(TOP_DIR)/repair.sum: $(TOP_DIR)/5_route.def content-check
+	$(call content_stamp,$(TOP_DIR)/5_route.def $(TOP_BACKEND) $(TOP_FLOW)/repair.tcl,$(PNR_VERSION))
+
+$(TOP_DIR)/5_2_repair.def: $(TOP_DIR)/repair.sum
+	$(call top_backend_stage,5_2_repair,repair)
+
+top-repair: $(TOP_DIR)/5_2_repair.def
+
 # Final database, netlist and parasitics, then the GDS with the partition's layout merged in
-$(TOP_DIR)/final.sum: $(TOP_DIR)/5_route.def content-check
-	$(call content_stamp,$(TOP_DIR)/5_route.def $(TOP_BACKEND) $(TOP_FLOW)/finish.tcl \
+$(TOP_DIR)/final.sum: $(TOP_DIR)/5_2_repair.def content-check
+	$(call content_stamp,$(TOP_DIR)/5_2_repair.def $(TOP_BACKEND) $(TOP_FLOW)/finish.tcl \
 	  $(TOP_FLOW)/stream.py $(BANK_GDS),$(PNR_VERSION))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/final.sum

@@ -147,6 +147,26 @@ proc insert_spare_groups {block regions pitch spare_cells spare_flop spare_tie c
     return $groups
 }
 
+# Mark the spare groups dont_touch again, as insert_spare_groups made them
+# A DEF carries no dont_touch, so a stage that reads one must call this before any repair, or
+# repair gives each spare input a tie cell of its own.
+proc hold_spare_groups {block flop_role} {
+    set cells 0
+    set nets 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_g[0-9]+_(.+)$} [$inst getName] -> role] || $role eq $flop_role} continue
+        $inst setDoNotTouch 1
+        incr cells
+    }
+    foreach net [$block getNets] {
+        if {![regexp {^spare_g[0-9]+_tie_lo$} [$net getName]]} continue
+        $net setDoNotTouch 1
+        incr nets
+    }
+    puts "spares: $cells cells and $nets tie nets dont_touch"
+    return $cells
+}
+
 # Report the spare cells' share of the level's cells and area
 proc report_spare_share {block tap_master report_file} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] .. common spares.tcl]
 set_thread_count $thread_count
 
 # Read the placement at both corners
@@ -13,6 +14,9 @@ free_test_controls
 set_wires
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+
+# Hold the spare groups as placement made them
+hold_spare_groups $block [lindex $spare_flop 0]
 
 # Price clock wires as M5
 # The platform's clock estimate is the M1 and M2 figure, about 51 ohm/um. The trunks run on

@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
 set_thread_count $thread_count
 
-# Read the routed top
-read_db $results_dir/5_route.odb
+# Read the routed and repaired top
+read_db $results_dir/5_2_repair.odb
 set block [ord::get_db_block]
 
 # Check both supply grids

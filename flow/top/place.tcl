@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. common clock_gates.tcl]
 source [file join [file dirname [info script]] .. common spares.tcl]
 source [file join [file dirname [info script]] .. common scan_chains.tcl]
+source $::env(PNR_HOOKS)
 set_thread_count $thread_count
 
 # Read the power grid
@@ -166,8 +167,10 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 
 # Repair at the slow corner
+# Only the cells of paths under the margin are repaired. Repair of every cell together swapped
+# SLVT into paths that had slack to spare.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_failing_setup $setup_margin
 
 # Legalize
 detailed_placement

@@ -93,13 +93,6 @@ foreach fence $via_fences {
 puts "route: [check_antennas -report_file $reports_dir/5_route_antenna.rpt] antenna violations"
 
 # Fill the rows
-# Each gap takes a filler of the flavour beside it, so all three are offered.
-set fill_cells {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
 filler_placement $fill_cells
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -213,6 +213,23 @@ set place_density 0.45
 set port_buffer BUFx2_ASAP7_75t_R
 
 # Placement: setup margin (ps)
-# Repair aims 80 ps past zero with ideal clocks, which is held back for the skew of the clock
-# tree and for routed wires that come out longer than the placement estimate.
-set setup_margin 80
+# Repair aims 60 ps past zero with ideal clocks, for the skew of the clock tree. Release 1.3's
+# worst path lost 56 ps from placement to the tree. The tree stage repairs to 20 ps again, which
+# covers the 16 ps that global routing took after it.
+set setup_margin 60
+
+# Routing: fill
+# Each gap takes a filler of the threshold voltage beside it, so all three flavours are offered.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# Repair after routing (ps)
+# Repair runs only where extracted setup fails or hold falls under its margin. Hold is aimed 5 ps
+# past zero, because flat timing has read hold inside a partition up to 6 ps worse than the
+# partition alone.
+set post_route_setup_margin 0
+set post_route_hold_margin 5
