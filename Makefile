@@ -24,9 +24,12 @@ SIGNOFF := signoff
 SIGNOFF_RUN := $(SIGNOFF) run -j $(THREADS)
 
 # Rewrite a stamp only when the content of its inputs changes, so that stages follow content and not dates
+# Every SDC sources the core period, so each stamp counts it in.
+CORE_PERIOD_SOURCE := constraints/core_clock.tcl
+
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@{ sha256sum $(1) $(CORE_PERIOD_SOURCE); echo "$(2)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
