@@ -22,3 +22,13 @@ lib = { slow = "build/gmvc_bank/views/gmvc_bank_ss.lib", typical = "build/gmvc_b
 [[fault]]
 patch = "tests/faults/sram_gate_open.patch"
 fails = "bench"
+
+# The bank's parity-error count wraps at 0xFFFF instead of saturating
+[[fault]]
+patch = "tests/faults/parity_count_wraps.patch"
+fails = "bench"
+
+# The core reset leaves the bank's parity-error count, which clear_counters still clears
+[[fault]]
+patch = "tests/faults/parity_count_survives_core_reset.patch"
+fails = "bench"

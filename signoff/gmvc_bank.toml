@@ -10,3 +10,13 @@ max = 26.0
 synth = "build/gmvc_bank/gmvc_bank.synth.v"
 def = "build/gmvc_bank/6_final.def"
 gds = "build/gmvc_bank/6_final.gds"
+
+# The bank's parity-error count wraps at 0xFFFF instead of saturating
+[[fault]]
+patch = "tests/faults/parity_count_wraps.patch"
+fails = "bench"
+
+# The core reset leaves the bank's parity-error count, which clear_counters still clears
+[[fault]]
+patch = "tests/faults/parity_count_survives_core_reset.patch"
+fails = "bench"
