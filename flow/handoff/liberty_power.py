@@ -6,8 +6,8 @@ import re
 from pathlib import Path
 
 CLOCK_PIN = "clk"
-# The power check runs the bench workload with clk at 1 ns.
-CLOCK_GHZ = 1.0
+# The power check runs the bench workload at the signed-off period of clk, so a cycle lasts that period.
+CORE_CLOCK = Path(__file__).resolve().parents[2] / "constraints/core_clock.tcl"
 TOLERANCE = 1e-3
 PREFIXES = {"f": 1e-15, "p": 1e-12, "n": 1e-9, "u": 1e-6, "m": 1e-3, "": 1.0, "k": 1e3}
 NUMBER = r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?"
@@ -15,6 +15,26 @@ NUMBER = r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?"
 
 class PowerError(Exception):
     pass
+
+
+def core_period_ps():
+    """Return the period of clk in ps from its one setting."""
+    try:
+        text = Path(CORE_CLOCK).read_text()
+    except OSError as error:
+        raise PowerError(f"cannot read the core clock period: {error}")
+    found = re.findall(rf"^\s*set\s+core_period\s+({NUMBER})\s*$", text, re.M)
+    if len(found) != 1:
+        raise PowerError(f"{len(found)} 'set core_period' lines in {CORE_CLOCK}, expected one")
+    period = float(found[0])
+    if not math.isfinite(period) or period <= 0:
+        raise PowerError(f"{CORE_CLOCK} sets core_period to {found[0]}")
+    return period
+
+
+def cycle_energy(power_mw, leakage_mw):
+    """Return the switching energy of one clk cycle in J."""
+    return (power_mw - leakage_mw) * 1e-3 * core_period_ps() * 1e-12
 
 
 def signoff_power(folder, level, accept_open=False):
@@ -100,7 +120,7 @@ def pin_group(text, cell_start, cell_end):
 def expected_values(text, power_mw, leakage_mw):
     """Return the leakage and the energy a clock cycle in the library's own units."""
     leakage_unit, energy_unit = units(text)
-    energy = (power_mw - leakage_mw) * 1e-3 / (CLOCK_GHZ * 1e9)
+    energy = cycle_energy(power_mw, leakage_mw)
     return leakage_mw * 1e-3 / leakage_unit, energy / energy_unit
 
 
@@ -163,7 +183,7 @@ def compare(text, cell, power_mw, leakage_mw):
     leakage_unit, energy_unit = units(text)
     leakage, rise, fall = read_power(text, cell)
     expected_leakage = leakage_mw * 1e-3
-    expected_rise = (power_mw - leakage_mw) * 1e-3 / (CLOCK_GHZ * 1e9)
+    expected_rise = cycle_energy(power_mw, leakage_mw)
     wrong = []
     if abs(leakage - expected_leakage) > TOLERANCE * expected_leakage:
         wrong.append(f"leakage {leakage * 1e3:.6g} mW, the report gives {expected_leakage * 1e3:.6g} mW")
