@@ -89,7 +89,7 @@ eco-release-views: $(ECO_BANK_VIEWS)/gmvc_bank.lef $(foreach corner,ss tt ff,$(E
 # The top's final files, unchanged, with the ECO'd bank's GDS merged in
 build/eco/top.sum: $(ECO_BANK_DIR)/6_final.gds content-check
 	$(call content_stamp,$(ECO_BANK_DIR)/6_final.gds $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
-	  $(TOP_DIR)/6_final.spef $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/merge.tcl $(TOP_FLOW)/stream.py,$(PNR_VERSION))
+	  $(TOP_DIR)/6_final.spef $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/merge.tcl $(TOP_FLOW)/stream.tcl $(TOP_FLOW)/stream.py,$(PNR_VERSION))
 
 $(ECO_TOP_DIR)/6_final.gds: build/eco/top.sum
 	@mkdir -p $(ECO_TOP_DIR)/logs

@@ -54,7 +54,7 @@ top-repair: $(TOP_DIR)/5_2_repair.def
 # Final database, netlist and parasitics, then the GDS with the partition's layout merged in
 $(TOP_DIR)/final.sum: $(TOP_DIR)/5_2_repair.def content-check
 	$(call content_stamp,$(TOP_DIR)/5_2_repair.def $(TOP_BACKEND) $(TOP_FLOW)/finish.tcl \
-	  $(TOP_FLOW)/stream.py $(BANK_GDS),$(PNR_VERSION))
+	  $(TOP_FLOW)/stream.tcl $(TOP_FLOW)/stream.py $(BANK_GDS),$(PNR_VERSION))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/final.sum
 	$(call top_backend_stage,6_final,finish)

@@ -120,22 +120,7 @@ write_verilog -remove_cells [physical_masters] $out_dir/6_final.v
 puts "eco: wrote $out_dir/6_final.def and 6_final.v"
 
 # Merge the cell layouts into the GDS
-set tech [ord::get_db_tech]
-set m6_width [expr {[[$tech findLayer M6] getWidth] / double($dbu)}]
-set cell_gds [lmap vt {R L SL} { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
-exec klayout -zz -r [file join [file dirname [info script]] stream.py] \
-    -rd tech=$platform_dir/KLayout/asap7.lyt \
-    -rd lefs=[join [concat [list $tech_lef] $cell_lefs [list $macro_lef]]] \
-    -rd cells=[join $cell_gds] \
-    -rd macros=$macro_master \
-    -rd top=$design \
-    -rd def_file=$out_dir/6_final.def \
-    -rd gds_file=$out_dir/6_final.gds \
-    -rd supplies=[list $power_net $ground_net] \
-    -rd m6_tracks=$m6_tracks \
-    -rd m6_group=$m6_group \
-    -rd m6_width=$m6_width \
-    >@ stdout 2>@ stderr
+stream_gds
 
 # Extract the routed wires and time the edited layout
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] stream.tcl]
 source [file join [file dirname [info script]] .. common eco_edits.tcl]
 set_thread_count $thread_count
 set start_dir $results_dir/start
@@ -134,28 +135,8 @@ write_verilog -remove_cells [physical_masters] $results_dir/6_final.v
 puts "eco: wrote $results_dir/6_final.def and 6_final.v"
 
 # Merge the cell, SRAM and partition layouts into the GDS
-set cell_gds [lmap vt {R L SL} { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
 set bank_gds [expr {[info exists ::env(BANK_GDS)] ? $::env(BANK_GDS) : "build/gmvc_bank/6_final.gds"}]
-set status [catch {
-  exec klayout -zz -r [file join [file dirname [info script]] stream.py] \
-    -rd tech=$platform_dir/KLayout/asap7.lyt \
-    -rd lefs=[join [concat [list $tech_lef] $cell_lefs $sram_lefs [list $bank_lef]]] \
-    -rd cells=[join $cell_gds] \
-    -rd bank_gds=$bank_gds \
-    -rd bank=$bank_master \
-    -rd macros=[join [lsort -unique [lmap {column master orient count} $sram_columns { set master }]]] \
-    -rd top=gmvc \
-    -rd def_file=$results_dir/6_final.def \
-    -rd gds_file=$results_dir/6_final.gds 2>@1
-} output]
-foreach line [split $output \n] {
-  if {[string match stream:* $line]} {
-    puts $line
-  }
-}
-if {$status} {
-  error "eco: the GDS merge failed"
-}
+stream_gds eco $bank_gds
 
 # Extract the routed wires and time the edited layout
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

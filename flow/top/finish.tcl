@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] stream.tcl]
 set_thread_count $thread_count
 
 # Read the routed and repaired top
@@ -31,28 +32,8 @@ write_verilog -remove_cells $physical $results_dir/6_final.v
 puts "finish: wrote $results_dir/6_final.def and 6_final.v"
 
 # Merge the cell, SRAM and partition layouts into the GDS
-set cell_gds [lmap vt {R L SL} { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
 set bank_gds [expr {[info exists ::env(BANK_GDS)] ? $::env(BANK_GDS) : "build/gmvc_bank/6_final.gds"}]
-set status [catch {
-  exec klayout -zz -r [file join [file dirname [info script]] stream.py] \
-    -rd tech=$platform_dir/KLayout/asap7.lyt \
-    -rd lefs=[join [concat [list $tech_lef] $cell_lefs $sram_lefs [list $bank_lef]]] \
-    -rd cells=[join $cell_gds] \
-    -rd bank_gds=$bank_gds \
-    -rd bank=$bank_master \
-    -rd macros=[join [lsort -unique [lmap {column master orient count} $sram_columns { set master }]]] \
-    -rd top=gmvc \
-    -rd def_file=$results_dir/6_final.def \
-    -rd gds_file=$results_dir/6_final.gds 2>@1
-} output]
-foreach line [split $output \n] {
-  if {[string match stream:* $line]} {
-    puts $line
-  }
-}
-if {$status} {
-  error "finish: the GDS merge failed"
-}
+stream_gds finish $bank_gds
 
 # Extract the routed wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
