@@ -51,6 +51,8 @@ help:
 	@echo "handoff      write the hand-off views and their manifest into build/handoff"
 	@echo "handoff-check  read every hand-off view back"
 	@echo "spare-cases  show the spare-cell list check failing on each bad input"
+	@echo "rtl-freeze   hold rtl/ to release 1.3's RTL"
+	@echo "period-check hold every statement of the core clock period to constraints/core_clock.tcl"
 	@echo "assertions   show each bank assertion failing on its bad input"
 	@echo "xcheck       four-state reset check on the RTL and the routed netlists"
 	@echo "mshr-sweep   synthesize the bank at each MSHR_COUNT and tabulate its size"

@@ -63,12 +63,18 @@ top_bench_lane=$!
     step place-bank layout_make bank-place
     step gate-bank layout_make gate-bank
     step floorplan-bank layout_make bank-check
+    step outline-bank layout_make outline-check-bank-placed
     step equiv-bank layout_make equiv-bank-place
     step early-bank signoff_step build/ci/early-bank signoff/gmvc_bank.toml --early build/gmvc_bank/3_place.def -j $layout_threads
     step synth-top layout_make synth-top
     step early-top signoff_step build/ci/early-top signoff/gmvc.toml --early build/gmvc/gmvc.synth.v -j $layout_threads
     step slvt layout_make count-slvt SLVT_NETLISTS="build/gmvc_bank/3_place.v build/gmvc/gmvc.synth.v"
     step scan-cases python3 tests/cases/scan_cases.py
+    step rtl-freeze layout_make rtl-freeze
+    step rtl-freeze-cases python3 tests/cases/rtl_freeze_cases.py
+    step period-check layout_make period-check
+    step period-cases python3 tests/cases/period_cases.py
+    step outline-cases python3 tests/cases/outline_cases.py
     step spare-cases layout_make spare-cases
 ) &
 layout_lane=$!
@@ -90,9 +96,9 @@ wait $eco_bank_lane $eco_top_lane
 passed=0
 failed=0
 failures=()
-for name in lock bench-bank bench-top synth-bank place-bank gate-bank floorplan-bank equiv-bank \
-        early-bank synth-top early-top slvt scan-cases spare-cases eco-src eco-bench-bank eco-bench-top \
-        layout-sums-cases spare-usage-cases; do
+for name in lock bench-bank bench-top synth-bank place-bank gate-bank floorplan-bank outline-bank equiv-bank \
+        early-bank synth-top early-top slvt scan-cases rtl-freeze rtl-freeze-cases period-check period-cases \
+        outline-cases spare-cases eco-src eco-bench-bank eco-bench-top layout-sums-cases spare-usage-cases; do
     echo "ci: --- $name"
     cat "$steps/$name.out" 2>/dev/null
     status=missing
