@@ -28,7 +28,7 @@ endef
 .PHONY: top-floorplan top-pdn top-place top-picture top-check
 
 # Floorplan
-TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_NETLIST) \
+TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_NETLIST) flow/outline_1.3.txt \
   $(BANK_LEF) $(BANK_LIBS)
 
 $(TOP_DIR)/floorplan.sum: $(TOP_NETLIST) content-check

@@ -203,17 +203,60 @@ place_pin -pin_name clk -layer M5 -location [list $clk_x 0] -pin_size {0.024 0.2
 place_pin -pin_name ring_clk -layer M4 -location [list 0 $ring_clk_y] -pin_size {0.240 0.024} \
   -force_to_die_boundary
 
-# Constrain the other pins by interface
-set south_ports [get_ports $south_pins]
-set north_ports [get_ports $north_pins]
-set west_ports [get_ports $west_pins]
-set_io_pin_constraint -pin_names $south_ports \
-  -region [format "bottom:%.3f-%.3f" [expr {$west_wall + $wall_setback}] [expr {$east_wall - $wall_setback}]]
-set_io_pin_constraint -pin_names $north_ports \
-  -region [format "top:%.3f-%.3f" [expr {$west_wall + 2.0}] [expr {$east_wall - 2.0}]]
-set_io_pin_constraint -pin_names $west_ports \
-  -region [format "left:%.3f-%.3f" [expr {$channel_y0 + 1.0}] [expr {$channel_y1 - 1.0}]]
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+# Place the other pins where release 1.3 has them
+# The block stays pin-compatible with release 1.3, so each pin takes its layer, place, size and
+# status from the list written from that release's layout.
+set pin_shapes [dict create]
+set pin_file [open $pin_list]
+foreach line [split [read $pin_file] \n] {
+  if {![regexp {^shape gmvc } $line]} {
+    continue
+  }
+  lassign [regexp -all -inline {\S+} $line] - - name direction port status x y orientation layer x1 y1 x2 y2
+  if {[dict exists $pin_shapes $name]} {
+    error "floorplan: $name has more than one shape in $pin_list"
+  }
+  dict set pin_shapes $name [list $status $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+}
+close $pin_file
+set dbu [$block getDefUnits]
+set tech [ord::get_db_tech]
+dict for {name shape} $pin_shapes {
+  lassign $shape status layer x1 y1 x2 y2
+  if {$name in {clk ring_clk}} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: $name in $pin_list is no port of the netlist"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+  $bpin setPlacementStatus $status
+}
+
+# Check every pin against the list, the clocks too
+set placed 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $pin_shapes $name]} {
+    error "floorplan: $name is not in $pin_list"
+  }
+  set box [$bterm getBBox]
+  set found [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [expr {$value / double($dbu)}] }]
+  set listed [lmap value [lrange [dict get $pin_shapes $name] 2 end] { format %.3f $value }]
+  if {$found ne $listed} {
+    error "floorplan: $name stands at $found, listed at $listed"
+  }
+  incr placed
+}
+if {$placed != [dict size $pin_shapes]} {
+  error "floorplan: $placed pins placed, [dict size $pin_shapes] listed in $pin_list"
+}
+puts "floorplan: $placed pins as in release 1.3"
 
 # Report and save
 report_design_area

@@ -113,8 +113,8 @@ set macro_halo {1.08 0.54}
 set south_pins {req_* rsp_*}
 set north_pins {ld_*}
 set west_pins {ring_in* ring_out* ring_rst_n scan_* rst_n}
-set pin_hor_layers {M4 M6}
-set pin_ver_layers {M5 M7}
+# Every pin's layer, place and size, as release 1.3's layout has them
+set pin_list flow/outline_1.3.txt
 
 # Power grid: straps (um)
 # Rails, then M5 and M6 straps in the spine, M7 straps over the whole die that land on the
