@@ -167,10 +167,10 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 
 # Repair at the slow corner
-# Only the cells of paths under the margin are repaired. Repair of every cell together swapped
-# SLVT into paths that had slack to spare.
+# Every cell is free here. Repair of the failing paths alone stopped 18 ps short on the port
+# paths, whose budgets are absolute, and the routed top then met by 1.7 ps only.
 repair_design
-repair_failing_setup $setup_margin
+repair_timing -setup -setup_margin $setup_margin
 
 # Legalize
 detailed_placement
