@@ -1,8 +1,9 @@
 # Metal-only ECO of the routed bank partition
 
 # The stage works on a copy of the start's final files in ECO_OUT/start, and never writes into
-# ECO_START or the bank's own folder.
+# ECO_START or the bank's own folder. The start must match its recorded checksums.
 ECO_START ?= $(BANK_DIR)
+ECO_START_SUMS ?= eco/base.sha256
 ECO_OUT ?= build/gmvc_bank_eco
 ECO_EDITS ?=
 ECO_SPEF ?=
@@ -18,6 +19,7 @@ define eco_start
 	@for file in $(ECO_FILES); do test -f $(ECO_START)/$$file || { echo "eco: no $(ECO_START)/$$file"; exit 1; }; done
 	rm -rf $(ECO_OUT)
 	mkdir -p $(ECO_OUT)/start
+	$(call eco_start_check,$(ECO_START),$(ECO_OUT),$(ECO_START_SUMS))
 	cp $(addprefix $(ECO_START)/,$(ECO_FILES)) $(ECO_OUT)/start/
 endef
 

@@ -2,7 +2,9 @@
 
 # The stage works on a copy of the start's final files in TOP_ECO_OUT/start, and never writes into
 # TOP_ECO_START or the top's own folder. The partition's views and GDS come from TOP_ECO_BANK.
+# The start must match its recorded checksums.
 TOP_ECO_START ?= $(TOP_DIR)
+TOP_ECO_START_SUMS ?= eco/base.sha256
 TOP_ECO_OUT ?= build/eco_top
 TOP_ECO_EDITS ?=
 TOP_ECO_SPEF ?=
@@ -23,6 +25,7 @@ define top_eco_start
 	  test -f $(TOP_ECO_BANK)/$$file || { echo "eco: no $(TOP_ECO_BANK)/$$file"; exit 1; }; done
 	rm -rf $(TOP_ECO_OUT)
 	mkdir -p $(TOP_ECO_OUT)/start
+	$(call eco_start_check,$(TOP_ECO_START),$(TOP_ECO_OUT),$(TOP_ECO_START_SUMS))
 	cp $(addprefix $(TOP_ECO_START)/,$(TOP_ECO_FILES)) $(TOP_ECO_OUT)/start/
 endef
 

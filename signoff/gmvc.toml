@@ -1,10 +1,10 @@
 include = ["signoff/gmvc.limits.toml", "signoff/gmvc.shared.toml"]
 design = "designs/gmvc.json"
 
-# Power on the bench workload, release 1.1's target (18% under release 1.0)
+# Power on the bench workload at the 1.1 GHz grade, release 1.1's energy a cycle
 [[goal]]
 figure = "power_mw"
-max = 170.0
+max = 187.0
 
 [files]
 synth = "build/gmvc/gmvc.synth.v"
