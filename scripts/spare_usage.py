@@ -16,6 +16,8 @@ ROOT = Path(__file__).resolve().parent.parent
 SETTINGS = {"gmvc_bank": ROOT / "flow/bank/settings.tcl", "gmvc": ROOT / "flow/top/settings.tcl"}
 COMMON = ["cell_lefs", "row_height", "macro_halo", "spare_cells", "spare_flop", "spare_tie", "spare_pitch"]
 MACRO_LEFS = {"gmvc_bank": ["macro_lef"], "gmvc": ["sram_lefs", "bank_lef"]}
+# Used spares named on the all-free check's failure line
+SHOWN_USED = 20
 KINDS = ["INV", "NAND2", "NOR2", "BUF", "AOI22", "OAI22", "XOR2", "AO22", "SDFH"]
 SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s*\(\s*(\*|-?\d+)\s+(\*|-?\d+)")
 
@@ -179,9 +181,8 @@ def base_nets(path):
     return nets.group(1)
 
 
-def report(level, settings, def_path, connected, base):
-    dbu = level.dbu
-    lines = []
+def sort_spares(level, connected):
+    """Split the spares of every group into the used ones, with their pins in use, and the free roles."""
     used = {}
     free = {}
     for group, members in sorted(level.groups.items()):
@@ -193,7 +194,34 @@ def report(level, settings, def_path, connected, base):
                 used[name] = (group, role, pins)
             else:
                 free.setdefault(group, []).append(role)
-    spare_count = sum(len(members) - 1 for members in level.groups.values())
+    return used, free
+
+
+def spare_total(level):
+    return sum(len(members) - 1 for members in level.groups.values())
+
+
+def all_free(level, used, connected):
+    """Return whether every spare of the level is free, and the verdict line."""
+    members = {name for members in level.groups.values() for name in members.values()}
+    # A used spare_* cell outside the groups' roles counts as well, since no report row shows it
+    taken = sorted(used) + sorted(set(connected) - members)
+    design = level.design["name"]
+    spare_count = spare_total(level)
+    if taken:
+        shown = ", ".join(taken[:SHOWN_USED])
+        more = f" and {len(taken) - SHOWN_USED} more" if len(taken) > SHOWN_USED else ""
+        return False, f"FAIL {design}, {len(taken)} of {spare_count} spares used: {shown}{more}"
+    if not spare_count:
+        return False, f"FAIL {design}, no spare found in its {len(level.groups)} groups, only tie cells"
+    groups = f"{len(level.groups)} group{'s' if len(level.groups) > 1 else ''}"
+    return True, f"PASS {design}, all {spare_count} spares free in {groups}"
+
+
+def report(level, settings, def_path, used, free, base):
+    dbu = level.dbu
+    lines = []
+    spare_count = spare_total(level)
     print(f"spare usage: {def_path}, {level.design['name']}, {len(level.groups)} groups, {spare_count} spares, "
           f"{len(used)} used", flush=True)
     lines.append(f"Spare usage of {def_path} ({level.design['name']})")
@@ -285,6 +313,8 @@ def main():
                         help="LEF of a macro or partition that the settings do not name, kept out of the sampled core")
     parser.add_argument("--base", help="final DEF that the ECO started from, for the routed length before it")
     parser.add_argument("--out", help="report to write")
+    parser.add_argument("--all-free", action="store_true",
+                        help="fail unless the level holds spares and every one of them is free")
     args = parser.parse_args()
 
     try:
@@ -308,10 +338,18 @@ def main():
         except SpareError as error:
             raise UsageError(str(error)) from error
         base = base_nets(args.base) if args.base else None
-        lines = report(level, settings, args.def_file, connected, base)
+        used, free = sort_spares(level, connected)
+        lines = report(level, settings, args.def_file, used, free, base)
     except UsageError as error:
         print(f"spare usage: FAIL {error}")
         return 1
+
+    # Judge the level's spares, keeping the verdict in the report too
+    passed, verdict = True, None
+    if args.all_free:
+        passed, verdict = all_free(level, used, connected)
+        lines += ["", f"All spares free: {verdict}"]
+
     text = "\n".join(lines) + "\n"
     if args.out:
         os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
@@ -319,7 +357,9 @@ def main():
         print(f"spare usage: wrote {args.out}")
     else:
         print(text, end="")
-    return 0
+    if verdict:
+        print(f"spare usage: {verdict}")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
