@@ -31,7 +31,8 @@ BANK_SPEF_FF ?= $(BANK_DIR)/6_final.spef
 SCAN_SIM_FILES := scripts/scan_shift.py tb/scan_shift_tb.sv tb/cells/asap7_seq.v $(wildcard tb/macros/*.v)
 VERILATOR_VERSION := $(shell verilator --version 2>/dev/null)
 
-.PHONY: scan-sim-bank scan-sim-top flat-timing measure xcheck xcheck-rtl xcheck-netlist
+.PHONY: scan-sim-bank scan-sim-top flat-timing flat-timing-placed flat-timing-cases measure xcheck xcheck-rtl \
+  xcheck-netlist
 
 # Scan shift through the bank's chains
 SCAN_BANK_INPUTS := $(BANK_SCAN_NETLIST) $(BANK_CHAINS) $(SCAN_SIM_FILES)
@@ -90,6 +91,55 @@ $(CHECKS_DIR)/flat_timing.pass: $(CHECKS_DIR)/flat_timing.sum
 	@touch $@
 
 flat-timing: $(CHECKS_DIR)/flat_timing.pass
+
+# Flat timing of both placed levels with ideal clocks, for a trial before the clock tree
+# Each level's parasitics are estimated once from its placed DEF, and every session reads them.
+FLAT_PLACED_DIR := $(CHECKS_DIR)/flat_timing_placed
+BANK_PLACED_NETLIST ?= $(BANK_DIR)/3_place.v
+TOP_PLACED_NETLIST ?= $(TOP_DIR)/3_place.v
+BANK_PLACED_DEF ?= $(BANK_DIR)/3_place.def
+TOP_PLACED_DEF ?= $(TOP_DIR)/3_place.def
+FLAT_PLACED_INPUTS = scripts/flat_timing.tcl $(TOP_PLACED_NETLIST) $(BANK_PLACED_NETLIST) $(TOP_PLACED_DEF) \
+  $(BANK_PLACED_DEF) $(BANK_LEF) $(TOP_SDC) $(TOP_SHIFT_SDC) $(BANK_SDC)
+
+$(CHECKS_DIR)/flat_timing_placed.sum: content-check
+	$(call content_stamp,$(FLAT_PLACED_INPUTS),$(PNR_VERSION))
+
+$(CHECKS_DIR)/flat_timing_placed.pass: $(CHECKS_DIR)/flat_timing_placed.sum
+	@rm -f $@
+	@mkdir -p $(FLAT_PLACED_DIR)
+	@status=0; for level in top block; do \
+	  echo "flat timing: estimating $$level"; \
+	  FLAT_STEP=estimate FLAT_LEVEL=$$level FLAT_OUT=$(FLAT_PLACED_DIR) FLAT_TOP_DEF=$(TOP_PLACED_DEF) \
+	    FLAT_BLOCK_DEF=$(BANK_PLACED_DEF) FLAT_BLOCK_LEF=$(BANK_LEF) \
+	    timeout $(FLAT_TIME_LIMIT) $(PNR) scripts/flat_timing.tcl > $(FLAT_PLACED_DIR)/estimate_$$level.log 2>&1; \
+	  code=$$?; \
+	  grep '^flat_timing:' $(FLAT_PLACED_DIR)/estimate_$$level.log; \
+	  if [ $$code -eq 124 ]; then echo "flat timing: FAIL, estimating $$level did not finish within $(FLAT_TIME_LIMIT) s"; fi; \
+	  if [ $$code -ne 0 ]; then echo "flat timing: estimating $$level exit $$code"; status=1; fi; \
+	done; \
+	test $$status -eq 0 || exit 1; \
+	for session in $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner):$(mode))); do \
+	  IFS=: read corner mode <<< "$$session"; \
+	  echo "flat timing: $$corner $$mode, ideal clocks"; \
+	  FLAT_CLOCKS=ideal FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_OUT=$(FLAT_PLACED_DIR) FLAT_INSTANCES="$(BANK_INSTANCES)" \
+	    FLAT_TOP_NETLIST=$(TOP_PLACED_NETLIST) FLAT_BLOCK_NETLIST=$(BANK_PLACED_NETLIST) \
+	    timeout $(FLAT_TIME_LIMIT) $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_PLACED_DIR)/$${corner}_$$mode.log 2>&1; \
+	  code=$$?; \
+	  grep '^flat_timing:' $(FLAT_PLACED_DIR)/$${corner}_$$mode.log | grep -v -e ' boundary '; \
+	  if [ $$code -eq 124 ]; then echo "flat timing: FAIL, $$corner $$mode did not finish within $(FLAT_TIME_LIMIT) s"; fi; \
+	  if [ $$code -ne 0 ]; then echo "flat timing: $$corner $$mode exit $$code"; status=1; fi; \
+	done; \
+	FLAT_STEP=table FLAT_CLOCKS=ideal FLAT_OUT=$(FLAT_PLACED_DIR) FLAT_MODES="$(FLAT_MODES)" FLAT_INSTANCES="$(BANK_INSTANCES)" \
+	  tclsh scripts/flat_timing.tcl || status=1; \
+	test $$status -eq 0
+	@touch $@
+
+flat-timing-placed: $(CHECKS_DIR)/flat_timing_placed.pass
+
+# Flat timing script on bad inputs
+flat-timing-cases:
+	python3 tests/cases/flat_timing_cases.py
 
 # SLVT share, utilization, channels and clock latency of both levels
 # The latency comes from the flat timing summaries, so run flat-timing first.

@@ -6,6 +6,12 @@ blocks, on a die of 320.382 x 223.560 um.  Until the bank's own abstract
 exists, the flow takes the bank's outline, pins and M6 straps from the bank's
 power-grid DEF.
 
+Note added in release 1.4 (2026-12-22): the top no longer takes the bank's
+outline, pins and M6 straps from the power-grid DEF.  Its stages read the
+bank's abstract and SS timing model from the views stage, which reads the
+routed and extracted bank, so the top can only be placed against a routed bank
+(run P5, section The top against the bank).
+
 ================================  ==============================================
 Figure                            Value
 ================================  ==============================================

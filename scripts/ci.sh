@@ -75,6 +75,7 @@ top_bench_lane=$!
     step period-check layout_make period-check
     step period-cases python3 tests/cases/period_cases.py
     step outline-cases python3 tests/cases/outline_cases.py
+    step flat-timing-cases python3 tests/cases/flat_timing_cases.py
     step spare-cases layout_make spare-cases
 ) &
 layout_lane=$!
@@ -98,7 +99,7 @@ failed=0
 failures=()
 for name in lock bench-bank bench-top synth-bank place-bank gate-bank floorplan-bank outline-bank equiv-bank \
         early-bank synth-top early-top slvt scan-cases rtl-freeze rtl-freeze-cases period-check period-cases \
-        outline-cases spare-cases eco-src eco-bench-bank eco-bench-top layout-sums-cases spare-usage-cases; do
+        outline-cases flat-timing-cases spare-cases eco-src eco-bench-bank eco-bench-top layout-sums-cases spare-usage-cases; do
     echo "ci: --- $name"
     cat "$steps/$name.out" 2>/dev/null
     status=missing

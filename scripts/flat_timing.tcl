@@ -13,6 +13,15 @@ proc fail {message} {
   exit 1
 }
 
+# Return the clocks setting, propagated or ideal
+proc clock_setting {} {
+  set clocks [setting FLAT_CLOCKS propagated]
+  if {$clocks ni {propagated ideal}} {
+    fail "FLAT_CLOCKS is $clocks, neither propagated nor ideal"
+  }
+  return $clocks
+}
+
 # Return the bank instance that holds a register, or the top
 proc level_of {name instances top} {
   foreach instance $instances {
@@ -23,8 +32,37 @@ proc level_of {name instances top} {
   return $top
 }
 
+# Return the kit's Liberty files of a corner, cells and SRAMs
+proc corner_libs {corner} {
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    lappend libs \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  lappend libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_128x64.lib
+  return $libs
+}
+
+# Read the kit's LEF, cells and SRAMs
+proc read_kit_lefs {} {
+  set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $lef_dir/fakeram_256x64.lef
+  read_lef $lef_dir/fakeram7_128x64.lef
+}
+
 # Read each path of a report: its group, slack, clock latency at both registers and end points
 # The latency is the arrival at the register's first pin on the path less the time of its clock edge.
+# An ideal clock's latency is its network delay, because the report puts the capturing register's
+# pin after the clock uncertainty.
 proc read_paths {file} {
   set channel [open $file]
   set text [read $channel]
@@ -48,6 +86,11 @@ proc read_paths {file} {
       }
       if {[llength $edges] == [llength $arrivals] + 1
           && [regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+[v^]\s+(\S+)/} $line -> time instance] && $instance eq $register} {
+        lappend arrivals $time
+        continue
+      }
+      if {[llength $edges] == [llength $arrivals] + 1
+          && [regexp {^\s*-?[0-9.]+\s+(-?[0-9.]+)\s+clock network delay \(ideal\)} $line -> time]} {
         lappend arrivals $time
         continue
       }
@@ -158,9 +201,20 @@ proc write_rst {file title header rows} {
 proc write_table {} {
   set out_dir [setting FLAT_OUT build/scripts/flat_timing]
   set instances [setting FLAT_INSTANCES "u_bank0 u_bank1 u_bank2 u_bank3"]
+  set clock_mode [clock_setting]
   set labels {in "top to bank" out "bank to top"}
   set rows {}
   set problems {}
+
+  # Check that every session timed the clocks asked for
+  foreach mode [setting FLAT_MODES "func shift"] {
+    foreach corner {SS FF} {
+      set ideal [expr {"$corner $mode $::ideal_summary" in [read_summary $out_dir/${corner}_${mode}_summary.txt]}]
+      if {$ideal != ($clock_mode eq "ideal")} {
+        lappend problems "$corner $mode was not timed with $clock_mode clocks"
+      }
+    }
+  }
   foreach mode [setting FLAT_MODES "func shift"] {
     set worst [dict create]
     foreach {check corner} {setup SS hold FF} {
@@ -195,7 +249,11 @@ proc write_table {} {
     }
   }
 
-  write_rst $out_dir/boundary_paths.rst "Worst boundary paths of each placement, setup at SS and hold at FF" \
+  set title "Worst boundary paths of each placement, setup at SS and hold at FF"
+  if {$clock_mode eq "ideal"} {
+    append title ", with ideal clocks and placement parasitics"
+  }
+  write_rst $out_dir/boundary_paths.rst $title \
     {Mode Instance Path Check "Slack (ps)" Clock Startpoint Endpoint} $rows
 
   # Tabulate the scan flops with a timed path to SI or D
@@ -224,8 +282,83 @@ proc write_table {} {
   puts "flat_timing: boundary paths and scan flop counts PASS"
 }
 
+# Summary line of a session with ideal clocks
+set ideal_summary "clocks ideal parasitics estimated"
+
 if {[setting FLAT_STEP time] eq "table"} {
   if {[catch write_table message]} {
+    fail $message
+  }
+  exit 0
+}
+
+# Estimate the parasitics of one level from its placement, for the sessions with ideal clocks
+# The placement is read from DEF, because a layout database opens only in the tool that wrote it.
+# The routing layers are those of the level's placement.
+if {[setting FLAT_STEP time] eq "estimate"} {
+  if {[catch {
+    set level [setting FLAT_LEVEL top]
+    set top [setting FLAT_TOP gmvc]
+    set block [setting FLAT_BLOCK gmvc_bank]
+    set out_dir [setting FLAT_OUT build/scripts/flat_timing_placed]
+    set lefs {}
+    if {$level eq "top"} {
+      set design $top
+      set def [setting FLAT_TOP_DEF build/gmvc/3_place.def]
+      lappend lefs [setting FLAT_BLOCK_LEF build/gmvc_bank/views/gmvc_bank.lef]
+      set layers {-signal M2-M7 -clock M4-M7}
+    } elseif {$level eq "block"} {
+      set design $block
+      set def [setting FLAT_BLOCK_DEF build/gmvc_bank/3_place.def]
+      set layers {-signal M2-M6}
+    } else {
+      fail "FLAT_LEVEL is $level, neither top nor block"
+    }
+    set sdc constraints/$design.func.sdc
+    set libs [corner_libs SS]
+    set spef $out_dir/${design}_place.spef
+    puts "flat_timing: estimating the parasitics of $design from $def"
+
+    # Check the inputs
+    foreach file [concat $libs $lefs [list $def $sdc]] {
+      if {![file readable $file]} {
+        fail "missing $file"
+      }
+    }
+    file mkdir $out_dir
+    file delete $spef
+
+    # Read the placed level
+    read_kit_lefs
+    foreach lef $lefs {
+      read_lef $lef
+    }
+    foreach lib $libs {
+      read_liberty $lib
+    }
+    read_def $def
+
+    # Read the functional constraints with ideal clocks
+    set ::clock_tree_built 0
+    read_sdc $sdc
+
+    # Estimate and write the parasitics
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_routing_layers {*}$layers
+    estimate_parasitics -placement -spef_file $spef
+
+    # Count the nets written
+    if {![file readable $spef]} {
+      fail "no SPEF written for $design"
+    }
+    set channel [open $spef]
+    set nets [regexp -all -line {^\*D_NET } [read $channel]]
+    close $channel
+    if {!$nets} {
+      fail "$spef holds no net"
+    }
+    puts "flat_timing: wrote $spef, $nets nets"
+  } message]} {
     fail $message
   }
   exit 0
@@ -236,13 +369,27 @@ if {[catch {
   set mode [setting FLAT_MODE func]
   set top [setting FLAT_TOP gmvc]
   set block [setting FLAT_BLOCK gmvc_bank]
-  set top_netlist [setting FLAT_TOP_NETLIST build/gmvc/6_final.v]
-  set block_netlist [setting FLAT_BLOCK_NETLIST build/gmvc_bank/6_final.v]
-  set top_spef [setting FLAT_TOP_SPEF build/gmvc/6_final.spef]
-  set block_spef [setting FLAT_BLOCK_SPEF build/gmvc_bank/6_final.spef]
+  set clock_mode [clock_setting]
   set sdc [setting FLAT_SDC constraints/$top.$mode.sdc]
-  set out_dir [setting FLAT_OUT build/scripts/flat_timing]
+  if {$clock_mode eq "ideal"} {
+    set top_netlist [setting FLAT_TOP_NETLIST build/gmvc/3_place.v]
+    set block_netlist [setting FLAT_BLOCK_NETLIST build/gmvc_bank/3_place.v]
+    set out_dir [setting FLAT_OUT build/scripts/flat_timing_placed]
+    set top_spef $out_dir/${top}_place.spef
+    set block_spef $out_dir/${block}_place.spef
+  } else {
+    set top_netlist [setting FLAT_TOP_NETLIST build/gmvc/6_final.v]
+    set block_netlist [setting FLAT_BLOCK_NETLIST build/gmvc_bank/6_final.v]
+    set out_dir [setting FLAT_OUT build/scripts/flat_timing]
+    set top_spef [setting FLAT_TOP_SPEF build/gmvc/6_final.spef]
+    set block_spef [setting FLAT_BLOCK_SPEF build/gmvc_bank/6_final.spef]
+  }
   puts "flat_timing: $top with $block linked, corner $corner, mode $mode"
+  # With ideal clocks, both corners read the same placement estimates, which the estimate step
+  # writes into the output folder.
+  if {$clock_mode eq "ideal"} {
+    puts "flat_timing: clocks ideal, parasitics estimated from the placement"
+  }
 
   # Pick the Liberty of the corner
   # SS is timed with the slow Liberty and the max RC parasitics, FF with the fast Liberty and min RC.
@@ -250,17 +397,7 @@ if {[catch {
   if {$corner ni {SS FF}} {
     fail "corner $corner is neither SS nor FF"
   }
-  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-  set libs {}
-  foreach vt {RVT LVT SLVT} {
-    lappend libs \
-      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-      $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
-      $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
-      $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-  lappend libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_128x64.lib
+  set libs [corner_libs $corner]
 
   # Check the inputs
   # An empty FLAT_TOP_SPEF times the top's nets without parasitics, for a top that is not yet routed.
@@ -285,13 +422,7 @@ if {[catch {
   set link_options {}
   if {[info commands read_lef] ne ""} {
     set link_options -hier
-    set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
-    read_lef $lef_dir/asap7_tech_1x_201209.lef
-    foreach vt {R L SL} {
-      read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-    }
-    read_lef $lef_dir/fakeram_256x64.lef
-    read_lef $lef_dir/fakeram7_128x64.lef
+    read_kit_lefs
   }
   puts "flat_timing: reading [llength $libs] Liberty files"
   foreach lib $libs {
@@ -332,11 +463,15 @@ if {[catch {
     read_spef -path $instance $block_spef
   }
 
-  # Read the constraints of the mode, with the clock tree in place
-  set ::clock_tree_built 1
+  # Read the constraints of the mode, with the clock tree in place or with ideal clocks
+  # The SDC's port delays follow the mean clock arrival once the tree is built, and refer to the
+  # clock alone while it is ideal.
+  set ::clock_tree_built [expr {$clock_mode eq "propagated"}]
   puts "flat_timing: reading $sdc"
   read_sdc $sdc
-  set_propagated_clock [all_clocks]
+  if {$clock_mode eq "propagated"} {
+    set_propagated_clock [all_clocks]
+  }
 
   # Free scan_en in shift
   # Some timers pass no clock edge through a clock gate whose test enable a case analysis holds
@@ -355,6 +490,9 @@ if {[catch {
     [format "setup_tns %.1f" [total_negative_slack -max]] \
     [format "hold_wns %.1f" [worst_slack -min]] \
     [format "hold_tns %.1f" [total_negative_slack -min]]]
+  if {$clock_mode eq "ideal"} {
+    set results [linsert $results 0 $::ideal_summary]
+  }
 
   # Sort the registers by level
   set registers [dict create]
@@ -430,63 +568,68 @@ if {[catch {
     }
   }
 
-  # Measure the clock latency at the registers of each level
-  # A register counts midway between its early and late arrival. SRAM clock pins are left out,
-  # because the tree builder balances them apart from the registers.
-  set macro_cells {fakeram*}
-  set latencies [dict create]
-  set clock_pins [dict create]
-  foreach pin [all_registers -clock_pins -edge_triggered] {
-    set cell [get_cells -of_objects $pin]
-    set cell_name [get_property $cell ref_name]
-    if {[string match $macro_cells $cell_name]} continue
-    dict set clock_pins [get_full_name $cell] $pin
-    set clocks [get_property $pin clocks]
-    if {![llength $clocks]} continue
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} continue
-    set key "[get_full_name [lindex $clocks 0]] [level_of [get_full_name $cell] $instances $top]"
-    dict lappend latencies $key [expr {($early + $late) / 2.0}]
-  }
-  foreach key [lsort [dict keys $latencies]] {
-    set values [dict get $latencies $key]
-    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-    lappend results [format "latency %s min %.1f mean %.1f max %.1f registers %d" $key \
-      [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] [llength $values]]
-  }
-
-  # Measure the clock arrival at the registers behind the partition ports of each placement
-  # Each register counts midway between its early and late arrival, as above.
-  set port_report [open ${prefix}_port_registers.rpt w]
-  puts $port_report "# instance clock register early late (ps)"
-  foreach instance $instances {
-    set cells [port_registers $instance $clock_pins]
-    set arrivals [dict create]
-    foreach cell $cells {
-      set pin [dict get $clock_pins $cell]
+  # Measure the clock tree
+  # Sessions with ideal clocks leave out both measurements. There is no tree yet, and a clock pin's
+  # arrival still holds the port driver's delay into the unbuffered clock net (over 5 ns at SS).
+  if {$clock_mode eq "propagated"} {
+    # Measure the clock latency at the registers of each level
+    # A register counts midway between its early and late arrival. SRAM clock pins are left out,
+    # because the tree builder balances them apart from the registers.
+    set macro_cells {fakeram*}
+    set latencies [dict create]
+    set clock_pins [dict create]
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+      set cell [get_cells -of_objects $pin]
+      set cell_name [get_property $cell ref_name]
+      if {[string match $macro_cells $cell_name]} continue
+      dict set clock_pins [get_full_name $cell] $pin
       set clocks [get_property $pin clocks]
-      if {[llength $clocks] != 1} continue
+      if {![llength $clocks]} continue
       set early [get_property $pin arrival_min_rise]
       set late [get_property $pin arrival_max_rise]
       if {![string is double -strict $early] || ![string is double -strict $late]} continue
-      set clock [get_full_name $clocks]
-      dict lappend arrivals $clock [expr {($early + $late) / 2.0}]
-      puts $port_report [format "%s %s %s %.1f %.1f" $instance $clock $cell $early $late]
+      set key "[get_full_name [lindex $clocks 0]] [level_of [get_full_name $cell] $instances $top]"
+      dict lappend latencies $key [expr {($early + $late) / 2.0}]
     }
-    if {![dict exists $arrivals clk]} {
-      fail "$instance shows no port registers on clk"
-    }
-    foreach clock [lsort [dict keys $arrivals]] {
-      set values [dict get $arrivals $clock]
-      set low [tcl::mathfunc::min {*}$values]
-      set high [tcl::mathfunc::max {*}$values]
+    foreach key [lsort [dict keys $latencies]] {
+      set values [dict get $latencies $key]
       set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-      lappend results [format "ports %s %s registers %d min %.1f mean %.1f max %.1f skew %.1f" \
-        $instance $clock [llength $values] $low $mean $high [expr {$high - $low}]]
+      lappend results [format "latency %s min %.1f mean %.1f max %.1f registers %d" $key \
+        [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] [llength $values]]
     }
+
+    # Measure the clock arrival at the registers behind the partition ports of each placement
+    # Each register counts midway between its early and late arrival, as above.
+    set port_report [open ${prefix}_port_registers.rpt w]
+    puts $port_report "# instance clock register early late (ps)"
+    foreach instance $instances {
+      set cells [port_registers $instance $clock_pins]
+      set arrivals [dict create]
+      foreach cell $cells {
+        set pin [dict get $clock_pins $cell]
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} continue
+        set clock [get_full_name $clocks]
+        dict lappend arrivals $clock [expr {($early + $late) / 2.0}]
+        puts $port_report [format "%s %s %s %.1f %.1f" $instance $clock $cell $early $late]
+      }
+      if {![dict exists $arrivals clk]} {
+        fail "$instance shows no port registers on clk"
+      }
+      foreach clock [lsort [dict keys $arrivals]] {
+        set values [dict get $arrivals $clock]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+        lappend results [format "ports %s %s registers %d min %.1f mean %.1f max %.1f skew %.1f" \
+          $instance $clock [llength $values] $low $mean $high [expr {$high - $low}]]
+      }
+    }
+    close $port_report
   }
-  close $port_report
 
   # Write and judge the results
   set summary [open ${prefix}_summary.txt w]
@@ -495,9 +638,14 @@ if {[catch {
     puts "flat_timing: $corner $mode $line"
   }
   close $summary
+  # A placement has had no hold repair yet, which the clock tree stage makes, so its hold is reported alone
   set failed {}
   foreach line $results {
     if {[regexp {^(setup|hold)_wns (-?[0-9.]+)} $line -> check slack] && $slack < 0} {
+      if {$check eq "hold" && $clock_mode eq "ideal"} {
+        puts "flat_timing: $corner $mode hold $slack ps before hold repair, not judged"
+        continue
+      }
       lappend failed "$check $slack ps"
     }
   }
