@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan.  Each finding below came with a failing case.  The
 plan was fixed as the table states, and each fix has a test or run that covers
-it.  A second set of cases, also found by reading, follows the first.
+it.  A second set of cases, also found by reading, follows the first, and the
+findings of each later release follow those.
 
 Findings on the plan
 --------------------
@@ -282,3 +283,78 @@ the bank by metal alone.  Each has the test or run that covers it.
        snapshot after the core has left reset, which must give 0.
      - bench run ``parity_saturate``, which fails on a scratch RTL whose
        count survives core reset (run V5)
+
+Findings on release 1.4
+-----------------------
+
+These findings concern release 1.4, which builds the block anew at 909 ps,
+against the 1.1 GHz grade's locked limits and the bench as release 1.3.1 left
+it.  Each has the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Tag ``v1.3.1`` commits 1.0 ns limits and release 1.2's bench.  Beside
+       release 1.4's limits its layouts would be timed at 909 ps and fail,
+       and its rebuild target stops at the first failing sign-off, so it
+       would build nothing.
+     - high
+     - The README says how to rebuild each release from its tag, and that
+       each release was signed off against the limits committed at its tag.
+       A clean clone of ``v1.3.1`` rebuilds both levels' final layouts to
+       their recorded checksums.
+     - the README's rebuild steps; run B1, a clean clone of ``v1.3.1``, in
+       which release 1.2's four files equal the base checksums committed at
+       that tag, release 1.3's netlists, SPEF and LEF equal its hand-off
+       manifest byte for byte, and its GDS equal run C9's with the dates
+       zeroed
+   * - G2
+     - After the fold, the ECO design files and synthesis still read steps
+       that the fold removes, the start check would hold release 1.2's
+       checksums, and the ECO power goals were set at 1.0 GHz.  Applying
+       the bench patch again to a ``tb/`` that the lock had already patched
+       fails.
+     - medium
+     - The patch list is empty by default, and the ECO configurations take
+       the base synthesis.  The base checksums are recorded from release
+       1.4's final layouts, and both ECO stages check their start against
+       them.  The ECO power goals are 28.6 and 187 mW, and the period check
+       covers the ECO design files and limits.
+     - CI's ``--only lock,design,bench`` on both ECO configurations; the ECO
+       rehearsal on release 1.4 (run E6)
+   * - G3
+     - The spare-cell stage can't size or buffer, so closing timing after
+       routing with it would spend the spares.
+     - medium
+     - A repair stage after routing sizes and buffers on the extracted
+       routes, with the spares dont_touch, and ``make spare-free`` finds
+       every spare of both levels free.
+     - ``make spare-free`` in the closing run (run C10)
+   * - G4
+     - The bench checks exact cycles only for hits without contention, so
+       it can't show that rebuilt RTL keeps release 1.3's cycles elsewhere.
+       The runs that showed ``parity_saturate`` failing on a count that
+       wraps and on one that survives core reset (runs V4 and V5) were made
+       once, outside sign-off.
+     - medium
+     - ``make rtl-freeze`` holds ``rtl/`` to release 1.3's RTL, and any
+       change must be proved equivalent to it.  Two sign-off faults plant a
+       parity-error count that wraps and one that survives core reset.
+     - the RTL freeze check and the faults check of the closing run (run
+       C10)
+   * - G5
+     - A negative routed setup slack could still be tagged and handed off
+       as the 1.1 GHz grade.
+     - high
+     - Release 1.4 is the 1.1 GHz grade only if setup and hold are met at
+       909 ps at each level and flat, and function holds.  Otherwise it is
+       neither tagged nor handed off as that grade, and the README states
+       the period met and that it is not signed off.
+     - the closing and release runs (runs C10 and R9)

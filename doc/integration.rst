@@ -2,8 +2,9 @@ Integration notes
 =================
 
 Guardant-MVC is delivered as one assembled top, ``gmvc``, that holds four
-copies of one hardened bank partition, ``gmvc_bank``.  This page tells you
-what the chip integration needs from the block and what it must give it.  The
+copies of one hardened bank partition, ``gmvc_bank``.  Release 1.4 is its
+1.1 GHz speed grade, with ``clk`` at 909 ps.  This page tells you what the
+chip integration needs from the block and what it must give it.  The
 ports and their behaviour are in the interface specification (Guardant-MVC
 interface specification), and the floorplan, clocking and the derivation of
 every size below in the plan (Guardant-MVC design plan).
@@ -46,7 +47,8 @@ Placing the partition
 
 Place the copies as the plan's floorplan shows: R0 in the south-west, MY in
 the south-east, MX in the north-west and R180 in the north-east, so that every
-copy faces the spine.  The partition is 103.728 x 104.256 um (run S2).
+copy faces the spine.  The partition is 101.040 x 101.568 um and the top's
+die 319.572 x 222.210 um, both as in release 1.3.
 
 The partition uses M1 to M6.  Of every group of three M6 tracks (0.192 um) it
 leaves the middle one, at 0.096 um plus a multiple of 0.192 um from its
@@ -63,19 +65,20 @@ Clocks
 ============  =========  ==========================  ==========================================
 Clock         Period     Pin                         Feeds
 ============  =========  ==========================  ==========================================
-``clk``       1.000 ns   south edge, spine centre    top registers, top SRAMs and the four
+``clk``       0.909 ns   south edge, spine centre    top registers, top SRAMs and the four
                                                      partition ``clk`` pins
 ``ring_clk``  10.000 ns  west edge, west channel     the five ring nodes only
 ============  =========  ==========================  ==========================================
 
 In shift mode both clocks run at 10 ns.  The two clocks are asynchronous, and
 every crossing is synchronized inside the block.  Give every copy ``clk`` at
-the same mirrored place and balance the top's tree against the partition's own insertion delay, which each Liberty
-view of the partition gives as minimum and maximum clock-tree arcs of its
-``clk`` pin.  In run C3 the clock reached the top's registers at 333.7 ps on
-average and the banks' registers at 331.1 to 331.6 ps on average at SS
-(194.0 ps and 195.1 to 195.6 ps at FF), and the skew over both levels was
-27.5 ps at SS and 20.6 ps at FF.
+the same mirrored place and balance the top's tree against the partition's
+own insertion delay, which each Liberty view of the partition gives as
+minimum and maximum clock-tree arcs of its ``clk`` pin.  In release 1.1's run
+C3 the clock reached the top's registers at 333.7 ps on average and the
+banks' registers at 331.1 to 331.6 ps on average at SS (194.0 ps and 195.1 to
+195.6 ps at FF), and the skew over both levels was 27.5 ps at SS and 20.6 ps
+at FF.
 
 Resets
 ------
@@ -154,21 +157,28 @@ The partition has one set of budgets for all four copies, because every port
 is registered on both sides of the boundary.  They are given as SDC, one file
 a mode, and as a table in the hand-off views.
 
-======================================================  ======  ==============
-Partition ports                                         Mode    In and out
-======================================================  ======  ==============
-``lk_*``, ``rs_*``, ``ms_*``, ``fl_*``, ``rst_n``,      func    550 ps
-``scan_in[3:0]``, ``scan_out[3:0]``
-``ring_*``, ``ring_rst_n``, ``scan_in[4]``,             func    4 ns
+======================================================  ======  ==============  ==============
+Partition ports                                         Mode    Input delay     Output delay
+======================================================  ======  ==============  ==============
+``fl_valid``, ``fl_record``                             func    550 ps
+``lk_valid``, ``lk_key``, ``lk_fill``, ``lk_slot``,     func    300 ps
+``lk_vtx``, ``ms_credit``, ``rst_n``, ``scan_in[3:0]``
+``lk_credit``, ``rs_*``, ``ms_valid``, ``ms_mshr``,     func                    250 ps
+``ms_key``, ``ms_fill``, ``scan_out[3:0]``
+``ring_*``, ``ring_rst_n``, ``scan_in[4]``,             func    4 ns            4 ns
 ``scan_out[4]``
-every port                                              shift   4 ns
-======================================================  ======  ==============
+every port                                              shift   4 ns            4 ns
+======================================================  ======  ==============  ==============
 
-The top's issue and capture flops for the partition sit at the die centre, so
-the 550 ps cover the top's flop and its leg to the farthest copy.  The fill
-record is the exception, since it is issued from the fill server in the north
-of the spine.  Its longest leg in the flat timing of the placed design was
-478 ps (run P5), inside the same 550 ps.
+Each ``clk`` budget is the top's longest leg to or from any copy, measured in
+the flat timing at SS in run P5, with a margin, so that the top's leg and the
+bank's fit in one period less the 30 ps of setup uncertainty (879 ps).  The
+fill record keeps 550 ps, because it is issued from the fill server in the
+north of the spine, and its leg takes up to 503 ps.  The crossbar's issue
+flops and the response assembly's capture flops sit at the die centre.  The
+lookups take up to 232 ps from the former and the results up to 193 ps to the
+latter, and the other ports less.  The plan derives each figure (section
+Constraints).
 
 Power
 -----
@@ -182,12 +192,12 @@ M6 straps.
 =========  =======  =======  ===================  =======================
 Layer      Width    Step     First strap          Straps (VDD, VSS)
 =========  =======  =======  ===================  =======================
-M5         0.216    1.344    x 1.800 um, VDD      73 (37, 36)
-M6         0.160    2.688    y 2.208 um, VDD      37 (19, 18)
+M5         0.216    1.344    x 2.136 um, VDD      73 (37, 36)
+M6         0.160    2.688    y 2.400 um, VDD      37 (19, 18)
 =========  =======  =======  ===================  =======================
 
 The first strap is counted from the partition's lower-left corner in the R0
-copy (run C3).  Every M6 strap lies on a top M6 track, in every orientation.
+copy.  Every M6 strap lies on a top M6 track, in every orientation.
 
 The top's grid lands M7 straps on the partitions' M6 straps and feeds them
 from a mesh on M8 and M9.  The grid reaches no die edge and has no supply
@@ -209,8 +219,9 @@ package with a coarser bump pitch must be checked again.
 
 The specification's static drop of 3% per rail is shared as 0.5% inside the
 partition and 2.5% at the top, because the two levels' drops add.  The
-figures of each run are in the README's table.  Sign-off adds 4 mW to each 256x64 and 3 mW to each
-128x64 on top of its Liberty power.
+figures of each run are in the README's table.  Sign-off adds 4.4 mW to each
+256x64 and 3.3 mW to each 128x64 on top of its Liberty power, the
+specification's 4 and 3 mW at 1.0 GHz scaled to 1.1 GHz.
 
 Clock gating
 ------------
@@ -273,11 +284,13 @@ extraction serves the slow and the fast corner.
 Each spare-cell list is written from the level's final DEF and holds every
 instance named ``spare_*``, one row each, with the columns below.  A
 partition's places are relative to its own origin, so they hold for every
-copy of it.  ``make handoff`` stops when a final DEF holds no spare.  At the
-top the list also holds the 779 TIELOx1 that the clock tree stage's repair
-split off the groups' ties, one for each spare input, named after the input's
-group and role with a number (``spare_g000_ao22_2``, run C5).  To use a spare
-gate, take its inputs off those ties as you would off the group's own.
+copy of it.  ``make handoff`` stops when a final DEF holds no spare.  Every
+spare of both levels must be free at release, which ``make spare-free``
+checks.  Release 1.4's clock tree stage marks the top's groups dont_touch
+again before its repair, so each group keeps the one tie cell that it was
+drawn with (``spare_gNNN_tie``).  In releases 1.2 and 1.3 that repair had split
+779 TIELOx1 off the groups' ties, and the top's list held them as well (run
+C5).
 
 ===============  ======================================================
 Column           Contents
@@ -299,9 +312,39 @@ bad inputs (Verification, section Hand-off spare lists).
 
 Every Liberty view also carries the level's power from its sign-off report,
 as the cell's leakage and as an energy on each rising ``clk`` edge that makes
-up the rest of the total at 1.0 GHz.  The figures are the TT ones on the bench
-workload, in the SS and FF views as well, and they are estimates for the SRAM
-reason given below.
+up the rest of the total at the period of ``clk`` (909 ps).  The figures are the
+TT ones on the bench workload at that period, in the SS and FF views as well,
+and they are estimates for the SRAM reason given below.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 1.1 GHz speed grade of release 1.3.  It is built anew from
+release 1.3's RTL through synthesis, placement and routing, and it is
+pin-compatible with release 1.3.  The ports, register map, reset values and
+cycle behaviour are release 1.3's, and both levels keep release 1.3's die and
+every pin, so the partition and the top drop into a floorplan made for
+release 1.3.
+
+For the integration, these change:
+
+* ``clk`` runs at 909 ps (0.909 ns) in place of 1.000 ns.  ``ring_clk`` and
+  the shift clocks stay at 10 ns.
+* The partition's ``clk`` port budgets (section Port budgets).  The fill
+  record keeps 550 ps, the other inputs take 300 ps and the outputs 250 ps.
+  The top's own budgets do not change.
+* Every view is written again from release 1.4's layouts, and the Liberty
+  views are characterized again, with each energy a cycle at 909 ps.  Use
+  them in place of release 1.3's.  The hand-off views are those of the
+  release run of release 1.4.
+* Scan patterns must be generated again from release 1.4's netlists, because
+  synthesis and repair made the netlists anew.
+* The power of each level rises with the clock.  The goals on the bench
+  workload are 28.6 mW a bank and 187 mW for the block, release 1.1's energy
+  a cycle at 1.1 GHz.
+
+Release 1.4 closes timing by sizing and buffering alone, and is released only
+with every spare cell of both levels free (section Hand-off views).
 
 Release 1.3
 -----------
@@ -352,9 +395,9 @@ figures and views below rest on them and are estimates:
   inside it are the typical arcs with a 10% derate.
 
 Timing at the top with the partitions' Liberty views, rather than their
-netlists and SPEF, rests on those abstracts as well.  The flat timing of run C3
-reads both levels' netlists and parasitics instead (setup +27.8 ps, hold
-+6.5 ps).
+netlists and SPEF, rests on those abstracts as well.  The flat timing reads
+both levels' netlists and parasitics instead (in release 1.1's run C3, at
+1.0 GHz, setup +27.8 ps and hold +6.5 ps).
 
 Loading the block
 -----------------

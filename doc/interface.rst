@@ -19,7 +19,7 @@ Top-level ports
 =================  =====  ====  ==========  ==================================================
 Port               Dir    Bits  Clock       Meaning
 =================  =====  ====  ==========  ==================================================
-``clk``            in     1                 core clock, 1.000 ns
+``clk``            in     1                 core clock, 0.909 ns
 ``rst_n``          in     1     async       core reset, active low
 ``ring_clk``       in     1                 ring clock, 10.000 ns, asynchronous to ``clk``
 ``ring_rst_n``     in     1     async       ring reset, active low
@@ -355,7 +355,7 @@ release 1.2 it wraps as well).  It then reads 0xFFFF until ``clear_counters``
 or a core reset clears it, so that value means 65,535 or more parity errors
 since the last clear.  No counter counts more than once a cycle, and the
 difference of two snapshots of a wrapping counter is exact when they are
-taken less than 65,536 ``clk`` cycles (65.5 us) apart.
+taken less than 65,536 ``clk`` cycles (59.6 us at 909 ps) apart.
 
 A lookup counts once, when it ends as a hit or a miss (a replayed lookup is
 not counted again).  A miss is any lookup that is not a hit, secondary misses

@@ -5,9 +5,11 @@ Guardant-MVC is the displaced micro-vertex cache of one ray-tracing core.  It
 takes one micro-triangle a cycle from the intersection unit, finds its three
 displaced vertices in four cache banks, computes missing vertices from the
 base-triangle descriptors and the displacement store, and returns the three
-vertices with the request's tag.  The block is built in ASAP7 at 1.0 GHz as a
-two-level hierarchy: four copies of one hardened bank partition around a
-central spine that holds the top's own logic and SRAMs.
+vertices with the request's tag.  The block is built in ASAP7 as a two-level
+hierarchy: four copies of one hardened bank partition around a central spine
+that holds the top's own logic and SRAMs.  Release 1.4 is a 1.1 GHz speed
+grade of release 1.3, with ``clk`` at 909 ps.  It is built anew from RTL to
+GDS and is pin-compatible with release 1.3.
 
 This plan is the block's specification together with its floorplan and
 clocking.  What is seen at the ports and in the ring registers is specified in
@@ -23,7 +25,7 @@ Item                           Name
 =============================  ==================================================
 top level                      ``gmvc``
 partition                      ``gmvc_bank``, instances ``u_bank0`` to ``u_bank3``
-core clock                     ``clk``, 1.000 ns
+core clock                     ``clk``, 0.909 ns (909 ps)
 ring clock                     ``ring_clk``, 10.000 ns, asynchronous to ``clk``
 resets                         ``rst_n`` (core), ``ring_rst_n`` (ring), active low
 modes                          ``func`` and ``shift`` (scan shift, both clocks at 10 ns)
@@ -251,8 +253,15 @@ partition gets none.  They are created after global placement, and the gates
 and the tie are marked dont_touch so that repair leaves them alone.  The spare
 flop is not, because the clock tree builder needs to drive it.  It is
 stitched into its level's chains before they are balanced, so a flop that a
-change takes is already clocked and on a chain.  The bank's core is sized with
-the spare groups counted in its 53% starting utilization.
+change takes is already clocked and on a chain.  The bank's held core takes
+the spare groups within its 53% starting utilization (section Partition
+outline).
+
+A DEF carries no dont_touch mark.  The top's clock tree stage reads the
+placed DEF, so it marks the spare groups dont_touch again before any repair,
+and each group keeps the one tie cell that it was drawn with.  Up to release
+1.3 that stage's repair gave 19 inputs of each of the top's 41 groups a tie
+cell of their own (779 in all).
 
 Clock gates
 ~~~~~~~~~~~
@@ -336,16 +345,27 @@ the south end, near the ``req_`` and ``rsp_`` pins.
 Sizes and margins
 -----------------
 
-Each figure below is derived from the current netlists and the kit's grids.
-The partition's figures and the top's die come from the floorplans of release
-1.1, with the clock gates in the netlists (run C3).  The spine's figures come
-from run P3, which placed the top around an earlier partition (99.36 um core).
+Each figure below is derived from the netlists and the kit's grids.  Release
+1.4 holds both levels' outlines and pins at release 1.3's, so the partition's
+figures and the top's die are those of release 1.3.  They were first derived
+for release 1.1, with the clock gates in the netlists (run C3), and grew with
+release 1.2's spare cells (run P4).  The spine's figures come from run P3,
+which placed the top around an earlier partition (99.36 um core).
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The partition's core is sized so that its cells, taps and SRAMs fill 53% of it
-at synthesis, and is made as near square as whole rows and sites allow.  Cell
+The partition's core is held at release 1.3's 366 rows of 1,832 sites
+(98.820 um high and 98.928 um wide), which the flow's settings give as
+``core_rows`` and ``core_sites``.  The floorplan no longer sizes the core from
+the netlist's area, so the die and all 699 pins stay where release 1.3 has
+them.  A new netlist must still fill the held core to the starting
+utilization of 53%, within a point, with its cells, taps and SRAMs at
+synthesis.  The 909 ps netlist fills it to 53.11% without the spare cells and
+53.50% with them.
+
+Release 1.1 first sized the core so that its cells, taps and SRAMs filled 53%
+of it at synthesis, as near square as whole rows and sites allowed.  Cell
 area here is the standard cells' LEF area, 2,986.4 um2, which is 1.5% above
 the synthesis report's area for the same cells (5,050.3 - 2,106.7 =
 2,943.6 um2).  A tap is 0.108 x 0.270 um.
@@ -360,7 +380,9 @@ the synthesis report's area for the same cells (5,050.3 - 2,106.7 =
 
 Release 1.0's netlist, without clock gates, had 3,319.9 um2 of cells and a
 101.682 x 101.520 um core.  The gates took the enable multiplexers out of
-2,709 flops' inputs, and the smaller core follows.
+2,709 flops' inputs, and the smaller core follows.  Release 1.2 counted its
+spare groups into the same 53%, which grew the core to the 366 rows of 1,832
+sites that the partition has kept since (52.99% with the spares, run P4).
 
 The core stands at least 1 um inside the die.  In x that is 19 sites
 (1.026 um).  In y it is 6 rows (1.620 um), the first whole number of rows of
@@ -372,9 +394,9 @@ centre line (section Power grid):
 
 ::
 
-    width    1.026 + 98.334 + 1.0 = 100.360, so 2,091 x 0.048 = 100.368 um
-    height   1.620 + 98.550 + 1.0 = 101.170, so 527 x 0.192 = 101.184 um
-    die      100.368 x 101.184 = 10,156 um2 (the specification's goal: 11,000)
+    width    1.026 + 98.928 + 1.0 = 100.954, so 2,105 x 0.048 = 101.040 um
+    height   1.620 + 98.820 + 1.0 = 101.440, so 529 x 0.192 = 101.568 um
+    die      101.040 x 101.568 = 10,262 um2 (the specification's goal: 11,000)
 
 The way-0 SRAM stands at the core's corner (1.026, 1.620).  Way 1 stands above
 it at the first place at least 1 um higher that keeps both rows and pins on
@@ -400,7 +422,8 @@ the north banks' pin fields and the wires that leave them clear.
     spine                  2 x 8.0 + 4 x 16.72 + 2 x 12.96 = 108.80 um
 
 The east partitions snap to the site grid, which adds less than one site
-(108.852 um in run P3, 108.816 um in run C1, 108.828 um in run C3).  The cells fit with room to
+(108.852 um in run P3, 108.816 um in run C1, 108.828 um in run C3, and
+108.804 um around the held partition).  The cells fit with room to
 spare.  In run P3 the
 top's 36,537 standard cells (6,379 um2) filled 39.6% of the spine's rows, and
 49.1% with the SRAMs, which leaves room for the clock tree and hold buffers.
@@ -423,21 +446,29 @@ out between 10.000 and 10.192 um: 10.176 um, measured in runs C1 and C3.
 
 An outer margin of 4.32 um (16 rows and 90 M4 pitches, so that the core's
 origin lies on both grids) surrounds the partitions and the spine.  The top's
-floorplan takes the partition's outline from its abstract, and with the
-partition at 100.368 x 101.184 um it gives (run C3):
+floorplan takes the partition's outline from its abstract, and with the held
+partition of 101.040 x 101.568 um it gives release 1.3's die, which release
+1.4 keeps:
 
 ::
 
-    width    4.32 + 100.368 + 108.828 + 100.368 + 4.32, with the core
-             rounded up to whole sites = 318.222 um
-    height   4.332 + 101.184 + 10.176 + 101.184 + 4.32 = 221.196, with the
-             core rounded up to whole rows = 221.400 um
-    die      318.222 x 221.400 = 70,454 um2 (the specification's goal: 75,000)
+    width    4.32 + 101.040 + 108.804 + 101.040 + 4.32, with the core
+             rounded up to whole sites = 319.572 um
+    height   4.332 + 101.568 + 10.176 + 101.568 + 4.32 = 221.964, with the
+             core rounded up to whole rows = 222.210 um
+    die      319.572 x 222.210 = 71,012 um2 (the specification's goal: 75,000)
 
 The south partitions stand 0.012 um above the margin to meet the top's M4
-tracks.  Around release 1.0's partition (103.728 x 104.256 um) the die was
-324.918 x 227.340 um (73,867 um2, run C1), and around the earlier one
-320.382 x 223.560 um (71,625 um2, run T1).
+tracks.  Around release 1.1's partition (100.368 x 101.184 um) the die was
+318.222 x 221.400 um (70,454 um2, run C3), around release 1.0's
+(103.728 x 104.256 um) 324.918 x 227.340 um (73,867 um2, run C1), and around
+the earlier one 320.382 x 223.560 um (71,625 um2, run T1).
+
+The top's pins are held as well.  The floorplan places every pin with the
+layer, place, size and status that a list written from release 1.3's final
+layouts (run C9) gives it, and stops on any pin that differs from the list.
+The netlist-driven pin placement that it replaces had moved 447 of the 589
+top pins after a new synthesis.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -447,14 +478,14 @@ are 0.064 um apart and are taken in groups of three (0.192 um).  The
 partition uses the first and third track of each group, and the middle one
 (0.096 um plus a multiple of 0.192 um from the partition's lower-left corner)
 belongs to the top.  Because the partition is an odd number of groups high
-(543), a mirrored copy maps the top's tracks onto themselves, and the pattern
+(529), a mirrored copy maps the top's tracks onto themselves, and the pattern
 holds in every orientation.  A partition's M6 strap (0.160 um on a top track)
 covers one whole group.  Across each partition, therefore:
 
 ::
 
-    top's M6 tracks          543 groups - 37 under straps = 506
-    partition's M6 tracks    2 x 506 = 1,012
+    top's M6 tracks          529 groups - 37 under straps = 492
+    partition's M6 tracks    2 x 492 = 984
 
 The partition's M6 pins take both partition tracks of a group, except the
 tracks within 0.130 um of a strap centre.  Its M4 pins take every other M4
@@ -475,12 +506,12 @@ and the M6 step a whole number of M6 groups:
     1.344 = 28 x 0.048 (M5)
 
 The die is an odd number of M5 pitches wide and of M6 groups high, so the
-vertical centre line lies on an M5 track (51.864 = 0.024 + 1,080 x 0.048) and
-the horizontal one on a top M6 track (52.128 = 0.096 + 271 x 0.192).  Every
+vertical centre line lies on an M5 track (50.520 = 0.024 + 1,052 x 0.048) and
+the horizontal one on a top M6 track (50.784 = 0.096 + 264 x 0.192).  Every
 strap at a whole number of steps from a centre line keeps that property, and
 the whole set maps onto itself under MX and MY.  The straps that fit inside
-the core are 75 on M5 from x 2.136 (38 of VDD, 37 of VSS) and 37 on M6 from
-y 3.744 (19 of VDD, 18 of VSS).  The counts are odd, so mirroring maps each
+the core are 73 on M5 from x 2.136 (37 of VDD, 36 of VSS) and 37 on M6 from
+y 2.400 (19 of VDD, 18 of VSS).  The counts are odd, so mirroring maps each
 strap onto one of the same net.  VDD and VSS are each one pin that holds all
 of their M6 straps (19 and 18 shapes).  Only the M6 straps meet the top's
 grid, so the M5 step is the partition's own choice.  It was halved from
@@ -535,11 +566,14 @@ gmvc                2.5%              1.37%                            C3
 both                3%                at most 1.55%
 ==================  ================  ===============================  ==========================
 
-Sign-off adds 4 mW to each 256x64 and 3 mW to each 128x64 on top of its
-Liberty power.  The SRAMs have typical-only models, so the power and drop
-figures are estimates.  In run C3 the partition drew 24.4 mW and the top,
+Sign-off adds 4.4 mW to each 256x64 and 3.3 mW to each 128x64 on top of its
+Liberty power, the specification's 4 and 3 mW at 1.0 GHz scaled with the
+clock.  The SRAMs have typical-only models, so the power and drop figures are
+estimates.  In run C3, at 1.0 GHz, the partition drew 24.4 mW and the top,
 partitions included, 159.6 mW, against 31.7 and 208.2 mW in release 1.0 (run
-C1).
+C1).  The power goals on the bench workload at 909 ps, 28.6 mW a bank and
+187 mW for the block, keep release 1.1's energy a cycle.  They are its goals
+of 26.0 and 170 mW at 1.0 GHz, 18% under release 1.0, times 1.1.
 
 Miss protocol rules
 -------------------
@@ -611,14 +645,107 @@ Synthesis maps with RVT and LVT only, and SLVT is allowed in timing repair.
 Constraints
 -----------
 
-Each level has one SDC for each mode.  At the top, the budgets are 400 ps of
-input and output delay on ``req_`` and ``rsp_``, 550 ps on ``ld_``, 4 ns on
-``ring_`` in ``func`` and on every port in ``shift``.  The partition's ports
-in the ``clk`` domain take 550 ps each way, because the top's issue and
-capture flops sit at the die centre, and its ring ports take 4 ns.  Budgets
-count from the mean clock arrival at the registers.  Uncertainty is 30 ps for
-setup and 8 ps for hold, with 5% OCV derates, and setup is timed at SS 0.63 V
-100 C, hold at SS and FF.
+Each level has one SDC for each mode.  Budgets count from the mean clock
+arrival at the registers.  Uncertainty is 30 ps for setup and 8 ps for hold,
+with 5% OCV derates, and setup is timed at SS 0.63 V 100 C, hold at SS and
+FF.  ``ring_clk`` runs at 10 ns, and in ``shift`` both clocks do.
+
+The period of ``clk`` is set once, as ``core_period`` in
+``constraints/core_clock.tcl``, which every SDC sources.  The SDCs derive
+from it the period of ``clk`` in ``func``, every bound of one core period
+(the crossings between ``clk`` and ``ring_clk`` and the paths from ``rst_n``
+and ``ring_rst_n``, in both modes) and the bound from ``rst_n`` into
+``ports_open``.  ``make period-write`` writes it into the design files, and
+``make period-check`` holds every other statement of it to that file.
+
+At the top, the budgets are absolute, because each stands for a flop and a
+wire outside the block, which do not get faster with the clock.  They are
+400 ps of input and output delay on ``req_`` and ``rsp_``, 550 ps on ``ld_``,
+and 4 ns on ``ring_`` in ``func`` and on every port in ``shift``.  The ready
+and valid outputs drop with the clear of ``ports_open``, so the path from
+``rst_n`` into it takes what one period leaves after ``ld_ready``'s budget and
+150 ps kept for the path from ``ports_open`` to the pin:
+
+::
+
+    rst_n into ports_open   909 - 550 - 150 = 209 ps (300 ps at 1000 ps)
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered on both sides, so one set of budgets holds
+in all four copies.  A boundary path is the top's leg and the bank's leg, and
+the two must fit in one period less the setup uncertainty:
+
+::
+
+    top leg + bank leg <= 909 - 30 = 879 ps
+
+The budget of each ``clk`` port group is the top's leg, which run P5 measured
+in the flat timing at SS as the longest over the four copies, with a margin.
+An input leg runs from the top's flop to the partition pin, and an output leg
+from the pin to the top's flop.
+
+==============================  =========  ==================  ==========  ============
+Ports                           Direction  Longest leg (ps)    Budget      Bank's share
+==============================  =========  ==================  ==========  ============
+``fl_record``                   in         503.1               550 ps      329 ps
+``fl_valid``                    in         297.7               550 ps      329 ps
+``lk_*``                        in         231.5               300 ps      579 ps
+``ms_credit``                   in         169.9               300 ps      579 ps
+``rst_n``                       in         136.1               300 ps      579 ps
+``rs_*``                        out        192.7               250 ps      629 ps
+``ms_*``                        out        135.8               250 ps      629 ps
+``lk_credit``                   out        85.7                250 ps      629 ps
+==============================  =========  ==================  ==========  ============
+
+The fill record (``fl_valid`` and ``fl_record``) keeps 550 ps, because it is
+issued from the fill server's flop in the north of the spine, not at the die
+centre, and its leg takes up to 503 ps.  The lookups, the miss credit and the
+core reset take 300 ps, the longest of their legs (the lookups from the
+crossbar's issue flops at the die centre, 232 ps) and 68 ps.  The results and
+miss requests take 250 ps, the longest of their legs (the results into the
+response assembly's capture flops at the die centre, 193 ps) and 57 ps.  The
+``clk`` chains' ``scan_in[3:0]`` take the input budget and ``scan_out[3:0]``
+the output budget, because the top wires them across the same channel.  The
+ring ports and ``scan_in[4]`` and ``scan_out[4]`` take 4 ns in ``func``, and
+every port takes 4 ns in ``shift``.  The flat timing (``make flat-timing``)
+times each boundary path whole, top leg and bank leg, in its table of
+boundary paths.
+
+Timing repair
+-------------
+
+Placement repairs setup with ideal clocks, to a margin that is held back for
+what the clock tree and routing take later.  The clock tree stage repairs to
+20 ps again.
+
+=======  ======================  ======  ===================================================
+Level    Cells repaired          Margin  Reason
+=======  ======================  ======  ===================================================
+bank     those of failing paths  0 ps    its slack grows through the tree (release 1.3:
+                                         35.3 ps at placement, 38.0 ps after the tree)
+top      every cell              60 ps   release 1.3's worst path lost 56 ps from placement
+                                         to the tree, and the tree stage's 20 ps cover the
+                                         16 ps that global routing took after it
+=======  ======================  ======  ===================================================
+
+The top's margin was 80 ps up to release 1.3.  At 909 ps (run P6), repair of
+the top's failing paths alone stopped 18 ps short on the port paths, whose budgets are
+absolute, and the routed top then met by 1.7 ps only after the repair after
+routing.  With every cell free at 60 ps the top placed at +88.7 ps with 8.1%
+SLVT, against 8.2% at 80 ps in run P5.
+
+A repair stage follows routing at each level.  It extracts the routed layout
+and times it at SS and FF from the written SPEF.  The wires are extracted
+before the corners are made and read back from the file, so that the fast
+corner is annotated too.  Only where setup fails, or hold falls under 5 ps,
+does it take out the fill, size and buffer on the extracted routes, lay the
+fill again and check DRC.  Hold is aimed 5 ps past zero because flat timing
+has read hold inside a partition up to 6 ps worse than the partition alone.
+The finish stage reads the repaired layout.  The spare cells are dont_touch
+and are never used to close timing, and ``make spare-free`` finds every spare
+of both final layouts free before release.
 
 Verification
 ------------
@@ -654,3 +781,13 @@ a descriptor or displacement word read     the descriptor SRAMs enabled in 60% o
 only when the macro does not hold it       cycles, the displacement SRAMs in 15% to
                                            19%
 =========================================  ==========================================
+
+Release 1.3 made counter 4 of the bank's ring node, the parity-error count,
+saturate.  Release 1.4 holds ``rtl/`` to release 1.3's RTL, which is release
+1.2's with that saturating count folded in, and changes nothing else.  ``make
+rtl-freeze`` checks every file of ``rtl/`` against a checksum list written
+from git (release 1.3's commit 7c87400 with its RTL patch applied).  An RTL
+change in release 1.4 needs a reason from a report and an equivalence proof
+against release 1.3's RTL, sequential where registers move and matched
+register for register otherwise, because the bench checks exact cycles only
+for hits without contention.

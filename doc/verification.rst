@@ -48,18 +48,25 @@ Run                      What it covers
                          with lookups in flight (release 1.3)
 =======================  =================================================================
 
-``parity_saturate`` comes with release 1.3's bench patch, which also makes the
-reference model's parity-error count stop at 0xFFFF.  On release 1.2's RTL
-the case fails with "node 1 counter 4 reads 0040, expected ffff" (run V4).
-It first drove bank 0 alone, and a mutant of bank 3's saturation survived
-the top's mutant run in runs C8 and R6, so it now drives the four banks one
-after another.  After bank 1's comparison it asserts core reset alone with
-16 lookups in flight, and bank 1's ``COUNT4`` must read 0 in the first
-snapshot after the core has left reset.  A scratch RTL whose count survives
-core reset fails there (run V5).  The case takes 570,483 cycles, and the
-twelve runs took 16.6 s together, inside sign-off's bar of 40 s, so the case
-runs in sign-off's own bench, with its gate-level runs and mutants (runs V4
-and V5).
+``parity_saturate`` came with release 1.3's bench change, which also makes the
+reference model's parity-error count stop at 0xFFFF.  Release 1.4's ``tb/``
+holds both, locked as release 1.3.1 left it, and the case runs in the
+sign-off bench of both levels, 12 runs at each, with the gate-level runs and
+mutants.  On release 1.2's RTL the case fails with "node 1 counter 4 reads
+0040, expected ffff" (run V4).  It first drove bank 0 alone, and a mutant of
+bank 3's saturation survived the top's mutant run in runs C8 and R6, so it
+now drives the four banks one after another.  After bank 1's comparison it
+asserts core reset alone with 16 lookups in flight, and bank 1's ``COUNT4``
+must read 0 in the first snapshot after the core has left reset.  A scratch
+RTL whose count survives core reset fails there (run V5).  The case takes
+570,483 cycles, and the twelve runs took 16.6 s together, inside sign-off's
+bar of 40 s (runs V4 and V5).  Two sign-off faults now plant both bad counts
+at each level (section Checks of release 1.4).
+
+Every bench run, the power workload and the gate-level runs drive ``clk`` at
+909 ps, because sign-off passes the first clock's period from the design file
+to the bench as ``+period_ns``.  The bench's own default is 1.0 ns, so give
+``+period_ns=0.909`` to a run started by hand.
 
 Every run also asserts that the bench's own L1 stimulus keeps the two loading
 rules of the interface specification (S2).  That assertion was seen to fail
@@ -275,33 +282,130 @@ Case                Bad input
 On release 1.2's layouts, after the release run R5, the check passed on both
 lists: 325 spares in the bank, and 1,312 at the top, where 779 are the tie
 cells that repair split off the groups.  All lie inside their die, and the
-top's are clear of the four partitions.
+top's are clear of the four partitions.  Since release 1.4 the top's clock
+tree stage marks the groups dont_touch again before its repair, so each group
+keeps its one tie cell (Integration notes, section Hand-off views).
+
+Checks of release 1.4
+---------------------
+
+Release 1.4 is rebuilt from RTL at a new period, so it adds checks that hold
+the rebuild to release 1.3 where it must stay equal, and to the one source of
+the period.  ``make closing-checks`` runs the first four after the whole
+build, with the scan, flat timing, measurement and reset checks.  CI runs the
+RTL freeze, the period check, the outline check of the placed bank
+(``make outline-check-bank-placed``) and the cases of each check.  Every
+check's cases plant bad inputs and require it to fail on each (Test cases).
+
+===================  ========================  ==============================================  ===========================
+Check                Target                    Holds                                           Cases (Test cases)
+===================  ========================  ==============================================  ===========================
+RTL freeze           ``make rtl-freeze``       every file of ``rtl/`` to release 1.3's RTL     RTL freeze cases
+core clock period    ``make period-check``     every statement of ``clk``'s period to          Core clock period cases
+                                               ``constraints/core_clock.tcl``
+outline and pins     ``make outline-check``    the die box and every pin shape of both final   Outline check cases
+                                               layouts to release 1.3's
+free spares          ``make spare-free``       every spare of both final layouts free          Free spare cases
+parity-count faults  sign-off ``faults``       the bench fails on a count that wraps and on    the faults themselves
+                                               one that survives core reset
+===================  ========================  ==============================================  ===========================
+
+RTL freeze
+~~~~~~~~~~
+
+``signoff/rtl_1.3.sha256`` holds a checksum for each file of release 1.3's
+RTL.  ``scripts/rtl_sums.py`` writes it from git (``make rtl-freeze-sums``),
+from ``rtl/`` of commit 7c87400 with that commit's ``eco/rtl.patch`` applied.
+``make rtl-freeze`` fails on a changed, missing or extra file in ``rtl/``, an
+include file too, and on a list that is missing, empty or holds a line that
+it can't read.  An RTL change therefore fails the check until its
+equivalence to release 1.3's RTL has been proved and the list written again
+(Guardant-MVC design plan, section RTL freeze).
+
+Parity-count faults
+~~~~~~~~~~~~~~~~~~~
+
+Both levels' sign-off configurations carry two ``[[fault]]`` entries.  The
+``faults`` check plants each and requires the bench to fail on it.  ``tests/faults/parity_count_wraps.patch`` makes the bank node's
+parity-error count wrap from 0xFFFF to zero, and
+``tests/faults/parity_count_survives_core_reset.patch`` leaves the count
+through a core reset, so that only ``clear_counters`` clears it.  The bench
+fails on each in ``parity_saturate`` alone.  At the bank level the lines are:
+
+=============================================  ==============================================================
+Fault                                          Bench line
+=============================================  ==============================================================
+``parity_count_wraps.patch``                   node 1 counter 4 reads 0040, expected ffff
+``parity_count_survives_core_reset.patch``     bank 1 COUNT4 reads ffff in the first snapshot after a core
+                                               reset, expected 0000
+=============================================  ==============================================================
+
+Core clock period
+~~~~~~~~~~~~~~~~~
+
+``make period-check`` reads the period from ``constraints/core_clock.tcl``
+and compares with it the period of ``clk`` in the four design files
+(``period_ns`` and ``target_ns``), in the four locked limits, in the four SDC
+files and in the hand-off's Liberty power script, which takes the period from
+the same file for the clock pin's energy a cycle.  The SDC files are read
+twice in ``tclsh``, the second time with the period moved by 7 ps, so that
+every bound of one core period, and the reset bound into ``ports_open``, must
+move with it.  The check also fails on any number in the flow's own files
+whose value is the period in ps, ns, us or s, a copy typed in.  ``make
+period-write`` writes the period into the design files.  Every stage's
+content stamp counts the period file in, so a new period redoes every stage.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+``flow/outline_1.3.txt`` lists the die box and every pin shape of release
+1.3's final layouts of both levels (run C9).  ``scripts/outline_list.py``
+wrote it, and ``make outline-check`` compares both levels' final DEFs with it
+and reports each level before it fails.  A pin that is moved, drawn on
+another layer, missing, extra, of another direction or placement status, or a
+die that differs, fails the check.  The bank's pins are placed by its own
+floorplan, so the check holds them to an independent source.  The top's pins
+are placed from this list, and its floorplan stops on any pin that differs,
+so for the top the check holds the flow to the list, not to an independent
+source.
+
+Free spares
+~~~~~~~~~~~
+
+Release 1.4 closes timing by the repair stage after routing, which sizes and
+buffers, and never by the spare cells.  ``make spare-free`` runs the spare
+usage report with ``--all-free`` on both final DEFs and fails when either
+level has a used spare, or none at all.  It runs before release, so that
+every spare of both levels is left for changes after release.
 
 Release 1.3 by metal alone
 --------------------------
 
-Release 1.3 changes the bank's RTL and the bench through two patches, which
-``make eco-src`` applies to a copy of ``rtl/`` and ``tb/`` in the build
-folder.  The RTL patch makes counter 4 of the bank's ring node stop at 0xFFFF,
-and the bench patch changes the reference model to match and adds
-``parity_saturate``.  ``rtl/`` and ``tb/`` stay at release 1.2, so that the
-flow rebuilds release 1.2's layouts of both levels exactly, and ``make
-eco-base-check`` compares the rebuilt final DEF and GDS of both levels with
+Release 1.3 changed the bank's RTL and the bench through two patches, which
+``make eco-src`` applied to a copy of ``rtl/`` and ``tb/`` in the build
+folder.  The RTL patch made counter 4 of the bank's ring node stop at 0xFFFF,
+and the bench patch changed the reference model to match and added
+``parity_saturate``.  ``rtl/`` and ``tb/`` stayed at release 1.2, so that the
+flow rebuilt release 1.2's layouts of both levels exactly, and ``make
+eco-base-check`` compared the rebuilt final DEF and GDS of both levels with
 the checksums recorded for release 1.2, with the GDS dates zeroed.  Two
 separate builds of release 1.2 (runs C5 and E5) gave the same checksums, and
-every later stage of release 1.3 starts only after this comparison has
-passed.
+every later stage of release 1.3 started only after this comparison had
+passed.  Release 1.4 folds both changes into ``rtl/`` and ``tb/``.  The
+patches, the edit list and release 1.3's ECO release flow stay at tag
+``v1.3.1``, and the ECO path of release 1.4 starts from its own layouts (ECO
+edit lists, section Base checksums).
 
-The ECO stage makes the change from an edit list with spare cells, on a copy
-of the rebuilt bank, and ``make eco-synth`` synthesizes the patched bank for
-comparison.  Two sign-off configurations judge the result, each with locked
+The ECO stage made the change from an edit list with spare cells, on a copy
+of the rebuilt bank, and ``make eco-synth`` synthesized the patched bank for
+comparison.  Two sign-off configurations judged the result, each with locked
 limits of its own that hold the same bars as its level's.  The bank's ECO
-sign-off configuration (``gmvc_bank_eco``) judges the changed bank, and the
-top's (``gmvc_eco``) judges release 1.2's top with that bank in place of the
+sign-off configuration (``gmvc_bank_eco``) judged the changed bank, and the
+top's (``gmvc_eco``) judged release 1.2's top with that bank in place of the
 old one.  Both take their port budgets, modes, macros, crossings, allowances
 and inserted cells from the shared part of their level, which the base
 configuration reads too.  The bench, coverage, mutants and gate-level runs of
-both use the patched RTL and bench.
+both used the patched RTL and bench.
 
 =============  ==============================================  ==============================================
 Check          Changed bank (``gmvc_bank_eco``)                Top with it (``gmvc_eco``)
@@ -319,7 +423,7 @@ Check          Changed bank (``gmvc_bank_eco``)                Top with it (``gm
                triangles per kcycle                            distinct-bank triangles per kcycle
 =============  ==============================================  ==============================================
 
-The top reads the changed bank's LEF abstract, Liberty views and GDS.
+The top read the changed bank's LEF abstract, Liberty views and GDS.
 
 In the closing run C9 both configurations ran their whole sign-off on the
 layouts of release 1.3 and passed, and the release run R8 ran them again with
@@ -353,13 +457,15 @@ saturation term ``&counter[index]``, so bank 3's count would wrap.  The case
 now drives every bank in turn, and since R7 ``parity_saturate`` catches it.
 The bank's survivor is release 1.2's (the result unit's ``rs_kind`` enable).
 
-The top's frozen check compares the top's routed netlist with release 1.2's
-top netlist as the flow wrote it, for ports, every cell and connection, the
-clock tree and logic.  The top's DEF is release 1.2's file byte for byte,
-since the change lies inside the bank, so ``make eco-release-top`` holds it to
-release 1.2's recorded checksum, which covers base layers, pin shapes and
-outline.  Up to run R7 the frozen table compared that DEF with itself, which
-the sign-off command refused (design review, finding W4).
+In release 1.3 the top's frozen check compared the top's routed netlist with
+release 1.2's top netlist as the flow wrote it, for ports, every cell and
+connection, the clock tree and logic.  The top's DEF was release 1.2's file
+byte for byte, since the change lay inside the bank, so ``make
+eco-release-top`` held it to release 1.2's recorded checksum, which covers
+base layers, pin shapes and outline.  Up to run R7 the frozen table compared
+that DEF with itself, which the sign-off command refused (design review,
+finding W4).  Since release 1.4 the top's ECO configuration holds the base
+layers of an ECO'd top to its own start copy, as the bank's does.
 
 Results
 -------
@@ -436,3 +542,10 @@ Known weaknesses
   project's own check of the chains, and the four-state reset check
   (``tools/xcheck.sh``) checks that no control output is unknown after reset.
   Neither is part of the sign-off command.
+* The bench checks exact cycles only for hits without contention, so a change
+  that moves a register could pass it and still change a cycle elsewhere.
+  Release 1.4 therefore holds ``rtl/`` to release 1.3's RTL and asks an
+  equivalence proof of any change (section Checks of release 1.4).
+* For the top, the outline check reads the same list that the floorplan
+  placed the pins from.  It shows that the flow kept the list, not that the
+  list is right, and the list rests on release 1.3's final layouts of run C9.

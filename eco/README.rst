@@ -10,6 +10,12 @@ The start folder itself is never written.  No cell is added, removed or moved,
 so new logic must come from the spare cells (``spare_gNNN_ROLE``) that the
 placement stage leaves in groups across the core.
 
+The start must be the released layout.  Before it copies anything, the stage
+takes the lines of the start folder from ``ECO_START_SUMS`` (by default
+``eco/base.sha256``) and checks the start's final DEF and GDS against them.
+It stops on any difference, and on a start folder that the list does not
+name, so for another start give a list of your own.
+
 ``make eco-bank-spares ECO_OUT=build/NAME`` lists each spare group with its
 free inverters and up to five nets beside it (8 um or less from the group)
 that have at least ``ECO_MIN_SLACK`` ps of setup slack at the slow corner
@@ -66,9 +72,10 @@ to the start copy::
 
     signoff run signoff/gmvc_bank_eco.toml -D eco=build/NAME --only routing,equiv,rtl,frozen --out build/so-NAME
 
-For a rehearsal whose edits keep the function, give also
-``-D synth=build/gmvc_bank/gmvc_bank.synth.v``, since the configuration
-compares the layout with the synthesis of the patched RTL by default.
+The configuration compares the layout with the base level's synthesis
+(``build/gmvc_bank/gmvc_bank.synth.v``) by default, which is right for edits
+that keep the function.  For a change of function, see section Functional
+changes.
 
 Top level
 ---------
@@ -78,80 +85,105 @@ TOP_ECO_EDITS=eco/NAME.edits TOP_ECO_OUT=build/NAME`` copies the final files
 of ``TOP_ECO_START`` (by default ``build/gmvc``) into ``TOP_ECO_OUT/start``,
 makes the edits, routes the changed nets again on M2 to M7 and writes
 ``6_final.odb``, ``.def``, ``.v``, ``.gds`` and ``.spef`` into
-``TOP_ECO_OUT``.  The GDS is merged as in the top's final stage.  The
-partition's layout, its LEF and its SS and FF Liberty views are taken from
-``TOP_ECO_BANK`` (by default ``build/gmvc_bank``).
+``TOP_ECO_OUT``.  The GDS is streamed and merged by the same procedure as in
+the top's final stage.  The start is checked against ``TOP_ECO_START_SUMS``
+(by default ``eco/base.sha256``) as at the bank.  The partition's layout, its
+LEF and its SS and FF Liberty views are taken from ``TOP_ECO_BANK`` (by
+default ``build/gmvc_bank``).
 ``make eco-top-spares TOP_ECO_OUT=build/NAME`` writes the survey, with
 ``TOP_ECO_MIN_SLACK`` as its threshold.  Nets that reach a partition or SRAM
 pin are left out of it, because their timing is budgeted at the macro.
 The procedures that both levels use stand in ``flow/common/eco_edits.tcl``.
 
-The clock tree stage's repair split the ties of the top's spare groups.  Each
-input of the AND-OR, OR-AND, XOR and NOR spares and the spare flop's ``D``
-has a TIELOx1 of its own, named after its group and role with a number
-(``spare_g000_ao22_2``).  The inverters, NAND gates and buffer still share the
-group's tie (``spare_gNNN_tie``).  A spare is free when every input is on a
-net driven by tie cells alone and its output drives nothing.  A tie cell
-whose spare input is moved stays in place, because no cell may change, and
-the log names what it still drives.
+Each spare group of the top keeps its one tie cell (``spare_gNNN_tie``),
+because the clock tree stage marks the groups dont_touch again before its
+repair.  In releases 1.2 and 1.3 that repair split the ties, and each input
+of the AND-OR, OR-AND, XOR and NOR spares and the spare flop's ``D`` had a
+TIELOx1 of its own (``spare_g000_ao22_2``).  The stage takes either form.  A
+spare is free when every input is on a net driven by tie cells alone and its
+output drives nothing.  A tie cell whose spare input is moved stays in place,
+because no cell may change, and the log names what it still drives.
 
 The checks and reports are those of the bank, in ``TOP_ECO_OUT/reports``,
 except the table of touched nets, which only the bank's stage writes.
-Sign-off runs with ``signoff/gmvc_eco.toml``, whose ``top`` variable names
-``TOP_ECO_OUT``.  A rehearsal is held to its own start copy with
-``kept=rehearsal``::
+Sign-off runs with ``signoff/gmvc_eco.toml``, whose ``[frozen]`` table holds
+the base layers to the start copy, as the bank's does::
 
-    signoff run signoff/gmvc_eco.toml -D top=build/NAME -D kept=rehearsal -D bank=build/gmvc_bank --only routing,equiv,rtl,frozen --out build/so-NAME
+    signoff run signoff/gmvc_eco.toml -D top=build/NAME --only routing,equiv,rtl,frozen --out build/so-NAME
 
-Release 1.3
------------
+=================  ==========================================  ==============================================
+Variable           Default                                     Meaning
+=================  ==========================================  ==============================================
+``top``            ``build/eco_top``                           the top's ECO folder, ``TOP_ECO_OUT``
+``bank``           ``build/gmvc_bank``                         the bank whose views and GDS the checks read
+``bank_report``    ``build/signoff/gmvc_bank/report.json``     that bank's own sign-off report
+``synth``          ``build/gmvc/gmvc.synth.v``                 the netlist that the edits must match
+=================  ==========================================  ==============================================
 
-Release 1.3 is release 1.2 with the bank node's parity-error count made to
-saturate, by metal alone.  The files of this folder that make it are listed
-below.  ``rtl/``, ``tb/``, the constraints and the layout flow stay as
-released in 1.2, so that ``make`` rebuilds 1.2's layouts of both levels
-exactly.
+The defaults take the released bank.  For a top around an ECO'd bank, name
+that bank's folder and its sign-off report instead.
 
-===========================  ===================================================
-File                         Contents
-===========================  ===================================================
-``rtl.patch``                The RTL change, a ``SATURATE`` parameter of the ring
-                             node set for counter 4 in the bank's node
-``bench.patch``              The testbench change: the reference model's
-                             saturating count and the case ``parity_saturate``,
-                             which also clears one bank's saturated count by a
-                             core reset
-``parity_saturate.edits``    The edit list that makes the change on 1.2's routed
-                             bank, with the derivation of each edit
-``base.sha256``              Checksums of 1.2's final DEF and GDS of both levels,
-                             as rebuilt here
-===========================  ===================================================
+Views of an ECO'd bank
+----------------------
 
-``make eco-src`` applies both patches to a copy of ``rtl/`` and ``tb/`` in
-``build/eco/src``, which the ECO sign-off configurations read, and
-``make eco-synth`` synthesizes the patched bank into
-``build/eco/synth/gmvc_bank.synth.v``.  ``make eco-release`` then checks the
-base layouts against ``base.sha256`` and stops on any difference, makes the
-edits on ``build/gmvc_bank`` into ``build/gmvc_bank_eco``, writes the ECO'd
-bank's abstract and timing models, copies the top's final files unchanged into
-``build/gmvc_eco`` with the ECO'd bank's GDS merged in, runs both ECO
-sign-offs whole and repeats the project's own checks in
-``build/scripts_eco``.  ``make signoff`` runs all of this after release 1.2's
-own build and sign-off.
+These targets read the bank's ECO folder (``ECO_BANK_DIR``, by default
+``build/gmvc_bank_eco``) as it stands and never build it.
 
-The top's own layout does not change, because the change lies inside the
-bank.  Its sign-off therefore holds the top's netlist to release 1.2's top
-netlist (``build/gmvc/6_final.v``), for ports, every cell and connection, the
-clock tree and logic, and ``make eco-release-top`` holds the top's DEF to
-release 1.2's checksum, which covers its base layers, pin shapes and outline.
-A comparison of the top's DEF with itself would show nothing.
+===========================  ==========================================================
+Target                       Result
+===========================  ==========================================================
+``make eco-views``           the abstract and the SS, TT and FF timing models of the
+                             ECO'd bank, each corner in a session of its own, in
+                             ``ECO_BANK_DIR/views``
+``make eco-spare-usage``     the spare usage of the ECO'd bank against the base, and
+                             of the base, in ``reports/spare_usage.rpt`` of each folder
+``make eco-views-compare``   the ECO'd bank's abstract and timing models against the
+                             base's, in ``ECO_BANK_DIR/reports/views_compare.rpt``
+===========================  ==========================================================
 
-The GDS checksums are taken with the dates of the library and of each
-structure set to zero, since the streamer stamps every GDS with the time of
-its run.  ``make eco-base-sums`` writes the file again, and is run only when
-the base release changes.
+Rehearsal
+---------
 
-``make eco-drc-windows ECO_DRC_SEEDS="..."`` runs the DRC group once for each
-seed on the ECO'd bank and lists every 10 um window that holds a wire of a
-net whose wiring changed, with the runs that drew it.  It fails while a window
-is left undrawn.
+``make eco-rehearsal`` runs both levels' stages on copies of the released
+layouts, with ``rehearsal.edits`` on the bank into ``build/gmvc_bank_eco`` and
+``top_rehearsal.edits`` on the top into ``build/eco_top``.  Each list puts
+four inverter pairs, each from its own spare group, on nets with over 700 ps
+of setup slack, so the function is kept.  The top's rehearsal takes the
+released bank's views and GDS.  ``make eco-rehearsal-signoff`` then judges
+both with the ECO configurations, one check at a time (``frozen``,
+``equiv``, ``rtl``, ``timing`` and ``drc``, or those in
+``ECO_REHEARSAL_CHECKS``), each into a folder of its own under
+``build/signoff-rehearsal/``.
+
+Functional changes
+------------------
+
+The ECO configurations read their RTL and bench from a copy of ``rtl/`` and
+``tb/`` in ``build/eco/src``, which ``make eco-src`` writes with the patches
+that ``ECO_PATCHES`` lists applied.  The list is empty by default, so the copy
+equals ``rtl/`` and ``tb/`` and the ECO configurations judge the released
+RTL.  For a change of function, list its patches in ``ECO_PATCHES``,
+synthesize the patched bank with ``make eco-synth`` into
+``build/eco/synth/gmvc_bank.synth.v``, and give the bank's sign-off
+``-D synth=build/eco/synth/gmvc_bank.synth.v``.
+
+The ECO configurations take the power goals of the 1.1 GHz grade, 28.6 mW
+for the bank and 187 mW for the block, and the period check covers their
+design files and limits.  CI runs the ``lock``, ``design`` and ``bench``
+checks of both on every change.
+
+Base checksums
+--------------
+
+``base.sha256`` holds the checksums of the final DEF and GDS of both levels
+of the release that an ECO starts from.  ``make eco-base-sums`` writes it from
+the final layouts just built, once for each release, and it is recorded from
+release 1.4's final layouts.  ``make eco-base-check`` compares the layouts in
+the build folder with it.  The GDS checksums are taken with the dates of the
+library and of each structure set to zero, since the streamer stamps every
+GDS with the time of its run.
+
+Release 1.3's patches (``rtl.patch`` and ``bench.patch``), its edit list
+(``parity_saturate.edits``), release 1.2's checksums and release 1.3's ECO
+release flow stay at tag ``v1.3.1``.  Release 1.4 has the saturating count in
+``rtl/`` and ``tb/`` themselves.
