@@ -55,6 +55,7 @@ help:
 	@echo "rtl-freeze   hold rtl/ to release 1.3's RTL"
 	@echo "period-check hold every statement of the core clock period to constraints/core_clock.tcl"
 	@echo "outline-check  hold both levels' dies and pins to release 1.3's"
+	@echo "views-compare-release  the bank's abstract and timing models against OLD_VIEWS, an earlier release's"
 	@echo "eco-rehearsal  both levels' spare-cell ECO stages on copies of the released layouts"
 	@echo "assertions   show each bank assertion failing on its bad input"
 	@echo "xcheck       four-state reset check on the RTL and the routed netlists"

@@ -281,6 +281,16 @@ corners loaded would carry the slow clock-to-output into the fast view and hide
 hold misses at the top.  The kit has one set of extraction rules, so one
 extraction serves the slow and the fast corner.
 
+``make views-compare-release OLD_VIEWS=FOLDER`` compares the bank's abstract
+and its three Liberty views in ``build/gmvc_bank/views`` with an earlier
+release's, arc by arc, into
+``build/gmvc_bank/reports/views_compare_release.rpt``.  Each layout writes
+its tables on its own slews and loads, so a table whose index values differ
+is looked up at the earlier table's index points (Test cases, section View
+comparison cases).  For each corner the report gives the largest increase
+and decrease of the setup and hold constraints, the clock-to-output delays,
+the minimum period, the pulse width and the pin capacitance, with the pin.
+
 Each spare-cell list is written from the level's final DEF and holds every
 instance named ``spare_*``, one row each, with the columns below.  A
 partition's places are relative to its own origin, so they hold for every

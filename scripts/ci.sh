@@ -91,6 +91,7 @@ step eco-bench-top signoff_step build/ci/eco-bench-top signoff/gmvc_eco.toml --o
 eco_top_lane=$!
 step layout-sums-cases python3 tests/cases/layout_sums_cases.py
 step spare-usage-cases python3 tests/cases/spare_usage_cases.py
+step views-compare-cases python3 tests/cases/views_compare_cases.py
 wait $eco_bank_lane $eco_top_lane
 
 # Report every step in order, counting one that left no result as failed
@@ -99,7 +100,8 @@ failed=0
 failures=()
 for name in lock bench-bank bench-top synth-bank place-bank gate-bank floorplan-bank outline-bank equiv-bank \
         early-bank synth-top early-top slvt scan-cases rtl-freeze rtl-freeze-cases period-check period-cases \
-        outline-cases flat-timing-cases spare-cases eco-src eco-bench-bank eco-bench-top layout-sums-cases spare-usage-cases; do
+        outline-cases flat-timing-cases spare-cases eco-src eco-bench-bank eco-bench-top layout-sums-cases spare-usage-cases \
+        views-compare-cases; do
     echo "ci: --- $name"
     cat "$steps/$name.out" 2>/dev/null
     status=missing
