@@ -147,8 +147,8 @@ Rehearsal
 ``make eco-rehearsal`` runs both levels' stages on copies of the released
 layouts, with ``rehearsal.edits`` on the bank into ``build/gmvc_bank_eco`` and
 ``top_rehearsal.edits`` on the top into ``build/eco_top``.  Each list puts
-four inverter pairs, each from its own spare group, on nets with over 700 ps
-of setup slack, so the function is kept.  The top's rehearsal takes the
+four inverter pairs, each from its own spare group, on nets with about 700 ps
+of setup slack or more, so the function is kept.  The top's rehearsal takes the
 released bank's views and GDS.  ``make eco-rehearsal-signoff`` then judges
 both with the ECO configurations, one check at a time (``frozen``,
 ``equiv``, ``rtl``, ``timing`` and ``drc``, or those in
