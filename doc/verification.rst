@@ -470,25 +470,25 @@ layers of an ECO'd top to its own start copy, as the bank's does.
 Results
 -------
 
-The figures below are from the sign-off command's checks on the current
-bench in the closing run C5 of release 1.2: bench, coverage and mutants at
-both levels, and the gate-level runs on each level's synthesized and routed
-netlists.  The bench is the one of release 1.0, with only the widths of the
-scan ports changed for release 1.2 (``gmvc_tb.sv`` and ``gmvc_xcheck_tb.sv``)
-and the scan shift bench's default chain count raised from 2 to 5: three files
-and five lines against release 1.1.  No check was removed or weakened.
+The figures below are from the sign-off command's checks on the locked bench
+in the release run R9 of release 1.4, on the layouts of the closing run C10:
+bench, coverage and mutants at both levels, the gate-level runs on each
+level's synthesized and routed netlists, and the project's faults.  The bench
+is release 1.3.1's, with ``parity_saturate`` in both levels' runs, and every
+run takes ``clk`` at 909 ps.
 
 ======================================  ===================  ===============
 Figure                                  Result               Bar
 ======================================  ===================  ===============
-bench runs, both levels                 11 of 11 pass        all
+bench runs, both levels                 12 of 12 pass        all
 hit latency, each bank                  7 cycles             at most 8
 distinct-bank throughput                1000 per kcycle      at least 1000
 line coverage, top / bank               100% / 100%          90%
 branch coverage, top / bank             99.7% / 100%         90%
-mutants, top (all / control)            29 of 30 / 20 of 20  26 / 14
+mutants, top (all / control)            30 of 30 / 20 of 20  26 / 14
 mutants, bank (all / control)           30 of 30 / 19 of 20  26 / 14
-gate-level runs, bank / top             22 of 22 / 22 of 22  all
+gate-level runs, bank / top             24 of 24 / 24 of 24  all
+faults caught, bank / top               2 of 2 / 3 of 3      all
 ======================================  ===================  ===============
 
 The only branch that no run reaches is the scan-mode arm of the reset

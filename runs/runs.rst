@@ -66,6 +66,14 @@ P5     gmvc           placement, 1.1 GHz  +96.5     0            \-      0      
 P5     both, flat     placement, 1.1 GHz  +36.2     0            \-      \-        \-   71,012 die
 P5     gmvc_bank      placement, 1.0 GHz  +35.0     0            \-      \-        \-   10,262 die
 P5     gmvc           placement, 1.0 GHz  +133.2    0            \-      \-        \-   71,012 die
+P6     gmvc_bank      routed, 1.1 GHz     +30.4     0            +8.8    0         0    10,262 die
+P6     gmvc           routed, repair of   +1.7      0            +12.8   0         0    71,012 die
+                      failing paths
+P6     gmvc           routed, every cell  +38.6     0            +10.6   0         0    71,012 die
+C10    gmvc_bank      sign-off, PASS      +35.4     0            +8.6    0         0    10,262 die
+C10    gmvc           sign-off, PASS      +35.3     0            +10.7   0         0    71,012 die
+R9     gmvc_bank      release, PASS       +35.4     0            +8.6    0         0    10,262 die
+R9     gmvc           release, PASS       +35.3     0            +10.7   0         0    71,012 die
 =====  =============  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
@@ -120,4 +128,11 @@ V5     parity_saturate on a scratch RTL whose saturated       fails as it must
 C9     closing checks on 1.2's and on 1.3's layouts           pass
 R8     release run of 1.3 with the top's netlist frozen,      pass, both; hand-off 97
        hand-off and its check                                 of 97
+B1     rebuild of v1.3.1 from its tag, layouts and views      base 4 of 4, netlists,
+                                                              SPEF and LEF equal
+C10    closing checks of release 1.4 after both sign-offs     pass
+E6     ECO rehearsal on release 1.4, both levels              frozen, equiv, rtl,
+                                                              timing, drc pass
+R9     release run of 1.4, hand-off and its check             pass, both; hand-off 97
+                                                              of 97
 =====  =====================================================  ========================
