@@ -53,6 +53,36 @@ spare cells free, bank / top    all / all               300 of 300 / 492 of 492
 The power goals of the grade, 28.6 mW a bank and 187 mW for the block, hold.
 The block's power is the top's own 68.15 mW and four banks at 27.20 mW.
 
+Stages
+------
+
+Setup at SS and the SLVT share at each stage, from the stage summaries, with
+ideal clocks at placement.  Run P5 placed the same RTL at 909 ps with
+release 1.3's flow settings.
+
+=====================  ===================  ===================
+Stage                  Bank                 Top
+=====================  ===================  ===================
+placement, P5          +36.2 ps, 5.7%       +96.5 ps, 8.2%
+placement              +18.0 ps, 3.4%       +83.1 ps, 6.9%
+clock tree, before     \-                   +46.5 ps, 6.7%
+its repair
+clock tree             +34.0 ps, 3.4%       +41.0 ps, 6.0%
+global route           -4.9 ps, 3.4%        +33.8 ps, 6.0%
+routes repaired        +24.4 ps, 3.4%       +33.8 ps, 5.6%
+repair after routing   +30.4 ps, nothing    +35.2 ps, nothing
+                       to repair            to repair
+final                  +30.4 ps, 3.4%       +35.2 ps, 5.6%
+=====================  ===================  ===================
+
+The bank placed 18 ps lower than in P5 with less SLVT: P5 repaired the
+placement against release 1.3's 550 ps budgets on every port, and the few
+cells that its paths needed came out differently.  Its worst paths are the
+fill decoder's, its multiplier stages at placement and the record into its
+first stage once routed, as in P5.  Global routing cost it 39 ps, which the route
+stage's repair took back.  The flow's stage figures read a few ps below
+sign-off's, which extracts afresh.
+
 Closing checks
 --------------
 
