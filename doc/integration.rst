@@ -353,6 +353,13 @@ For the integration, these change:
   workload are 28.6 mW a bank and 187 mW for the block, release 1.1's energy
   a cycle at 1.1 GHz.
 
+The partition's LEF abstract is release 1.3's byte for byte.  Its Liberty
+views differ from release 1.3's at every boundary arc, because the partition
+was built anew (run R9).  At SS, setup at the functional inputs moved by at
+most 58 ps, and the longest clock-to-output arcs grew by up to 170 ps, to
+548 ps at ``rs_vertex[41]``, inside the 629 ps that the 250 ps output budget
+leaves.  Time the top again with the new views.
+
 Release 1.4 closes timing by sizing and buffering alone, and is released only
 with every spare cell of both levels free (section Hand-off views).
 
