@@ -83,6 +83,15 @@ first stage once routed, as in P5.  Global routing cost it 39 ps, which the rout
 stage's repair took back.  The flow's stage figures read a few ps below
 sign-off's, which extracts afresh.
 
+The placements were also timed flat with ideal clocks and placement
+parasitics, as run P5 timed its own, by ``make flat-timing-placed``
+(``excerpts/C10_flat_placed.txt``, run after C10 on its files).  Setup at SS
+is +18.0 ps, set by the bank as at its own placement (P5: +36.2 ps).  Hold at
+FF is -5.2 ps before any hold repair, on the descriptor SRAMs' write data
+from the fill server's gather register, the group that P5 found at -5.1 ps;
+the clock tree stage repairs it, and the routed levels meet hold.  The
+boundary paths keep at least +278.5 ps of setup and +57.0 ps of hold.
+
 Closing checks
 --------------
 
