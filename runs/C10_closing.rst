@@ -135,4 +135,4 @@ Not run
 -------
 
 The DRC group ran on sign-off's own sample of windows, 36 of the bank's 121
-and 148 of the top's 736.  No further seeds were drawn for release 1.4.
+and 148 of the top's 736.  Run D5 drew four more samples afterwards.

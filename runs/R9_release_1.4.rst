@@ -86,5 +86,5 @@ views, and the flat timing of both levels, pass with it.
 Not run
 -------
 
-No DRC seeds beyond sign-off's own sample were drawn on the released
-layouts.
+R9's DRC group drew sign-off's own sample of windows only; run D5 drew four
+more samples of the same layouts afterwards.

@@ -135,4 +135,6 @@ E6     ECO rehearsal on release 1.4, both levels              frozen, equiv, rtl
                                                               timing, drc pass
 R9     release run of 1.4, hand-off and its check             pass, both; hand-off 97
                                                               of 97
+D5     DRC group with four more seeds, both levels, 1.4       pass, 75 of 121 and 271
+                                                              of 736 windows
 =====  =====================================================  ========================
