@@ -68,6 +68,22 @@ define equiv_layout_cmd
 	  status=$$?; tail -1 eqcheck.out | cut -c1-160; echo "equiv: $(1) exit $$status"; exit $$status
 endef
 
+# equiv_netlists_cmd: golden netlists, golden top, renamed netlists, renamed top, Liberty files, clocks, work folder,
+# expected exit
+# Registers are paired one to one, because a renamed copy must keep every register under its own name.
+define equiv_netlists_cmd
+	@echo "equiv: $(4) against $(2)"
+	rm -rf $(7)
+	mkdir -p $(7)/in
+	cat $(1) > $(7)/in/golden.v
+	cat $(3) > $(7)/in/renamed.v
+	cd $$(realpath $(7)) && $(EQUIV) in/golden.v in/renamed.v --top $(2) --top2 $(4) --paired \
+	  $(foreach lib,$(5),--lib $(abspath $(lib))) $(foreach clock,$(6),--clock $(clock)) --threads $(THREADS) \
+	  --wall 1800 --report report.json --log eqcheck.log > eqcheck.out 2>&1; \
+	  status=$$?; sed -n '3,7p' eqcheck.out | cut -c1-200; echo "equiv: $(4) exit $$status, expected $(8)"; \
+	  test $$status -eq $(8)
+endef
+
 # Executables of the four tools, for the checks before a run
 .PHONY: tool-commands
 tool-commands:
