@@ -1,14 +1,15 @@
 # Bank partition layout through placement
 
 BANK_FLOW := flow/bank
-BANK_ENV = BANK_NETLIST=$(BANK_NETLIST) BANK_SDC=$(BANK_SDC) BANK_OUT=$(BANK_DIR) PNR_HOOKS=$(PNR_HOOKS)
-BANK_PICTURE := runs/gmvc_bank_place.png
+BANK_SETTINGS := $(BANK_FLOW)/settings.tcl $(wildcard $(BANK_FLOW)/outline_$(OUTLINE).tcl)
+BANK_ENV = BANK_NETLIST=$(BANK_NETLIST) BANK_SDC=$(BANK_SDC) BANK_OUT=$(BANK_DIR) PNR_HOOKS=$(PNR_HOOKS) OUTLINE=$(OUTLINE)
+BANK_PICTURE := runs/$(BANK_LEVEL)_place.png
 
 .PHONY: bank-floorplan bank-pdn bank-place bank-picture bank-check
 
 # Floorplan
 $(BANK_DIR)/floorplan.sum: $(BANK_NETLIST) content-check
-	$(call content_stamp,$(BANK_NETLIST) $(BANK_SDC) $(BANK_FLOW)/settings.tcl $(BANK_FLOW)/floorplan.tcl flow/common/spares.tcl,$(PNR_VERSION))
+	$(call content_stamp,$(BANK_NETLIST) $(BANK_SDC) $(BANK_SETTINGS) $(BANK_FLOW)/floorplan.tcl flow/common/spares.tcl,$(PNR_VERSION))
 
 $(BANK_DIR)/2_floorplan.def: $(BANK_DIR)/floorplan.sum
 	@echo "layout: gmvc_bank floorplan"
@@ -19,7 +20,7 @@ bank-floorplan: $(BANK_DIR)/2_floorplan.def
 
 # Power grid
 $(BANK_DIR)/pdn.sum: $(BANK_DIR)/2_floorplan.def content-check
-	$(call content_stamp,$(BANK_DIR)/2_floorplan.def $(BANK_FLOW)/settings.tcl $(BANK_FLOW)/pdn.tcl flow/common/sram_landings.tcl,$(PNR_VERSION))
+	$(call content_stamp,$(BANK_DIR)/2_floorplan.def $(BANK_SETTINGS) $(BANK_FLOW)/pdn.tcl flow/common/sram_landings.tcl,$(PNR_VERSION))
 
 $(BANK_DIR)/2_pdn.def: $(BANK_DIR)/pdn.sum
 	@echo "layout: gmvc_bank power grid"
@@ -30,7 +31,7 @@ bank-pdn: $(BANK_DIR)/2_pdn.def
 
 # Taps, scan, placement and setup repair
 $(BANK_DIR)/place.sum: $(BANK_DIR)/2_pdn.def content-check
-	$(call content_stamp,$(BANK_DIR)/2_pdn.def $(BANK_SDC) $(BANK_FLOW)/settings.tcl $(BANK_FLOW)/place.tcl flow/common/clock_gates.tcl flow/common/spares.tcl flow/common/scan_chains.tcl $(PNR_HOOKS),$(PNR_VERSION))
+	$(call content_stamp,$(BANK_DIR)/2_pdn.def $(BANK_SDC) $(BANK_SETTINGS) $(BANK_FLOW)/place.tcl flow/common/clock_gates.tcl flow/common/spares.tcl flow/common/scan_chains.tcl $(PNR_HOOKS),$(PNR_VERSION))
 
 $(BANK_DIR)/3_place.def: $(BANK_DIR)/place.sum
 	@echo "layout: gmvc_bank placement"
@@ -41,7 +42,7 @@ bank-place: $(BANK_DIR)/3_place.def
 
 # Picture of the placed partition
 $(BANK_DIR)/picture.sum: $(BANK_DIR)/3_place.def content-check
-	$(call content_stamp,$(BANK_DIR)/3_place.def $(BANK_FLOW)/settings.tcl $(BANK_FLOW)/picture.tcl,)
+	$(call content_stamp,$(BANK_DIR)/3_place.def $(BANK_SETTINGS) $(BANK_FLOW)/picture.tcl,)
 
 $(BANK_DIR)/gmvc_bank_place.png: $(BANK_DIR)/picture.sum
 	@echo "layout: gmvc_bank picture"
@@ -52,7 +53,7 @@ bank-picture: $(BANK_DIR)/gmvc_bank_place.png
 
 # Floorplan and scan targets
 $(BANK_DIR)/check.sum: $(BANK_DIR)/3_place.def content-check
-	$(call content_stamp,$(BANK_DIR)/3_place.def $(BANK_NETLIST) $(BANK_FLOW)/settings.tcl scripts/check_floorplan.py,)
+	$(call content_stamp,$(BANK_DIR)/3_place.def $(BANK_NETLIST) $(BANK_SETTINGS) scripts/check_floorplan.py,)
 
 $(BANK_DIR)/check.log: $(BANK_DIR)/check.sum
 	@rm -f $@

@@ -1,7 +1,7 @@
 # Bank partition layout from the clock tree to the hand-off views
 
 PNR_HOOKS ?= tools/pnr_hooks.tcl
-BANK_BACKEND := $(BANK_FLOW)/settings.tcl $(BANK_FLOW)/backend.tcl $(PNR_HOOKS)
+BANK_BACKEND := $(BANK_SETTINGS) $(BANK_FLOW)/backend.tcl $(PNR_HOOKS)
 BANK_BACKEND_ENV = $(BANK_ENV) PNR_HOOKS=$(PNR_HOOKS)
 BANK_VIEWS := $(BANK_DIR)/views
 # Detailed routing may take 8 threads when the machine is idle.
@@ -73,4 +73,4 @@ bank-views: $(BANK_VIEWS)/gmvc_bank.lef $(foreach corner,ss tt ff,$(BANK_VIEWS)/
 
 # Whole sign-off of the partition
 bank-signoff: $(BANK_DIR)/6_final.gds
-	$(SIGNOFF_RUN) signoff/gmvc_bank.toml --out build/signoff/gmvc_bank $(SIGNOFF_FLAGS)
+	$(SIGNOFF_RUN) signoff/$(BANK_LEVEL).toml --out build/signoff/$(BANK_LEVEL) $(SIGNOFF_FLAGS)

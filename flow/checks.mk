@@ -1,6 +1,6 @@
 # Scan simulation, flat timing, measurements, the four-state reset check and the floorplan faults
 
-CHECKS_DIR := build/scripts
+CHECKS_DIR := build/scripts$(OUTLINE_SUFFIX)
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
 FLAT_TIMER ?= $(PNR)
 FLAT_CORNERS := SS FF
@@ -186,7 +186,7 @@ xcheck-netlist: $(CHECKS_DIR)/xcheck_netlist.pass
 xcheck: xcheck-rtl xcheck-netlist
 
 # Floorplan checks of both levels on bad copies of the placed layouts
-FAULTS_DIR := build/floorplan_faults
+FAULTS_DIR := build/floorplan_faults$(OUTLINE_SUFFIX)
 
 .PHONY: floorplan-faults
 

@@ -17,7 +17,7 @@ equiv-bank-place: $(BANK_DIR)/equiv_place.pass
 gate-bank: $(BANK_DIR)/3_place.def
 	@for mode in func shift; do \
 	  echo "gate: gmvc_bank $$mode"; \
-	  $(BANK_ENV) GATE_SETTINGS=flow/bank/settings.tcl GATE_DB=$(BANK_DIR)/3_place.odb GATE_SDC=constraints/gmvc_bank.$$mode.sdc \
+	  $(BANK_ENV) GATE_SETTINGS=flow/bank/settings.tcl GATE_DB=$(BANK_DIR)/3_place.odb GATE_SDC=$$(test $$mode = func && echo $(BANK_SDC) || echo $(BANK_SHIFT_SDC)) \
 	    $(PNR) flow/gate_checks.tcl > $(BANK_DIR)/gate_$$mode.log 2>&1; status=$$?; \
 	  grep '^gate:' $(BANK_DIR)/gate_$$mode.log; test $$status -eq 0 || exit 1; \
 	done

@@ -1,6 +1,6 @@
 # Power by unit and by class from each level's sign-off run
 
-POWER_LEVELS ?= gmvc_bank gmvc
+POWER_LEVELS ?= $(BANK_LEVEL) $(TOP_LEVEL)
 POWER_RUNS ?= build/signoff
 
 .PHONY: power-table

@@ -16,4 +16,4 @@ signoff:
 
 closing-checks:
 	$(MAKE) --no-print-directory -k scan-sim-bank scan-sim-top flat-timing measure xcheck \
-	  rtl-freeze period-check outline-check spare-free
+	  rtl-freeze period-check $(OUTLINE_CHECKS) spare-free

@@ -1,14 +1,14 @@
 # Top-level layout from the clock tree to sign-off
 
 PNR_HOOKS ?= tools/pnr_hooks.tcl
-TOP_BACKEND := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/backend.tcl $(PNR_HOOKS) $(TOP_SDC) \
+TOP_BACKEND := $(TOP_SETTINGS) $(TOP_FLOW)/backend.tcl $(PNR_HOOKS) $(TOP_SDC) \
   $(BANK_LEF) $(BANK_LIBS)
 # Detailed routing may take 8 threads when the machine is idle.
 TOP_ROUTE_THREADS ?= $(THREADS)
 TOP_SIGNOFF_JOBS ?= 8
-TOP_SIGNOFF_CONFIG := signoff/gmvc.toml
-TOP_SIGNOFF_OUT := build/signoff/gmvc
-TOP_POWER_CONFIG := signoff/gmvc.shared.toml
+TOP_SIGNOFF_CONFIG := signoff/$(TOP_LEVEL).toml
+TOP_SIGNOFF_OUT := build/signoff/$(TOP_LEVEL)
+TOP_POWER_CONFIG := signoff/$(TOP_LEVEL).sources.toml
 BANK_GDS ?= $(BANK_DIR)/6_final.gds
 
 # Run one back-end stage's script with its log, and show its summary lines

@@ -1,4 +1,4 @@
-include = ["signoff/gmvc.limits.toml", "signoff/gmvc.shared.toml"]
+include = ["signoff/gmvc.limits.toml", "signoff/gmvc.shared.toml", "signoff/gmvc.sources.toml"]
 design = "designs/gmvc.json"
 
 # Power on the bench workload at the 1.1 GHz grade, release 1.1's energy a cycle

@@ -1,4 +1,4 @@
-include = ["signoff/gmvc_eco.limits.toml", "signoff/gmvc.shared.toml"]
+include = ["signoff/gmvc_eco.limits.toml", "signoff/gmvc.shared.toml", "signoff/gmvc.sources.toml"]
 design = "designs/gmvc_eco.json"
 
 # Folder of the top's ECO output, whose start/ holds the copy of the released layout that the ECO

@@ -110,7 +110,12 @@ foreach m2_offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
     add_tracks M2 y [expr {$margin_y + [to_dbu $m2_offset]}] $row_dbu
 }
 add_tracks M2 x $m13_offset [to_dbu 0.036]
-add_tracks M3 x $m13_offset [to_dbu 0.036]
+# A north pin edge takes M3 on its own symmetric grid, counted from the die's corner.
+if {[info exists m3_track]} {
+    add_tracks M3 x [to_dbu [lindex $m3_track 0]] [to_dbu [lindex $m3_track 1]]
+} else {
+    add_tracks M3 x $m13_offset [to_dbu 0.036]
+}
 add_tracks M3 y $m13_offset [to_dbu 0.036]
 add_tracks M4 y $t4 $p4
 add_tracks M4 x $m13_offset [to_dbu 0.036]
@@ -216,24 +221,6 @@ foreach box $boxes {
 }
 puts "floorplan: $blockages channel blockages"
 
-# List the pin places on the east edge, from the north corner down
-# M4 takes every other track. M6 takes both partition tracks of a group, except near the
-# straps, which sit on the top's tracks every m6_strap_step from the centre line.
-set top_limit [expr {$die_h - [to_dbu $pin_corner_space]}]
-set slots {}
-for {set y $t4} {$y < $die_h} {incr y [expr {$p4 * $m4_pin_step}]} {
-    if {$y <= $top_limit} { lappend slots [list $y M4] }
-}
-set strap_step [to_dbu $m6_strap_step]
-set keepout [to_dbu $m6_strap_keepout]
-foreach m6_offset $m6_tracks {
-    for {set y [to_dbu $m6_offset]} {$y < $die_h} {incr y [to_dbu $m6_group]} {
-        set from_strap [expr {abs(($y - $die_h / 2 + $strap_step / 2) % $strap_step - $strap_step / 2)}]
-        if {$y <= $top_limit && $from_strap > $keepout} { lappend slots [list $y M6] }
-    }
-}
-set slots [lsort -integer -decreasing -index 0 $slots]
-
 # Collect the port bits of each group in interface order
 proc port_bits {names} {
     set bits {}
@@ -255,46 +242,68 @@ foreach port [get_ports *] {
     if {[get_full_name $port] ni $all_bits} { error "floorplan: port [get_full_name $port] has no place" }
 }
 
-# Place the pins
-set die_x [to_um $die_w]
-set slot_index 0
-proc place_bits {bits} {
-    global slots slot_index die_x pin_length pin_width
-    foreach bit $bits {
-        if {$slot_index >= [llength $slots]} { error "floorplan: the east edge is full at $bit" }
-        lassign [lindex $slots $slot_index] y layer
-        incr slot_index
-        place_pin -pin_name $bit -layer $layer \
-            -location [list [expr {$die_x - $pin_length / 2}] [to_um $y]] \
-            -pin_size [list $pin_length [dict get $pin_width $layer]]
+if {$pin_edge eq "north"} {
+    source [file join [file dirname [info script]] pins_north.tcl]
+} else {
+    # List the pin places on the east edge, from the north corner down
+    # M4 takes every other track. M6 takes both partition tracks of a group, except near the
+    # straps, which sit on the top's tracks every m6_strap_step from the centre line.
+    set top_limit [expr {$die_h - [to_dbu $pin_corner_space]}]
+    set slots {}
+    for {set y $t4} {$y < $die_h} {incr y [expr {$p4 * $m4_pin_step}]} {
+        if {$y <= $top_limit} { lappend slots [list $y M4] }
     }
-    return [to_um $y]
-}
-set functional_end [place_bits $functional_bits]
-set control_start [expr {$functional_end - $control_gap}]
-while {[to_um [lindex $slots $slot_index 0]] > $control_start} { incr slot_index }
-set control_end [place_bits $control_bits]
-puts [format "floorplan: %d functional pins from y %.3f to %.3f, %d control pins down to y %.3f" \
-    [llength $functional_bits] [to_um $top_limit] $functional_end [llength $control_bits] $control_end]
+    set strap_step [to_dbu $m6_strap_step]
+    set keepout [to_dbu $m6_strap_keepout]
+    foreach m6_offset $m6_tracks {
+        for {set y [to_dbu $m6_offset]} {$y < $die_h} {incr y [to_dbu $m6_group]} {
+            set from_strap [expr {abs(($y - $die_h / 2 + $strap_step / 2) % $strap_step - $strap_step / 2)}]
+            if {$y <= $top_limit && $from_strap > $keepout} { lappend slots [list $y M6] }
+        }
+    }
+    set slots [lsort -integer -decreasing -index 0 $slots]
 
-# Place the scan pins
-# The clk chains are cut from the north in strips of equal count, so each pair aims at the
-# middle of an equal share of the core's height.
-set core_top [expr {$margin_y + $core_h}]
-set chain_count [llength [dict get $scan_chains clk]]
-dict for {clock indexes} $scan_chains {
-    if {$clock eq "clk"} continue
-    foreach index $indexes { place_bits [list "scan_in\[$index\]" "scan_out\[$index\]"] }
-}
-set strip 0
-foreach index [dict get $scan_chains clk] {
-    set aim [expr {$core_top - ($strip + 0.5) * $core_h / $chain_count}]
-    set below [expr {[lindex $slots [expr {$slot_index - 1}] 0] - [to_dbu $chain_pin_gap]}]
-    set aim [expr {min($aim, $below)}]
-    while {$slot_index < [llength $slots] && [lindex $slots $slot_index 0] > $aim} { incr slot_index }
-    set chain_end [place_bits [list "scan_in\[$index\]" "scan_out\[$index\]"]]
-    puts [format "floorplan: chain %d pins at y %.3f" $index $chain_end]
-    incr strip
+    # Place the pins
+    set die_x [to_um $die_w]
+    set slot_index 0
+    proc place_bits {bits} {
+        global slots slot_index die_x pin_length pin_width
+        foreach bit $bits {
+            if {$slot_index >= [llength $slots]} { error "floorplan: the east edge is full at $bit" }
+            lassign [lindex $slots $slot_index] y layer
+            incr slot_index
+            place_pin -pin_name $bit -layer $layer \
+                -location [list [expr {$die_x - $pin_length / 2}] [to_um $y]] \
+                -pin_size [list $pin_length [dict get $pin_width $layer]]
+        }
+        return [to_um $y]
+    }
+    set functional_end [place_bits $functional_bits]
+    set control_start [expr {$functional_end - $control_gap}]
+    while {[to_um [lindex $slots $slot_index 0]] > $control_start} { incr slot_index }
+    set control_end [place_bits $control_bits]
+    puts [format "floorplan: %d functional pins from y %.3f to %.3f, %d control pins down to y %.3f" \
+        [llength $functional_bits] [to_um $top_limit] $functional_end [llength $control_bits] $control_end]
+
+    # Place the scan pins
+    # The clk chains are cut from the north in strips of equal count, so each pair aims at the
+    # middle of an equal share of the core's height.
+    set core_top [expr {$margin_y + $core_h}]
+    set chain_count [llength [dict get $scan_chains clk]]
+    dict for {clock indexes} $scan_chains {
+        if {$clock eq "clk"} continue
+        foreach index $indexes { place_bits [list "scan_in\[$index\]" "scan_out\[$index\]"] }
+    }
+    set strip 0
+    foreach index [dict get $scan_chains clk] {
+        set aim [expr {$core_top - ($strip + 0.5) * $core_h / $chain_count}]
+        set below [expr {[lindex $slots [expr {$slot_index - 1}] 0] - [to_dbu $chain_pin_gap]}]
+        set aim [expr {min($aim, $below)}]
+        while {$slot_index < [llength $slots] && [lindex $slots $slot_index 0] > $aim} { incr slot_index }
+        set chain_end [place_bits [list "scan_in\[$index\]" "scan_out\[$index\]"]]
+        puts [format "floorplan: chain %d pins at y %.3f" $index $chain_end]
+        incr strip
+    }
 }
 
 # Save the floorplan

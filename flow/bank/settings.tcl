@@ -84,6 +84,7 @@ set die_height_step 0.192
 set die_width_step 0.048
 
 # Floorplan: pins
+set pin_edge east
 set pin_layers {M4 M6}
 set pin_length 0.192
 set pin_width {M4 0.024 M6 0.032}
@@ -195,3 +196,10 @@ foreach vt {R L SL} {
 # partition alone.
 set post_route_setup_margin 0
 set post_route_hold_margin 5
+
+# Outline
+# The settings above are the base outline's. Another outline's file changes only what differs.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+if {$outline ne "base"} {
+    source [file join [file dirname [info script]] outline_$outline.tcl]
+}

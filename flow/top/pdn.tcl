@@ -166,5 +166,11 @@ foreach net {VDD VSS} {
 }
 close $sources
 
+# Place the pins that cross a partition row
+# They take the free tracks between the straps, so they wait for the grid.
+if {[info exists crossing_pin_layer]} {
+  source [file join [file dirname [info script]] pins_tall.tcl]
+}
+
 # Save the grid
 write_def $results_dir/2_pdn.def

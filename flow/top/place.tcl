@@ -118,8 +118,9 @@ global_placement -timing_driven -density $place_density
 place_sram_gates $block clk
 
 # Add the spare groups over the spine and the two channels
-# The spine lies between the partition columns, and each channel between the two partitions
-# of one side.
+# A vertical spine lies between the partition columns, and each channel between the two
+# partitions of one side. A horizontal spine, the band, lies between the rows, and each channel
+# between the two partitions of one row.
 set core [$block getCoreArea]
 set west_wall [$core xMin]
 set east_wall [$core xMax]
@@ -148,10 +149,17 @@ foreach inst [$block getInsts] {
   lappend keepouts [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
     [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
 }
-set spare_regions [list \
-  [list $west_wall [$core yMin] $east_wall [$core yMax]] \
-  [list [$core xMin] $channel_y0 $west_wall $channel_y1] \
-  [list $east_wall $channel_y0 [$core xMax] $channel_y1]]
+if {$spine_direction eq "vertical"} {
+  set spare_regions [list \
+    [list $west_wall [$core yMin] $east_wall [$core yMax]] \
+    [list [$core xMin] $channel_y0 $west_wall $channel_y1] \
+    [list $east_wall $channel_y0 [$core xMax] $channel_y1]]
+} else {
+  set spare_regions [list \
+    [list [$core xMin] $channel_y0 [$core xMax] $channel_y1] \
+    [list $west_wall [$core yMin] $east_wall $channel_y0] \
+    [list $west_wall $channel_y1 $east_wall [$core yMax]]]
+}
 set spare_groups [insert_spare_groups $block $spare_regions $spare_pitch $spare_cells $spare_flop $spare_tie \
   [[$block findBTerm clk] getNet] $enable_net $keepouts]
 
@@ -186,22 +194,24 @@ write_def $results_dir/3_place.def
 write_verilog $results_dir/3_place.v
 
 # Measure the spine
-set west_wall 0
-set east_wall [[$block getDieArea] xMax]
+# Its walls are the partitions' inner edges across the spine's direction.
+set axis [expr {$spine_direction eq "vertical" ? "x" : "y"}]
+set low_wall 0
+set high_wall [[$block getDieArea] ${axis}Max]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $bank_master} {
     set box [$inst getBBox]
-    if {[$box xMax] < [[$block getDieArea] xMax] / 2} {
-      set west_wall [expr {max($west_wall, [$box xMax])}]
+    if {[$box ${axis}Max] < [[$block getDieArea] ${axis}Max] / 2} {
+      set low_wall [expr {max($low_wall, [$box ${axis}Max])}]
     } else {
-      set east_wall [expr {min($east_wall, [$box xMin])}]
+      set high_wall [expr {min($high_wall, [$box ${axis}Min])}]
     }
   }
 }
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] >= $west_wall && [$box xMax] <= $east_wall} {
+  if {[$box ${axis}Min] >= $low_wall && [$box ${axis}Max] <= $high_wall} {
     set row_area [expr {$row_area + [$box area]}]
   }
 }
@@ -226,15 +236,17 @@ foreach inst [$block getInsts] {
   }
 }
 set core [$block getCoreArea]
-set spine_area [expr {double($east_wall - $west_wall) * [$core dy]}]
+set spine_length [expr {$axis eq "x" ? [$core dy] : [$core dx]}]
+set spine_area [expr {double($high_wall - $low_wall) * $spine_length}]
 
 # Report the figures
 report_spare_share $block $tap_master $reports_dir/3_place_spares.txt
 set square [expr {double($dbu) * $dbu}]
-set spine_width [expr {($east_wall - $west_wall) / double($dbu)}]
-set spine_height [expr {[$core dy] / double($dbu)}]
+set spine_across [expr {($high_wall - $low_wall) / double($dbu)}]
+set spine_length [expr {$spine_length / double($dbu)}]
+set spine_size [expr {$axis eq "x" ? [list $spine_across $spine_length] : [list $spine_length $spine_across]}]
 set lines [list \
-  [format "Spine: %.3f x %.3f um" $spine_width $spine_height] \
+  [format "Spine: %.3f x %.3f um" {*}$spine_size] \
   [format "Standard cells: %d (%.1f um2), of which SLVT %d (%.1f%%)" \
     $cells [expr {$cell_area / $square}] $slvt [expr {100.0 * $slvt / max($cells, 1)}]] \
   [format "Utilization of the spine's rows: %.1f%% (cells and taps)" \

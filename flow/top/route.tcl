@@ -57,7 +57,7 @@ timing_reports 5_route_global
 # A via on a partition's M6 pin leaves an M6 line end beside the partition's obstruction strips,
 # which breaks the M6 end-of-line keep-out and shows only in the router's final check. Cut
 # obstructions along each pin edge make the router leave such a pin on M6 first. They are
-# removed again once the wires stand.
+# removed again once the wires stand. Partitions with their pins on M5 and M3 need none.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set via_layer [[ord::get_db_tech] findLayer V6]
@@ -65,7 +65,7 @@ set reach [expr {round(0.25 * $dbu)}]
 set die_centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set via_fences {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $bank_master} {
+  if {[[$inst getMaster] getName] ne $bank_master || $spine_direction ne "vertical"} {
     continue
   }
   set box [$inst getBBox]

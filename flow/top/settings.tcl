@@ -45,6 +45,9 @@ set bank_places {
   u_bank3 north-east R180
 }
 
+# Floorplan: direction of the spine between the partitions
+set spine_direction vertical
+
 # Floorplan: outer margin from the die edge to the partitions (um)
 # A 320 um die around two 100 um partitions and a 110 um spine leaves 5 um a side. The figure
 # is rounded down to 4.32, a multiple of both the row height and the M4 pitch, so that the core
@@ -233,3 +236,10 @@ foreach vt {R L SL} {
 # partition alone.
 set post_route_setup_margin 0
 set post_route_hold_margin 5
+
+# Outline
+# The settings above are the base outline's. Another outline's file changes only what differs.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "base"}]
+if {$outline ne "base"} {
+  source [file join [file dirname [info script]] outline_$outline.tcl]
+}

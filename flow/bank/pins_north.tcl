@@ -1,0 +1,41 @@
+# Bank partition pins on the north edge
+
+# List the pin places from the north-east corner westward
+# Straps lie every m5_strap_step from the centre line, alternating VDD and VSS.
+set right_limit [expr {$die_w - [to_dbu $pin_corner_space]}]
+set strap_step [to_dbu $m5_strap_step]
+set slots {}
+foreach layer $pin_layers {
+    lassign [dict get $pin_tracks $layer] offset pitch
+    set step [expr {[to_dbu $pitch] * [dict get $pin_step $layer]}]
+    set keepout [to_dbu [dict get $pin_keepout $layer]]
+    for {set x [to_dbu $offset]} {$x <= $right_limit} {incr x $step} {
+        set from_strap [expr {abs(($x - $die_w / 2 + $strap_step / 2) % $strap_step - $strap_step / 2)}]
+        if {$from_strap >= $keepout && $x >= [to_dbu $pin_corner_space]} { lappend slots [list $x $layer] }
+    }
+}
+set slots [lsort -integer -decreasing -index 0 $slots]
+
+# Place the pins
+set die_y [to_um $die_h]
+set slot_index 0
+proc place_bits {bits} {
+    global slots slot_index die_y pin_length pin_width
+    foreach bit $bits {
+        if {$slot_index >= [llength $slots]} { error "floorplan: the north edge is full at $bit" }
+        lassign [lindex $slots $slot_index] x layer
+        incr slot_index
+        place_pin -pin_name $bit -layer $layer \
+            -location [list [to_um $x] [expr {$die_y - $pin_length / 2}]] \
+            -pin_size [list [dict get $pin_width $layer] $pin_length]
+    }
+    return [to_um $x]
+}
+set functional_end [place_bits $functional_bits]
+set control_start [expr {$functional_end - $control_gap}]
+while {[to_um [lindex $slots $slot_index 0]] > $control_start} { incr slot_index }
+set control_end [place_bits $control_bits]
+set field_end [place_bits $scan_bits]
+puts [format "floorplan: %d functional pins from x %.3f to %.3f, %d control and %d scan pins down to x %.3f" \
+    [llength $functional_bits] [to_um $right_limit] $functional_end [llength $control_bits] [llength $scan_bits] $field_end]
+puts [format "floorplan: north pin field %.3f um long" [expr {[to_um $right_limit] - $field_end}]]

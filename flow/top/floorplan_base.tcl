@@ -1,0 +1,220 @@
+# Top-level floorplan of the base outline
+
+# Measure the partition
+# Its M4 pins and its M6 straps and pins give the grids that the top's tracks must meet.
+set bank [[ord::get_db] findMaster $bank_master]
+set bank_width [expr {[$bank getWidth] / double($dbu)}]
+set bank_height [expr {[$bank getHeight] / double($dbu)}]
+set m4_reference ""
+foreach mterm [$bank getMTerms] {
+  if {$m4_reference eq "" && [$mterm getSigType] eq "SIGNAL"} {
+    set m4_reference [pin_centre $bank [$mterm getName] M4]
+  }
+}
+set m6_reference [pin_centre $bank VDD M6]
+if {$m4_reference eq "" || $m6_reference eq ""} {
+  error "$bank_master needs M4 signal pins and M6 VDD straps to be aligned to the top's tracks"
+}
+puts [format "floorplan: partition %s: %.3f x %.3f um" $bank_master $bank_width $bank_height]
+
+# Find the lowest partition origin at or above a height (dbu) that puts its M4 pins on the
+# top's M4 tracks and its M6 shapes on the top's M6 tracks. A copy mirrored about the x axis
+# has its shapes at the partition height less their own height.
+proc bank_row_origin {target flipped m6_offset} {
+  upvar dbu dbu bank bank m4_reference m4 m6_reference m6
+  set o4 [expr {round($::m4_offset * $dbu)}]
+  set p4 [expr {round($::m4_pitch * $dbu)}]
+  set p6 [expr {round($::m6_pitch * $dbu)}]
+  set height [$bank getHeight]
+  set local4 [expr {$flipped ? $height - $m4 : $m4}]
+  set local6 [expr {$flipped ? $height - $m6 : $m6}]
+  for {set y $target} {$y < $target + $p4 * $p6} {incr y} {
+    set on_m4 [expr {($y + $local4 - $o4) % $p4 == 0}]
+    set on_m6 [expr {$m6_offset eq "" || ($y + $local6 - $m6_offset) % $p6 == 0}]
+    if {$on_m4 && $on_m6} {
+      return $y
+    }
+  }
+  error "No origin puts the [expr {$flipped ? "mirrored " : ""}]partition on both M4 and M6 tracks"
+}
+
+# Derive the partition rows and the top's M6 track offset
+# The south row sets the M6 offset, so that its straps lie on tracks. The north row, mirrored,
+# must then meet the same tracks, which holds when the partition's grids are symmetric.
+set core_x0 $edge_margin
+set core_y0 $edge_margin
+set south_dbu [bank_row_origin [expr {round($core_y0 * $dbu)}] 0 ""]
+set m6_offset_dbu [expr {($south_dbu + $m6_reference) % round($m6_pitch * $dbu)}]
+set north_target [expr {$south_dbu + [$bank getHeight] + round($channel_width * $dbu)}]
+set north_dbu [bank_row_origin $north_target 1 $m6_offset_dbu]
+set south_y [expr {$south_dbu / double($dbu)}]
+set north_y [expr {$north_dbu / double($dbu)}]
+set m6_offset [expr {$m6_offset_dbu / double($dbu)}]
+
+# Derive the partition columns
+set west_x $core_x0
+set west_wall [expr {$west_x + $bank_width}]
+set east_x [snap_up [expr {$west_wall + $spine_width}] $site_width $core_x0]
+set east_wall $east_x
+
+# Derive die and core
+set core_width [snap_up [expr {$east_x + $bank_width - $core_x0}] $site_width]
+set core_height [snap_up [expr {$north_y + $bank_height - $core_y0}] $row_height]
+set die_width [expr {$core_width + 2 * $edge_margin}]
+set die_height [expr {$core_height + 2 * $edge_margin}]
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f %.3f %.3f %.3f" \
+  $die_width $die_height $core_x0 $core_y0 $core_x1 $core_y1]
+puts [format "floorplan: spine %.3f um wide between x %.3f and %.3f, channel %.3f um" \
+  [expr {$east_wall - $west_wall}] $west_wall $east_wall [expr {$north_y - $south_y - $bank_height}]]
+
+# Make die, rows and tracks
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
+make_tracks M6 -x_offset $m5_offset -x_pitch $m5_pitch -y_offset $m6_offset -y_pitch $m6_pitch
+puts [format "floorplan: M6 tracks from y %.3f every %.3f um" $m6_offset $m6_pitch]
+
+# Fix a macro with its lower-left corner at a point (um)
+proc place_block {inst x y orient} {
+  upvar dbu dbu
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %s %s at %.3f %.3f" [$inst getName] $orient $x $y]
+}
+
+# Place the partitions
+foreach {name corner orient} $bank_places {
+  set x [expr {[string match *west $corner] ? $west_x : $east_x}]
+  set y [expr {[string match south* $corner] ? $south_y : $north_y}]
+  place_block [$block findInst $name] $x $y $orient
+}
+
+# Place the SRAM columns
+# Each column is filled from the bottom with the next instances of its macro by name. A column
+# whose pins face east is followed by the pin channel, and one facing west by the next column
+# back to back.
+set column_x [snap_up [expr {$west_wall + $wall_setback}] $site_width $core_x0]
+puts [format "floorplan: west set-back %.3f um" [expr {$column_x - $west_wall}]]
+foreach {column master orient count} $sram_columns {
+  if {![info exists waiting($master)]} {
+    set named [lmap cell [get_cells -hier -filter "ref_name == $master"] {
+      list [get_full_name $cell] [sta::sta_to_db_inst $cell]
+    }]
+    set waiting($master) [lmap entry [lsort -dictionary -index 0 $named] { lindex $entry 1 }]
+  }
+  set height [expr {[[[ord::get_db] findMaster $master] getHeight] / double($dbu)}]
+  set column_height [expr {$count * $height + ($count - 1) * $stack_gap}]
+  set bottom [snap_down [expr {$core_y1 - $north_setback - $column_height}] $macro_y_grid $core_y0]
+  for {set slot 0} {$slot < $count} {incr slot} {
+    set waiting($master) [lassign $waiting($master) inst]
+    if {$inst eq ""} {
+      error "Column $column needs $count $master and the netlist has fewer"
+    }
+    place_block $inst $column_x [expr {$bottom + $slot * ($height + $stack_gap)}] $orient
+  }
+  set column_end [expr {$column_x + $sram_width}]
+  set gap [expr {$orient eq "MY" ? $pin_channel : $back_gap}]
+  set column_x [snap_up [expr {$column_x + $sram_width + $gap}] $site_width $core_x0]
+}
+foreach master [array names waiting] {
+  if {[llength $waiting($master)]} {
+    error "No column left for [llength $waiting($master)] $master"
+  }
+}
+puts [format "floorplan: east set-back %.3f um" [expr {$east_wall - $column_end}]]
+
+# Give every macro its halo and cut the rows around it
+lassign $macro_halo halo_x halo_y
+set halo_x_dbu [expr {round($halo_x * $dbu)}]
+set halo_y_dbu [expr {round($halo_y * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    odb::dbBox_create $inst $halo_x_dbu $halo_y_dbu $halo_x_dbu $halo_y_dbu
+  }
+}
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Block the partitions and the channels
+# The top places no cells under a partition. The channels between them keep rows for their
+# taps and for the buffers that repair may put on the ring, scan and reset wires from the west
+# pins, so their blockage is soft and holds off only global placement.
+foreach inst [get_cells -hier -filter "ref_name == $bank_master"] {
+  set box [[sta::sta_to_db_inst $inst] getBBox]
+  set x0 [expr {[$box xMin] / double($dbu) - $halo_x}]
+  set y0 [expr {[$box yMin] / double($dbu) - $halo_y}]
+  set x1 [expr {[$box xMax] / double($dbu) + $halo_x}]
+  set y1 [expr {[$box yMax] / double($dbu) + $halo_y}]
+  create_blockage -region [list $x0 $y0 $x1 $y1]
+}
+set channel_y0 [expr {$south_y + $bank_height}]
+set channel_y1 $north_y
+create_blockage -soft -region [list $core_x0 $channel_y0 [expr {$west_wall + $halo_x}] $channel_y1]
+create_blockage -soft -region [list [expr {$east_wall - $halo_x}] $channel_y0 $core_x1 $channel_y1]
+
+# Place the clocks on the nearest tracks
+# clk enters on the spine's centre line and ring_clk in the middle of the west channel.
+set clk_x [snap_up [expr {($west_wall + $east_wall) / 2.0}] $m5_pitch $m5_offset]
+set ring_clk_y [snap_up [expr {($channel_y0 + $channel_y1) / 2.0}] $m4_pitch $m4_offset]
+place_pin -pin_name clk -layer M5 -location [list $clk_x 0] -pin_size {0.024 0.240} \
+  -force_to_die_boundary
+place_pin -pin_name ring_clk -layer M4 -location [list 0 $ring_clk_y] -pin_size {0.240 0.024} \
+  -force_to_die_boundary
+
+# Place the other pins where release 1.3 has them
+# The block stays pin-compatible with release 1.3, so each pin takes its layer, place, size and
+# status from the list written from that release's layout.
+set pin_shapes [dict create]
+set pin_file [open $pin_list]
+foreach line [split [read $pin_file] \n] {
+  if {![regexp {^shape gmvc } $line]} {
+    continue
+  }
+  lassign [regexp -all -inline {\S+} $line] - - name direction port status x y orientation layer x1 y1 x2 y2
+  if {[dict exists $pin_shapes $name]} {
+    error "floorplan: $name has more than one shape in $pin_list"
+  }
+  dict set pin_shapes $name [list $status $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+}
+close $pin_file
+set dbu [$block getDefUnits]
+set tech [ord::get_db_tech]
+dict for {name shape} $pin_shapes {
+  lassign $shape status layer x1 y1 x2 y2
+  if {$name in {clk ring_clk}} {
+    continue
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: $name in $pin_list is no port of the netlist"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+  $bpin setPlacementStatus $status
+}
+
+# Check every pin against the list, the clocks too
+set placed 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $pin_shapes $name]} {
+    error "floorplan: $name is not in $pin_list"
+  }
+  set box [$bterm getBBox]
+  set found [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [expr {$value / double($dbu)}] }]
+  set listed [lmap value [lrange [dict get $pin_shapes $name] 2 end] { format %.3f $value }]
+  if {$found ne $listed} {
+    error "floorplan: $name stands at $found, listed at $listed"
+  }
+  incr placed
+}
+if {$placed != [dict size $pin_shapes]} {
+  error "floorplan: $placed pins placed, [dict size $pin_shapes] listed in $pin_list"
+}
+puts "floorplan: $placed pins as in release 1.3"
