@@ -276,6 +276,38 @@ proc write_table {} {
   write_rst $out_dir/scan_flops.rst "Scan flops (SDF*) with a timed path to SI or D" \
     {Mode Corner Level Timed "Scan flops" Untimed} $rows
 
+  # Tabulate the longest leg of each port family in each placement
+  if {$clock_mode eq "ideal"} {
+    set legs_file $out_dir/SS_func_legs.txt
+    if {[catch {open $legs_file} file]} {
+      fail "no legs: $file"
+    }
+    set longest [dict create]
+    foreach line [split [read $file] \n] {
+      if {$line eq ""} continue
+      if {![regexp {^(\S+) (input|output) ([A-Za-z_]+)(\[\d+\])? (-?[0-9.]+)$} $line -> instance direction family - leg]} {
+        close $file
+        fail "cannot read the leg line '$line'"
+      }
+      set key [list $family $direction]
+      if {![dict exists $longest $key $instance] || $leg > [dict get $longest $key $instance]} {
+        dict set longest $key $instance $leg
+      }
+    }
+    close $file
+    set rows {}
+    foreach key [lsort [dict keys $longest]] {
+      set row $key
+      foreach instance $instances {
+        lappend row [expr {[dict exists $longest $key $instance] ? [format %.1f [dict get $longest $key $instance]] : "none"}]
+      }
+      lappend rows $row
+    }
+    write_rst $out_dir/legs.rst "Longest leg at the partition pins by port family, SS, ideal clocks (ps)" \
+      [concat Ports Direction $instances] $rows
+    puts "flat_timing: wrote $out_dir/legs.rst"
+  }
+
   if {[llength $problems]} {
     fail [join $problems ", "]
   }
@@ -566,6 +598,52 @@ if {[catch {
         }
       }
     }
+  }
+
+  # Measure the legs at the partition pins, at SS with ideal clocks
+  # An input leg is the latest arrival at the leaf pins behind a partition pin. An output leg is the
+  # period less the setup uncertainty and the required time at the pin's leaf driver. Each is what
+  # the partition's budget of that port stands for. Clock, ring and scan ports are left out.
+  if {$clock_mode eq "ideal" && $corner eq "SS" && $mode eq "func"} {
+    set period [get_property [get_clocks clk] period]
+    set uncertainty [setting FLAT_SETUP_UNCERTAINTY 30]
+    set legs [open ${prefix}_legs.txt w]
+    set counted 0
+    foreach instance $instances {
+      foreach pin [get_pins $instance/*] {
+        set port [get_property $pin lib_pin_name]
+        if {[regexp {^(clk|ring_|scan_)} $port]} continue
+        set direction [get_property $pin direction]
+        set net [get_nets -quiet $instance/$port]
+        if {$net eq ""} continue
+        set worst ""
+        foreach leaf [get_pins -quiet -of_objects $net] {
+          if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne $direction} continue
+          foreach edge {rise fall} {
+            set arrival [get_property $leaf arrival_max_$edge]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e29} continue
+            if {$direction eq "input"} {
+              set leg $arrival
+            } else {
+              set slack [get_property $leaf slack_max_$edge]
+              if {![string is double -strict $slack] || abs($slack) > 1e29} continue
+              set leg [expr {$period - $uncertainty - $arrival - $slack}]
+            }
+            if {$worst eq "" || $leg > $worst} {
+              set worst $leg
+            }
+          }
+        }
+        if {$worst eq ""} continue
+        puts $legs [format "%s %s %s %.1f" $instance $direction $port $worst]
+        incr counted
+      }
+    }
+    close $legs
+    if {!$counted} {
+      fail "no leg measured at the partition pins"
+    }
+    lappend results "legs $counted pins in ${prefix}_legs.txt"
   }
 
   # Measure the clock tree
