@@ -1,10 +1,12 @@
 # Hand-off views of both levels for chip integration
 
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= build/handoff$(OUTLINE_SUFFIX)
 HANDOFF_FLOW := flow/handoff
-HANDOFF_CHECK_LOGS ?= build/handoff-check
+HANDOFF_CHECK_LOGS ?= build/handoff-check$(OUTLINE_SUFFIX)
 TOP_VIEWS := $(TOP_DIR)/views
 HANDOFF_CORNERS := ss tt ff
+BANK_MODE_SDC_func := $(BANK_SDC)
+BANK_MODE_SDC_shift := $(BANK_SHIFT_SDC)
 HANDOFF_MODES := func shift
 # The manifest records the run and the commit of the tree. Give HANDOFF_RUN a run name to record.
 HANDOFF_RUN ?= make $(MAKECMDGOALS)
@@ -32,7 +34,7 @@ $(BANK_VIEWS)/constraints.sum: $(BANK_DIR)/6_final.gds content-check
 
 $(BANK_VIEWS)/gmvc_bank.%.sdc: $(BANK_VIEWS)/constraints.sum
 	@echo "handoff: gmvc_bank $* constraints"
-	$(BANK_BACKEND_ENV) BANK_SDC=constraints/gmvc_bank.$*.sdc HANDOFF_LEVEL=gmvc_bank HANDOFF_SDC=$@ \
+	$(BANK_BACKEND_ENV) BANK_SDC=$(BANK_MODE_SDC_$*) HANDOFF_LEVEL=gmvc_bank HANDOFF_SDC=$@ \
 	  $(PNR) $(HANDOFF_FLOW)/constraints.tcl > $(BANK_VIEWS)/$*_constraints.log 2>&1 \
 	  || (tail -20 $(BANK_VIEWS)/$*_constraints.log; false)
 	@grep '^constraints:' $(BANK_VIEWS)/$*_constraints.log
@@ -79,14 +81,14 @@ $(TOP_VIEWS)/gmvc.%.sdc: $(TOP_VIEWS)/views.sum
 handoff: $(BANK_HANDOFF) $(TOP_HANDOFF)
 	@test -n "$(HANDOFF_COMMIT)" || (echo "handoff: no commit found, give HANDOFF_COMMIT"; false)
 	python3 $(HANDOFF_FLOW)/assemble.py --out $(HANDOFF_DIR) --bank-dir $(BANK_DIR) --top-dir $(TOP_DIR) \
-	  --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" --signoff-dir $(HANDOFF_SIGNOFF_DIR)
+	  --run "$(HANDOFF_RUN)" --commit "$(HANDOFF_COMMIT)" --signoff-dir $(HANDOFF_SIGNOFF_DIR) --outline $(OUTLINE)
 
 # Read every view of the manifest back, and hold the spare-cell lists to the final DEFs
 handoff-check:
 	python3 scripts/check_handoff.py --manifest $(HANDOFF_DIR)/MANIFEST.csv --layout-tool "$(PNR)" \
 	  --logs $(HANDOFF_CHECK_LOGS) --signoff-dir $(HANDOFF_SIGNOFF_DIR) \
 	  --def gmvc_bank=$(BANK_FINAL_DEF) --def gmvc=$(TOP_FINAL_DEF) $(foreach lef,$(SPARE_LEFS),--cell-lef $(lef)) \
-	  $(HANDOFF_CHECK_FLAGS)
+	  --outline $(OUTLINE) $(HANDOFF_CHECK_FLAGS)
 
 # Show the spare-cell list check failing on each bad input of the fixture
 spare-cases:

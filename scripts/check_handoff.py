@@ -22,6 +22,7 @@ SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 # Pin faces of the plan by level. The first pattern that matches a pin gives its face.
 FACES = {
     "gmvc_bank": [("*", "east")],
+    "gmvc_bank tall": [("*", "north")],
     "gmvc": [("req_*", "south"), ("rsp_*", "south"), ("clk", "south"), ("ld_*", "north"),
              ("ring_*", "west"), ("scan_*", "west"), ("rst_n", "west")],
 }
@@ -109,7 +110,7 @@ def face_of(rects, width, height):
     return faces.pop() if len(faces) == 1 else "none" if not faces else "corner"
 
 
-def check_lef(path, level):
+def check_lef(path, level, outline):
     """Check the pin faces and the supply pins of a LEF abstract."""
     name, width, height, pins = read_lef_pins(Path(path).read_text())
     if name != level:
@@ -119,7 +120,8 @@ def check_lef(path, level):
     for pin, (use, ports) in sorted(pins.items()):
         if pin in SUPPLIES:
             continue
-        expected = next((face for pattern, face in FACES[level] if fnmatch.fnmatchcase(pin, pattern)), "none")
+        faces = FACES.get(f"{level} {outline}", FACES[level])
+        expected = next((face for pattern, face in faces if fnmatch.fnmatchcase(pin, pattern)), "none")
         face = face_of([rect for port in ports for rect in port], width, height)
         count += 1
         if face != expected:
@@ -145,9 +147,9 @@ def check_table(path):
     return f"{len(rows)} rows"
 
 
-def check_power(path, level, signoff_dir, note, accept_open):
+def check_power(path, level, signoff_dir, note, accept_open, suffix):
     """Hold a Liberty view's power, and the figures in its manifest note, to the level's sign-off report."""
-    total, leakage, report = signoff_power(signoff_dir, level, accept_open)
+    total, leakage, report = signoff_power(signoff_dir, level + suffix, accept_open)
     summary = compare(Path(path).read_text(), level, total, leakage)
     noted = re.search(r"bench workload, ([\d.]+) mW, of which ([\d.]+) mW leakage", note)
     if not noted:
@@ -300,6 +302,8 @@ def main():
     parser.add_argument("--def", dest="defs", action="append", required=True, metavar="LEVEL=DEF",
                         help="a level's final DEF, which its spare-cell list must match")
     parser.add_argument("--cell-lef", action="append", required=True, help="LEF with the spare cells' sizes")
+    parser.add_argument("--outline", choices=("base", "tall"), default="base",
+                        help="outline of the views, which names the sign-off runs and the partition's pin edge")
     args = parser.parse_args()
     defs = dict(entry.split("=", 1) for entry in args.defs)
     results = Results()
@@ -337,7 +341,7 @@ def main():
         if row["view"] == SPARE_VIEW:
             continue
         checks = {".gds": lambda: check_gds(path, row["level"], instantiated_levels(rows, folder, row["level"])),
-                  ".lef": lambda: check_lef(path, row["level"]),
+                  ".lef": lambda: check_lef(path, row["level"], args.outline),
                   ".csv": lambda: check_table(path)}
         check = checks.get(path.suffix)
         if check is None:
@@ -352,7 +356,7 @@ def main():
         if row["file"].endswith(".lib"):
             try:
                 message = check_power(folder / row["file"], row["level"], args.signoff_dir, row.get("note") or "",
-                                      args.accept_open)
+                                      args.accept_open, "_tall" if args.outline == "tall" else "")
                 results.report(True, f"power {row['file']}", message)
             except (OSError, PowerError) as error:
                 results.report(False, f"power {row['file']}", str(error))

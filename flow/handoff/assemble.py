@@ -13,6 +13,8 @@ from spares import VIEW as SPARE_VIEW
 
 COLUMNS = ["file", "level", "view", "corner", "mode", "estimate", "run", "commit", "source", "sha256", "note"]
 ALL_CORNERS = "all"
+# Sign-off name suffix and the partition's pin edge of each outline
+OUTLINES = {"base": ("", "east"), "tall": ("_tall", "north")}
 CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
 SRAM_NOTE = ("The SRAM arcs come from the kit's typical-only SRAM Liberty, read at every corner and "
              "derated by 10%.")
@@ -26,13 +28,13 @@ SPEF_NOTE = ("The kit has one set of extraction rules, with one model and no cor
              "extraction serves SS, TT and FF.")
 
 
-def entries(bank, top):
+def entries(bank, top, face):
     """Return every hand-off file as (file, source, level, view, corner, mode, estimate, note)."""
     bank_views = bank / "views"
     top_views = top / "views"
     rows = [
         ("gmvc_bank/gmvc_bank.lef", bank_views / "gmvc_bank.lef", "gmvc_bank", "LEF abstract", ALL_CORNERS, "", "",
-         "Signal pins on the east edge. VDD and VSS are each one pin with all their M6 straps. "
+         f"Signal pins on the {face} edge. VDD and VSS are each one pin with all their M6 straps. "
          "M1 to M6 are obstructed, but the top's middle M6 track of every three is left open."),
     ]
     for corner, name in CORNERS.items():
@@ -111,6 +113,8 @@ def main():
     parser.add_argument("--run", required=True, help="name of the run that the manifest records")
     parser.add_argument("--commit", required=True, help="commit of the tree that the views came from")
     parser.add_argument("--signoff-dir", required=True, help="folder with each level's sign-off report.json")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="base",
+                        help="outline of the views, which names the sign-off runs and the partition's pin edge")
     parser.add_argument("--accept-open", action="store_true",
                         help="take a sign-off report whose failures are all pending (OPEN) as well as a passing one")
     args = parser.parse_args()
@@ -118,7 +122,8 @@ def main():
         sys.exit("handoff: no commit given")
 
     # Check that every source exists before anything is removed
-    rows = entries(Path(args.bank_dir), Path(args.top_dir))
+    suffix, face = OUTLINES[args.outline]
+    rows = entries(Path(args.bank_dir), Path(args.top_dir), face)
     missing = [str(source) for _, source, *_ in rows if not source.is_file()]
     if missing:
         sys.exit("handoff: missing " + ", ".join(missing))
@@ -131,7 +136,7 @@ def main():
             continue
         try:
             if level not in power:
-                power[level] = signoff_power(args.signoff_dir, level, args.accept_open)
+                power[level] = signoff_power(args.signoff_dir, level + suffix, args.accept_open)
                 total, leakage, report = power[level]
                 print(f"handoff: {level} power {total:.3f} mW, {leakage:.3f} mW leakage, from {report}")
             libraries[name] = add_power(source.read_text(), level, *power[level][:2])
