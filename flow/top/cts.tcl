@@ -139,6 +139,47 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Take the double-spacing rule off the clock nets into the channels of a band
+# The channels between the partitions of a row hold the port registers. A wide clock net there
+# found no free horizontal track at a partition wall and left global routing with an overflow.
+if {$spine_direction eq "horizontal"} {
+  set die_middle [expr {[[$block getDieArea] xMax] / 2}]
+  set channel_x0 0
+  set channel_x1 [[$block getDieArea] xMax]
+  set band_y0 0
+  set band_y1 [[$block getDieArea] yMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} {
+      set box [$inst getBBox]
+      if {[$box xMax] < $die_middle} {
+        set channel_x0 [expr {max($channel_x0, [$box xMax])}]
+      } else {
+        set channel_x1 [expr {min($channel_x1, [$box xMin])}]
+      }
+      if {[$box yMax] < [[$block getDieArea] yMax] / 2} {
+        set band_y0 [expr {max($band_y0, [$box yMax])}]
+      } else {
+        set band_y1 [expr {min($band_y1, [$box yMin])}]
+      }
+    }
+  }
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if {![[$iterm getInst] isBlock] && $x >= $channel_x0 && $x <= $channel_x1 && ($y < $band_y0 || $y > $band_y1)} {
+        $net setNonDefaultRule NULL
+        incr freed
+        break
+      }
+    }
+  }
+  puts "cts: $freed clock nets into the channels keep the default rule"
+}
+
 # Read the constraints again behind the tree
 estimate_parasitics -placement
 read_constraints
