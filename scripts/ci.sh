@@ -77,6 +77,16 @@ top_bench_lane=$!
     step outline-cases python3 tests/cases/outline_cases.py
     step flat-timing-cases python3 tests/cases/flat_timing_cases.py
     step spare-cases layout_make spare-cases
+
+    # Tall outline: the partition through its views, the top's floorplan and grid, and the slot
+    step place-bank-tall layout_make bank-place OUTLINE=tall
+    step early-bank-tall signoff_step build/ci/early-bank-tall signoff/gmvc_bank_tall.toml --early build/gmvc_bank_tall/3_place.def -j $layout_threads
+    step early-top-tall signoff_step build/ci/early-top-tall signoff/gmvc_tall.toml --early build/gmvc/gmvc.synth.v -j $layout_threads
+    step views-bank-tall layout_make bank-views OUTLINE=tall
+    step pdn-top-tall layout_make top-pdn OUTLINE=tall
+    step slot-tall layout_make slot-check OUTLINE=tall SLOT_DEF=build/gmvc_tall/2_pdn.def
+    step slot-cases layout_make slot-cases
+    step copy-track-cases python3 tests/cases/copy_track_cases.py
 ) &
 layout_lane=$!
 
@@ -100,7 +110,8 @@ failed=0
 failures=()
 for name in lock bench-bank bench-top synth-bank place-bank gate-bank floorplan-bank outline-bank equiv-bank \
         early-bank synth-top early-top slvt scan-cases rtl-freeze rtl-freeze-cases period-check period-cases \
-        outline-cases flat-timing-cases spare-cases eco-src eco-bench-bank eco-bench-top layout-sums-cases spare-usage-cases \
+        outline-cases flat-timing-cases spare-cases place-bank-tall early-bank-tall early-top-tall views-bank-tall \
+        pdn-top-tall slot-tall slot-cases copy-track-cases eco-src eco-bench-bank eco-bench-top layout-sums-cases spare-usage-cases \
         views-compare-cases; do
     echo "ci: --- $name"
     cat "$steps/$name.out" 2>/dev/null
