@@ -155,7 +155,7 @@ $(CHECKS_DIR)/measure.txt: $(CHECKS_DIR)/measure.sum
 	python3 scripts/measure.py --bank-netlist $(BANK_FINAL_NETLIST) --top-netlist $(TOP_FINAL_NETLIST) \
 	  --bank-def $(BANK_FINAL_DEF) --top-def $(TOP_FINAL_DEF) --bank-lef $(BANK_ABSTRACT) --flat $(FLAT_DIR) \
 	  --bank-floorplan-log $(BANK_FLOORPLAN_LOG) --top-floorplan-log $(TOP_FLOORPLAN_LOG) \
-	  --bank-chains $(BANK_CHAINS) --top-chains $(TOP_CHAINS) \
+	  --bank-chains $(BANK_CHAINS) --top-chains $(TOP_CHAINS) $(MEASURE_OUTLINE_ARGS) \
 	  > $@.new 2>&1; status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
 measure: $(CHECKS_DIR)/measure.txt

@@ -289,11 +289,11 @@ def main():
     parser.add_argument("--spine", action="append", default=None,
                         help="pair of blocks across the spine, WEST:EAST (default u_bank0:u_bank1 and u_bank2:u_bank3)")
     parser.add_argument("--setback", action="append", default=None,
-                        help="partition beside the spine's SRAMs (default u_bank2 and u_bank3)")
+                        help="partition beside the spine's SRAMs (default u_bank2 and u_bank3), or none")
     args = parser.parse_args()
     pairs = args.channel or ["u_bank0:u_bank2", "u_bank1:u_bank3"]
     spine_pairs = args.spine or ["u_bank0:u_bank1", "u_bank2:u_bank3"]
-    setbacks = args.setback or ["u_bank2", "u_bank3"]
+    setbacks = [] if args.setback == ["none"] else args.setback or ["u_bank2", "u_bank3"]
 
     rows = []
     problems = []

@@ -3,3 +3,4 @@
 OUTLINE_SUFFIX :=
 BANK_SDC := constraints/gmvc_bank.func.sdc
 OUTLINE_CHECKS := outline-check
+MEASURE_OUTLINE_ARGS :=
