@@ -77,15 +77,6 @@ odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer M6]
 make_tracks M6 -x_offset $m5_offset -x_pitch $m5_pitch -y_offset $m6_offset -y_pitch $m6_pitch
 puts [format "floorplan: M6 tracks from y %.3f every %.3f um" $m6_offset $m6_pitch]
 
-# Fix a macro with its lower-left corner at a point (um)
-proc place_block {inst x y orient} {
-  upvar dbu dbu
-  $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus FIRM
-  puts [format "floorplan: %s %s at %.3f %.3f" [$inst getName] $orient $x $y]
-}
-
 # Place the partitions
 foreach {name corner orient} $bank_places {
   set x [expr {[string match *west $corner] ? $west_x : $east_x}]
@@ -128,28 +119,13 @@ foreach master [array names waiting] {
 puts [format "floorplan: east set-back %.3f um" [expr {$east_wall - $column_end}]]
 
 # Give every macro its halo and cut the rows around it
-lassign $macro_halo halo_x halo_y
-set halo_x_dbu [expr {round($halo_x * $dbu)}]
-set halo_y_dbu [expr {round($halo_y * $dbu)}]
-foreach inst [$block getInsts] {
-  if {[$inst isBlock]} {
-    odb::dbBox_create $inst $halo_x_dbu $halo_y_dbu $halo_x_dbu $halo_y_dbu
-  }
-}
-cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+cut_macro_rows
 
 # Block the partitions and the channels
 # The top places no cells under a partition. The channels between them keep rows for their
 # taps and for the buffers that repair may put on the ring, scan and reset wires from the west
 # pins, so their blockage is soft and holds off only global placement.
-foreach inst [get_cells -hier -filter "ref_name == $bank_master"] {
-  set box [[sta::sta_to_db_inst $inst] getBBox]
-  set x0 [expr {[$box xMin] / double($dbu) - $halo_x}]
-  set y0 [expr {[$box yMin] / double($dbu) - $halo_y}]
-  set x1 [expr {[$box xMax] / double($dbu) + $halo_x}]
-  set y1 [expr {[$box yMax] / double($dbu) + $halo_y}]
-  create_blockage -region [list $x0 $y0 $x1 $y1]
-}
+block_partitions
 set channel_y0 [expr {$south_y + $bank_height}]
 set channel_y1 $north_y
 create_blockage -soft -region [list $core_x0 $channel_y0 [expr {$west_wall + $halo_x}] $channel_y1]

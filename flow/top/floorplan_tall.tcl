@@ -1,17 +1,5 @@
 # Top-level floorplan of the tall outline
 
-# Find the centre of the first shape of a partition pin on a layer across its edge (dbu)
-proc pin_centre_x {master pin layer} {
-  foreach mpin [[$master findMTerm $pin] getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] eq $layer} {
-        return [expr {([$box xMin] + [$box xMax]) / 2}]
-      }
-    }
-  }
-  return ""
-}
-
 # Measure the partition
 # Its M5 and M3 pins give the grids that each copy's x origin must meet, and its M6 straps the
 # grid of the rows' y origins.
@@ -25,7 +13,7 @@ foreach mterm [$bank getMTerms] {
   }
   foreach layer {M5 M3} {
     if {![dict exists $references $layer]} {
-      set centre [pin_centre_x $bank [$mterm getName] $layer]
+      set centre [pin_centre $bank [$mterm getName] $layer x]
       if {$centre ne ""} {
         dict set references $layer [list [$mterm getName] $centre]
       }
@@ -129,15 +117,6 @@ make_tracks M3 -x_offset $m3_offset -x_pitch $m3_pitch -y_offset $m3_offset -y_p
 make_tracks M6 -x_offset $m5_offset -x_pitch $m5_pitch -y_offset $m6_offset -y_pitch $m6_pitch
 puts [format "floorplan: M3 tracks from x %.3f and M6 tracks from y %.3f" $m3_offset $m6_offset]
 
-# Fix a macro with its lower-left corner at a point (um)
-proc place_block {inst x y orient} {
-  upvar dbu dbu
-  $inst setOrient $orient
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $inst setPlacementStatus FIRM
-  puts [format "floorplan: %s %s at %.3f %.3f" [$inst getName] $orient $x $y]
-}
-
 # Place the partitions
 # FLOORPLAN_COPY_SHIFT moves one copy by a distance (um), only to show the track check failing.
 set shift [expr {[info exists ::env(FLOORPLAN_COPY_SHIFT)] ? $::env(FLOORPLAN_COPY_SHIFT) : ""}]
@@ -212,26 +191,11 @@ foreach {side master count} $sram_pairs {
 }
 
 # Give every macro its halo and cut the rows around it
-lassign $macro_halo halo_x halo_y
-set halo_x_dbu [expr {round($halo_x * $dbu)}]
-set halo_y_dbu [expr {round($halo_y * $dbu)}]
-foreach inst [$block getInsts] {
-  if {[$inst isBlock]} {
-    odb::dbBox_create $inst $halo_x_dbu $halo_y_dbu $halo_x_dbu $halo_y_dbu
-  }
-}
-cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+cut_macro_rows
 
 # Block the partitions
 # The channels keep their rows, so that the port registers can stand at their mouths.
-foreach inst [get_cells -hier -filter "ref_name == $bank_master"] {
-  set box [[sta::sta_to_db_inst $inst] getBBox]
-  set x0 [expr {[$box xMin] / double($dbu) - $halo_x}]
-  set y0 [expr {[$box yMin] / double($dbu) - $halo_y}]
-  set x1 [expr {[$box xMax] / double($dbu) + $halo_x}]
-  set y1 [expr {[$box yMax] / double($dbu) + $halo_y}]
-  create_blockage -region [list $x0 $y0 $x1 $y1]
-}
+block_partitions
 
 # Place the clocks on the nearest tracks
 # clk enters in the middle of the south channel and ring_clk in the middle of the band's west end.
