@@ -242,6 +242,26 @@ foreach port [get_ports *] {
     if {[get_full_name $port] ni $all_bits} { error "floorplan: port [get_full_name $port] has no place" }
 }
 
+# Place port bits on the next places of the pin edge, and return the last place (um)
+# Each place is a y on the east edge or an x on the north edge, with its layer.
+proc place_bits {bits} {
+    global slots slot_index die_w die_h pin_edge pin_length pin_width
+    foreach bit $bits {
+        if {$slot_index >= [llength $slots]} { error "floorplan: the $pin_edge edge is full at $bit" }
+        lassign [lindex $slots $slot_index] place layer
+        incr slot_index
+        if {$pin_edge eq "east"} {
+            set location [list [expr {[to_um $die_w] - $pin_length / 2}] [to_um $place]]
+            set size [list $pin_length [dict get $pin_width $layer]]
+        } else {
+            set location [list [to_um $place] [expr {[to_um $die_h] - $pin_length / 2}]]
+            set size [list [dict get $pin_width $layer] $pin_length]
+        }
+        place_pin -pin_name $bit -layer $layer -location $location -pin_size $size
+    }
+    return [to_um $place]
+}
+
 if {$pin_edge eq "north"} {
     source [file join [file dirname [info script]] pins_north.tcl]
 } else {
@@ -264,20 +284,7 @@ if {$pin_edge eq "north"} {
     set slots [lsort -integer -decreasing -index 0 $slots]
 
     # Place the pins
-    set die_x [to_um $die_w]
     set slot_index 0
-    proc place_bits {bits} {
-        global slots slot_index die_x pin_length pin_width
-        foreach bit $bits {
-            if {$slot_index >= [llength $slots]} { error "floorplan: the east edge is full at $bit" }
-            lassign [lindex $slots $slot_index] y layer
-            incr slot_index
-            place_pin -pin_name $bit -layer $layer \
-                -location [list [expr {$die_x - $pin_length / 2}] [to_um $y]] \
-                -pin_size [list $pin_length [dict get $pin_width $layer]]
-        }
-        return [to_um $y]
-    }
     set functional_end [place_bits $functional_bits]
     set control_start [expr {$functional_end - $control_gap}]
     while {[to_um [lindex $slots $slot_index 0]] > $control_start} { incr slot_index }

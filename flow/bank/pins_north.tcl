@@ -17,20 +17,7 @@ foreach layer $pin_layers {
 set slots [lsort -integer -decreasing -index 0 $slots]
 
 # Place the pins
-set die_y [to_um $die_h]
 set slot_index 0
-proc place_bits {bits} {
-    global slots slot_index die_y pin_length pin_width
-    foreach bit $bits {
-        if {$slot_index >= [llength $slots]} { error "floorplan: the north edge is full at $bit" }
-        lassign [lindex $slots $slot_index] x layer
-        incr slot_index
-        place_pin -pin_name $bit -layer $layer \
-            -location [list [to_um $x] [expr {$die_y - $pin_length / 2}]] \
-            -pin_size [list [dict get $pin_width $layer] $pin_length]
-    }
-    return [to_um $x]
-}
 set functional_end [place_bits $functional_bits]
 set control_start [expr {$functional_end - $control_gap}]
 while {[to_um [lindex $slots $slot_index 0]] > $control_start} { incr slot_index }

@@ -39,17 +39,7 @@ proc bank_row_origin {target flipped m6_offset} {
 }
 
 # Derive the partition rows and the top's M6 track offset
-# The south row sets the M6 offset, so that its straps lie on tracks. The north row, mirrored,
-# must then meet the same tracks, which holds when the partition's grids are symmetric.
-set core_x0 $edge_margin
-set core_y0 $edge_margin
-set south_dbu [bank_row_origin [expr {round($core_y0 * $dbu)}] 0 ""]
-set m6_offset_dbu [expr {($south_dbu + $m6_reference) % round($m6_pitch * $dbu)}]
-set north_target [expr {$south_dbu + [$bank getHeight] + round($channel_width * $dbu)}]
-set north_dbu [bank_row_origin $north_target 1 $m6_offset_dbu]
-set south_y [expr {$south_dbu / double($dbu)}]
-set north_y [expr {$north_dbu / double($dbu)}]
-set m6_offset [expr {$m6_offset_dbu / double($dbu)}]
+derive_rows bank_row_origin $channel_width
 
 # Derive the partition columns
 set west_x $core_x0
@@ -58,21 +48,12 @@ set east_x [snap_up [expr {$west_wall + $spine_width}] $site_width $core_x0]
 set east_wall $east_x
 
 # Derive die and core
-set core_width [snap_up [expr {$east_x + $bank_width - $core_x0}] $site_width]
-set core_height [snap_up [expr {$north_y + $bank_height - $core_y0}] $row_height]
-set die_width [expr {$core_width + 2 * $edge_margin}]
-set die_height [expr {$core_height + 2 * $edge_margin}]
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f %.3f %.3f %.3f" \
-  $die_width $die_height $core_x0 $core_y0 $core_x1 $core_y1]
+derive_die
 puts [format "floorplan: spine %.3f um wide between x %.3f and %.3f, channel %.3f um" \
   [expr {$east_wall - $west_wall}] $west_wall $east_wall [expr {$north_y - $south_y - $bank_height}]]
 
 # Make die, rows and tracks
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site_name
-source $platform_dir/openRoad/make_tracks.tcl
+make_die_rows
 odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
 make_tracks M6 -x_offset $m5_offset -x_pitch $m5_pitch -y_offset $m6_offset -y_pitch $m6_pitch
 puts [format "floorplan: M6 tracks from y %.3f every %.3f um" $m6_offset $m6_pitch]
@@ -135,10 +116,7 @@ create_blockage -soft -region [list [expr {$east_wall - $halo_x}] $channel_y0 $c
 # clk enters on the spine's centre line and ring_clk in the middle of the west channel.
 set clk_x [snap_up [expr {($west_wall + $east_wall) / 2.0}] $m5_pitch $m5_offset]
 set ring_clk_y [snap_up [expr {($channel_y0 + $channel_y1) / 2.0}] $m4_pitch $m4_offset]
-place_pin -pin_name clk -layer M5 -location [list $clk_x 0] -pin_size {0.024 0.240} \
-  -force_to_die_boundary
-place_pin -pin_name ring_clk -layer M4 -location [list 0 $ring_clk_y] -pin_size {0.240 0.024} \
-  -force_to_die_boundary
+place_clock_pins $clk_x $ring_clk_y
 
 # Place the other pins where release 1.3 has them
 # The block stays pin-compatible with release 1.3, so each pin takes its layer, place, size and

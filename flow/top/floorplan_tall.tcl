@@ -65,16 +65,7 @@ proc column_origin {target flipped grids} {
 }
 
 # Derive the partition rows and the top's M6 track offset
-# The south row sets the M6 offset, and the north row, mirrored, must meet the same tracks.
-set core_x0 $edge_margin
-set core_y0 $edge_margin
-set south_dbu [row_origin [expr {round($core_y0 * $dbu)}] 0 ""]
-set m6_offset_dbu [expr {($south_dbu + $m6_reference) % round($m6_pitch * $dbu)}]
-set north_target [expr {$south_dbu + [$bank getHeight] + round($band_height * $dbu)}]
-set north_dbu [row_origin $north_target 1 $m6_offset_dbu]
-set south_y [expr {$south_dbu / double($dbu)}]
-set north_y [expr {$north_dbu / double($dbu)}]
-set m6_offset [expr {$m6_offset_dbu / double($dbu)}]
+derive_rows row_origin $band_height
 
 # Derive the partition columns and the top's M3 track offset
 # The west column meets the top's M5 tracks and sets the M3 offset. The east column, mirrored,
@@ -91,25 +82,16 @@ set east_x [expr {$east_dbu / double($dbu)}]
 set m3_offset [expr {$m3_offset_dbu / double($dbu)}]
 
 # Derive die and core
-set core_width [snap_up [expr {$east_x + $bank_width - $core_x0}] $site_width]
-set core_height [snap_up [expr {$north_y + $bank_height - $core_y0}] $row_height]
-set die_width [expr {$core_width + 2 * $edge_margin}]
-set die_height [expr {$core_height + 2 * $edge_margin}]
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
+derive_die
 set band_y0 [expr {$south_y + $bank_height}]
 set band_y1 $north_y
 set channel_x0 [expr {$west_x + $bank_width}]
 set channel_x1 $east_x
-puts [format "floorplan: die %.3f x %.3f um, core %.3f %.3f %.3f %.3f" \
-  $die_width $die_height $core_x0 $core_y0 $core_x1 $core_y1]
 puts [format "floorplan: band %.3f um tall between y %.3f and %.3f, channels %.3f um between x %.3f and %.3f" \
   [expr {$band_y1 - $band_y0}] $band_y0 $band_y1 [expr {$channel_x1 - $channel_x0}] $channel_x0 $channel_x1]
 
 # Make die, rows and tracks
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site_name
-source $platform_dir/openRoad/make_tracks.tcl
+make_die_rows
 foreach layer {M3 M6} {
   odb::dbTrackGrid_destroy [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
 }
@@ -201,10 +183,7 @@ block_partitions
 # clk enters in the middle of the south channel and ring_clk in the middle of the band's west end.
 set clk_x [snap_up [expr {($channel_x0 + $channel_x1) / 2.0}] $m5_pitch $m5_offset]
 set band_middle [snap_up [expr {($band_y0 + $band_y1) / 2.0}] $m4_pitch $m4_offset]
-place_pin -pin_name clk -layer M5 -location [list $clk_x 0] -pin_size {0.024 0.240} \
-  -force_to_die_boundary
-place_pin -pin_name ring_clk -layer M4 -location [list 0 $band_middle] -pin_size {0.240 0.024} \
-  -force_to_die_boundary
+place_clock_pins $clk_x $band_middle
 
 # Place the west pins around the band's middle
 # They take every other M4 track outward from ring_clk, alternately above and below it.
