@@ -358,3 +358,71 @@ it.  Each has the test or run that covers it.
        neither tagged nor handed off as that grade, and the README states
        the period met and that it is not signed off.
      - the closing and release runs (runs C10 and R9)
+
+Findings on release 1.5
+-----------------------
+
+These findings concern release 1.5's tall outline, a derivative of release
+1.4 for a portrait slot of 224 x 330 um, with the same netlists and the base
+outline kept as released.  Each has the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - On M5 alone the 699 partition pins take about 86 um of the north
+       edge.  Release 1.4's M3 tracks fall 0.024 um off grid under MY, and
+       the partition's M5 tracks miss the top's by 0.012 to 0.018 um at
+       site-grid origins.  All of it would show only at top routing.
+     - high
+     - M3 pins on a grid at 0.012 + 0.036k um that maps onto itself under
+       MY.  Each copy's x origin is snapped so that its M5 pins meet the
+       top's M5 tracks, the top's M3 tracks are laid from the west copy, and
+       the floorplan stops on any copy pin that is off track.
+     - ``tests/cases/copy_track_cases.py`` (the floorplan stops on three
+       copies moved off the grid, in CI); the tall top's routing with no
+       violations (runs P7 and C11)
+   * - T2
+     - Release 1.4's top closed at +35.3 ps on its port paths.  Each gains
+       about 106 um of M7 across a partition row, about 36 ps at SS, with
+       no top cell on the way.
+     - high
+     - The channels keep their rows, so the port registers and buffers stand
+       in them, and the crossing falls inside the register-to-band paths.
+     - the port-group table of run P7 (every group at +68.6 ps or more with
+       ideal clocks), and the top and flat timing of the closing run C11
+   * - T3
+     - The bank's synthesis reads the budget constraints, and the base and
+       ECO configurations share the sign-off include.  New figures there
+       would change the base netlist.
+     - high
+     - The partition is synthesized once from release 1.4's constraints.
+       The tall partition's budgets stand in its own layout constraints,
+       which source the base ones, and in its own sign-off include.
+     - the base rebuild B2, whose netlists, SPEF, abstracts, views and GDS
+       equal release 1.4's hand-off manifest, with ``eco/base.sha256``
+       matching
+   * - T4
+     - A gap cut in the M7 straps over a partition would feed its M6 straps
+       from one side, a drop that the partition's own check can't see.
+     - medium
+     - The tall top keeps release 1.4's M7 strap pattern over the whole
+       core, and the crossing pins take the free tracks between the straps.
+     - the static drop of both tall levels in the closing run C11
+   * - T5
+     - Two different ``gmvc`` and ``gmvc_bank`` cells would meet in one chip
+       library.
+     - medium
+     - A scripted step renames the tall hand-off's cells to ``gmvc_tall``
+       and ``gmvc_bank_tall`` in the netlists, abstracts, timing views, SPEF,
+       SDC and GDS.  A check holds the renamed views to the signed-off ones
+       but for those names, and the renamed netlists are proved equivalent
+       to the signed-off ones.
+     - ``make rename-check``, ``make rename-equiv`` and ``make rename-cases``
+       on the tall hand-off (run R10), whose cases leave a view unrenamed

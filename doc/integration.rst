@@ -424,3 +424,82 @@ Invalidate-all): a slot that was reloaded is named again only after
 invalidate-all, and a slot is overwritten only when no response that names it
 is outstanding.  The block does not check either rule, and a broken rule
 gives wrong geometry without an error.
+
+Tall outline
+------------
+
+Release 1.5 delivers a second outline of the same block, ``gmvc_tall``, for a
+portrait slot at most 224 um wide and 330 um tall.  Its function, ports,
+clocks, modes, top port budgets and power are the base outline's.  Its
+hand-off views carry the cell names ``gmvc_tall`` and ``gmvc_bank_tall``, so
+a library can hold both outlines, and its own manifest lists them.
+
+Slot and pins
+~~~~~~~~~~~~~
+
+The die is 220.914 x 321.840 um.  The four copies stand in two rows around a
+band running west to east: ``u_bank0`` (R0) and ``u_bank1`` (MY) in the south
+row, ``u_bank2`` (MX) and ``u_bank3`` (R180) in the north row, with a
+10.128 um channel between the two copies of a row.
+
+=====  ================================================  ======  ==================================
+Side   Ports                                             Pins    Place
+=====  ================================================  ======  ==================================
+south  ``clk``                                           1       middle of the south channel, M5
+south  ``req_*``, ``rsp_*``                              332     M7, x 95.0 to 126.0 um, centred on
+                                                                 the south channel
+north  ``ld_*``                                          141     M7, x 104.0 to 116.9 um, centred on
+                                                                 the north channel
+west   ``ring_clk``                                      1       middle of the band, M4
+west   ``ring_in``, ``ring_out``, ``rst_n``,             114     M4, within 5.5 um of the band's
+       ``ring_rst_n``, ``scan_*``                                middle
+=====  ================================================  ======  ==================================
+
+The south and north wires cross a partition row on M7, about 106 um, and the
+port registers stand in the channels.  Route to them on M7 from the same
+side.
+
+Partition pins and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tall partition's 699 pins lie on the north edge of the drawn master
+(R0), in a 38.2 um field from 1 um west of the north-east corner: ``clk``,
+the fill record and lookups, results and miss requests, then after a 2 um gap
+the slow ports and scan pins.  M5 pins stand on every other partition track
+(0.024 + 0.048k um from the master's lower-left corner) and M3 pins on every
+other track of a grid at 0.012 + 0.036k um, both clear of the M5 straps.
+
+Place each copy in x where its M5 pins fall on the top's M5 tracks (0.012 um
+plus a multiple of 0.048 um), and lay the top's M3 tracks so that the copies'
+M3 pins fall on them; both conditions repeat every 0.144 um.  In y the M6
+rule of the base outline holds.  The tall floorplan stops on any copy pin that
+is off track.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+==================================================  ============  ============
+Partition ports, ``func``                           Tall outline  Base outline
+==================================================  ============  ============
+``fl_valid``, ``fl_record``, in                     550           550
+``lk_*``, ``ms_credit``, ``rst_n``, clk scan in     300           300
+``rs_*``, ``lk_credit``, clk scan out               250           250
+``ms_valid``, ``ms_mshr``, ``ms_key``, ``ms_fill``  300           250
+``ring_*``, ring scan pair (``ring_clk``)           4000          4000
+==================================================  ============  ============
+
+The miss requests take 50 ps more in the tall outline, because they reach
+the fill server in the band's centre from the copies' north edges (241 ps
+at placement, run P7).  Each other group keeps at least 44 ps over its
+longest leg.  In ``shift`` every port keeps 4 ns.  Use the tall partition's
+own timing views, which were written with these budgets.
+
+M7 over the partitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's M7 straps (0.544 um, VDD and VSS alternating every 1.792 um) run
+over the whole core with release 1.4's pattern and land on every partition's
+M6 straps.  Do not cut gaps in them over a partition: that would feed the
+partition's M6 straps from one side, a drop that the partition's own
+analysis can't see.  Signal wires over a partition use the M7 tracks between
+the straps, about 10.8 free tracks a micron.

@@ -791,3 +791,110 @@ change in release 1.4 needs a reason from a report and an equivalence proof
 against release 1.3's RTL, sequential where registers move and matched
 register for register otherwise, because the bench checks exact cycles only
 for hits without contention.
+
+Tall outline
+------------
+
+Release 1.5 adds a second outline of the same design for a portrait slot in
+the core, at most 224 um wide and 330 um tall.  The function, RTL, netlists,
+clock grade, the top's port budgets, the power goals and the targets are
+release 1.4's, and release 1.4's outline stays as the base outline.  The
+outline is a setting of one flow (``OUTLINE=base`` or ``OUTLINE=tall``), and
+each outline has its own build folders and sign-off configurations.
+
+========================  ===================================  ====================
+Item                      Tall outline                         Base outline
+========================  ===================================  ====================
+sign-off levels           ``gmvc_bank_tall``, ``gmvc_tall``    ``gmvc_bank``, ``gmvc``
+top die                   220.914 x 321.840 um                 319.572 x 222.210 um
+partition die and core    101.040 x 101.568 um, 366 x 1,832    the same
+partition pins            north edge, M5 and M3                east edge, M4 and M6
+spine                     band running west to east, 110 um    column, 108.8 um
+channels                  10.128 um, between the two copies    10.176 um, between
+                          of a row                             the rows
+========================  ===================================  ====================
+
+Two partitions and one channel take 2 x 101.04 + 10 + 2 x 4.32 = 220.7 um,
+so the slot's width holds two columns of partitions and no spine between
+them.  The spine turns into a band between the south row (``u_bank0`` R0,
+``u_bank1`` MY) and the north row (``u_bank2`` MX, ``u_bank3`` R180), and
+every copy faces the band with its pin edge.  The band holds the crossbar,
+the fill server, the intake, the response assembly and the 10 top SRAMs.
+
+Partition
+~~~~~~~~~
+
+The partition keeps its netlist, die, core and SRAM places.  Only vertical
+layers can serve its north edge.  M5 takes every other partition track
+(0.024 + 0.048k um) clear of the M5 straps, and M3 every other track of a
+grid at 0.012 + 0.036k um from the die's corner.  That grid maps onto
+itself under MY because 101.040 - 0.024 um is 2,806 M3 pitches, so the
+floorplan lays the partition's M3 tracks on it.  The field starts at the
+north-east corner, next to the channel in every copy, with ``clk``, the fill
+record and the lookups innermost, then results and miss requests, then the
+slow ports and the scan pins.  It is 38.2 um long.
+
+Top
+~~~
+
+Each copy's x origin is the least that puts its M5 pins on the top's M5
+tracks (0.012 + 0.048k um).  The west copy then sets the offset of the
+top's M3 tracks, which the floorplan lays again, and the east copy, mirrored,
+meets both grids because the partition's grids are symmetric.  The floorplan
+checks every M5 and M3 pin shape of the four copies against the top's tracks
+and stops on one that is off track.  The rows' y origins meet the M6 tracks as
+in the base outline.
+
+The SRAMs stand in two facing pairs centred in the band's height: the six
+128x64 descriptor SRAMs west of the partitions' pin fields and the four
+256x64 displacement SRAMs east of them, each pair 8 um from the core's side
+edge.  The fields and the wires that leave them keep the band's centre,
+where the placer puts the fill server and the crossbar.
+
+``req_``, ``rsp_`` and ``clk`` enter at the south edge, centred on the south
+channel, and ``ld_`` at the north edge, centred on the north channel.  Their
+wires cross a partition row on M7.  The M7 straps keep release 1.4's pattern
+(0.544 um pairs every 3.52 um) over the whole core, so that every partition's
+M6 straps are fed from both sides, and the grid stage places each crossing
+pin on a free M7 track between the straps, nearest the channel's middle.  The
+332 south pins span 31 um and the 141 north pins 13 um.  The ring, scan and
+reset pins enter the band's west end on M4.  The channels keep their rows,
+so the port registers and their buffers stand in them.
+
+The bumps are laid out for the new die, 9 x 12 at 25 um, 54 a rail.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The tall partition's budgets were set from the legs of the placed trial P7
+(see Partition port budgets for the measure).  They stand in
+``constraints/gmvc_bank_tall.func.sdc``, which sources the base constraints
+and sets only what differs, and in the tall partition's own sign-off include.
+The partition is synthesized once, from the base constraints, so both
+outlines share one netlist.
+
+================================  =========  ===================  =========
+Ports                             Direction  Longest leg (P7)     Budget
+================================  =========  ===================  =========
+``fl_valid``, ``fl_record``       in         478.8                550
+``lk_*``, ``ms_credit``,          in         244.2                300
+``rst_n``, clk scan inputs
+``rs_*``, ``lk_credit``, clk      out        206.1                250
+scan outputs
+``ms_valid``, ``ms_mshr``,        out        240.7                300
+``ms_key``, ``ms_fill``
+================================  =========  ===================  =========
+
+The miss requests leave the north edge and reach the fill server's capture
+flops in the band's centre, so their budget rises by 50 ps.  Each budget
+keeps at least 44 ps over its longest leg.
+
+Hand-off names
+~~~~~~~~~~~~~~
+
+The tall outline's hand-off views carry the cell names ``gmvc_tall`` and
+``gmvc_bank_tall``, so that a chip library can hold both outlines.  ``make
+handoff-rename OUTLINE=tall`` writes them from the signed-off views, ``make
+rename-check`` holds them to the signed-off views but for those names, and
+``make rename-equiv`` proves the renamed netlists equal to the signed-off
+ones.  The RTL modules, instances, clocks, modes and port names stay.
