@@ -187,7 +187,7 @@ report_clock_latency -digits 1 > $reports_dir/4_cts_latency.rpt
 stage_summary cts_tree 4_cts_tree
 
 # Repair slew, load and fanout, then setup and hold at both corners
-repair_design
+repair_design {*}$tree_repair_design_options
 repair_failing_setup 20
 repair_timing -hold -hold_margin 10
 

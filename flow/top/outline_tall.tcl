@@ -39,3 +39,18 @@ set west_pin_step 2
 # Floorplan: M3 track pitch (um)
 # The top's M3 tracks are laid again from the west copy's pins, at the kit's pitch.
 set m3_pitch 0.036
+
+# Placement: port buffers
+# Setup repair took the buffers off req_valid and rsp_ready, whose paths run closest to their
+# budgets across the partition row, and sign-off wants a buffer between each port and its logic.
+set port_buffers_kept 1
+
+# Clock tree: slew repair margin (percent)
+# Setup repair rebuffers the free scan enable into the channels, and the extracted slew at 15 SE
+# pins came out up to 4.5% over the SS limit.
+set tree_repair_design_options {-slew_margin 10}
+
+# Repair after routing: slew limit (ps)
+# Sign-off read the extracted slew at scan enables in the channels up to 18% above this flow's
+# extraction (337 ps against 286 ps), over the cells' 320 ps, so the repair aims at 260 ps.
+set post_route_max_transition 260

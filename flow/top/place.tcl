@@ -174,6 +174,46 @@ stitch_scan_chains $block $scan_chains [expr {$scan_band_rows * $row_height}] we
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 
+# Buffer the input ports that meet logic unbuffered, and keep the port buffers through repair
+# The buffer command leaves out some inputs whose constraints give a strong outside driver, and
+# sign-off wants a buffer between every port and its logic.
+if {$port_buffers_kept} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set logic 0
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match $buffer_masters [$master getName]]} {
+        set buffered 1
+      } elseif {![$master isBlock] && ![$master isSequential]} {
+        set logic 1
+      }
+    }
+    if {$logic && !$buffered} {
+      insert_buffer -buffer_cell $port_buffer -net [$net getName]
+      puts "place: [$bterm getName] buffered"
+    }
+  }
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[string match $buffer_masters [[[$iterm getInst] getMaster] getName]]} {
+        [$iterm getInst] setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "place: $kept port buffers kept through repair"
+}
+
 # Repair at the slow corner
 # Every cell is free here. Repair of the failing paths alone stopped 18 ps short on the port
 # paths, whose budgets are absolute, and the routed top then met by 1.7 ps only.

@@ -17,15 +17,21 @@ write_spef $results_dir/5_2_repair.spef
 read_corners
 read_spef $results_dir/5_2_repair.spef
 read_constraints
+if {$post_route_max_transition ne ""} {
+  set_max_transition $post_route_max_transition [current_design]
+}
 stage_summary repair_start 5_2_repair_start
 
 # Size and buffer only where a check fails
 # The fill is taken out for the new cells and laid again after. The spare cells are dont_touch
-# and stay free for changes after release.
+# and stay free for changes after release. Slew and load limits count too, since the extracted
+# wires can break a limit that the estimates met.
 lassign [slack_figures max slow] setup_wns
 lassign [slack_figures min fast] hold_wns
-if {$setup_wns < 0 || $hold_wns < $post_route_hold_margin} {
-  puts [format "repair: setup %.1f ps, hold %.1f ps, repairing" $setup_wns $hold_wns]
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$setup_wns < 0 || $hold_wns < $post_route_hold_margin || $limit_violations} {
+  puts [format "repair: setup %.1f ps, hold %.1f ps, %d slew and load violations, repairing" \
+    $setup_wns $hold_wns $limit_violations]
   remove_fillers
   lassign [split $signal_layers -] bottom_layer top_layer
   repair_routed $post_route_setup_margin $post_route_hold_margin $extract_args \
@@ -45,6 +51,7 @@ if {$setup_wns < 0 || $hold_wns < $post_route_hold_margin} {
   read_spef $results_dir/5_2_repair.spef
   read_constraints
   stage_summary repair_end 5_2_repair_end
+  puts "repair: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and load violations left"
 } else {
   puts [format "repair: setup %.1f ps, hold %.1f ps, nothing to repair" $setup_wns $hold_wns]
 }

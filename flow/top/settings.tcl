@@ -214,12 +214,18 @@ set spare_pitch 30.0
 # it around the partition pins, which leaves room for the crossbar's wires.
 set place_density 0.45
 set port_buffer BUFx2_ASAP7_75t_R
+# Port buffers may be taken out by setup repair where a port path runs close to its budget.
+set port_buffers_kept 0
+set buffer_masters BUF*
 
 # Placement: setup margin (ps)
 # Repair aims 60 ps past zero with ideal clocks, for the skew of the clock tree. Release 1.3's
 # worst path lost 56 ps from placement to the tree. The tree stage repairs to 20 ps again, which
 # covers the 16 ps that global routing took after it.
 set setup_margin 60
+
+# Clock tree: slew, load and fanout repair behind the tree
+set tree_repair_design_options {}
 
 # Routing: fill
 # Each gap takes a filler of the threshold voltage beside it, so all three flavours are offered.
@@ -236,6 +242,8 @@ foreach vt {R L SL} {
 # partition alone.
 set post_route_setup_margin 0
 set post_route_hold_margin 5
+# A slew limit below the cells' own (ps), for the repair after routing alone; empty keeps theirs.
+set post_route_max_transition ""
 
 # Outline
 # The settings above are the base outline's. Another outline's file changes only what differs.
