@@ -137,4 +137,11 @@ R9     release run of 1.4, hand-off and its check             pass, both; hand-o
                                                               of 97
 D5     DRC group with four more seeds, both levels, 1.4       pass, 75 of 121 and 271
                                                               of 736 windows
-=====  =====================================================  ========================
+=====  ================================================P7     tall outline placed and judged, budgets set from its   pass; port groups >= +68.6
+       legs, then both tall levels built to GDS               ps; ms_* budget 300 ps
+B2     base outline rebuilt from the 1.5 tree, twice          23 of 23 files equal
+                                                              release 1.4's; 4 of 4 sums
+C11    first closing run of the tall outline                  bank pass; top fails
+                                                              electrical (slew, port
+                                                              buffers)
+=====  ========================
