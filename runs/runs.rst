@@ -10,71 +10,76 @@ bank's standard cells alone, and the top's standard cells with its ten SRAMs.
 The other rows give the die area.  The record of each run is in this folder
 under its name.
 
-=====  =============  ==================  ========  ===========  ======  ========  ===  ===================
-Run    Level          Stage reached       WNS (ps)  TNS (ps)     Hold    Overflow  DRC  Area (um2)
-=====  =============  ==================  ========  ===========  ======  ========  ===  ===================
-S1     gmvc_bank      synthesis           -27       -317         \-      \-        \-   3,081 std cells
-S1     gmvc           synthesis           -134      -829         \-      \-        \-   10,181 cells, SRAMs
-P1     gmvc_bank      placement           -3,283    -6,407       \-      \-        \-   10,379 die
-P2     gmvc_bank      placement           +49.9     0            \-      \-        \-   10,379 die
-P3     gmvc           placement           +118.9    0            \-      \-        \-   71,626 die
-R1     gmvc_bank      sign-off, PASS      +46.2     0            +6.6    0         0    10,379 die
-T1     gmvc           sign-off, FAIL      +89.5     0            +8.8    0         130  71,625 die
-S2     gmvc_bank      synthesis x 5       -25.8 to  \-           \-      \-        \-   5,145 to 5,649 cells
-                                          -62.6                                             with SRAMs
-I1     gmvc_bank      partial (ir)        \-        \-           \-      \-        \-   10,814 die
-D1     gmvc_bank      kit deck, M4        \-        \-           \-      \-        0    10,814 die
-C1     gmvc_bank      sign-off, PASS      +36.1     0            +4.8    0         0    10,814 die
-C1     gmvc           sign-off, PASS      +71.3     0            +11.8   0         0    73,867 die
-E1     gmvc_bank      partial (power)     +36.8     0            +6.2    \-        \-   10,156 die
-E1     gmvc           partial (power)     \-        \-           \-      \-        \-   70,454 die
-C2     gmvc_bank      sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
-C2     gmvc           sign-off, stopped   \-        \-           \-      \-        \-   70,454 die
-C3     gmvc_bank      sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
-C3     gmvc           sign-off, PASS      +84.9     0            +11.4   0         0    70,454 die
-R3     gmvc_bank      release, PASS       +36.8     0            +6.2    0         0    10,156 die
-R3     gmvc           release, PASS       +84.9     0            +11.4   0         0    70,454 die
-D2     gmvc           DRC seed 13, FAIL   \-        \-           \-      \-        4    70,454 die
-C4     gmvc_bank      sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
-C4     gmvc           sign-off, PASS      +84.9     0            +11.4   0         0    70,454 die
-R4     gmvc_bank      release, PASS       +36.8     0            +6.2    0         0    10,156 die
-R4     gmvc           release, PASS       +84.9     0            +11.4   0         0    70,454 die
-P4     gmvc_bank      sign-off, FAIL      +42.0     0            +8.2    0         0    10,262 die
-                      (record only)
-P4     gmvc           partial, no drc     +70.8     0            +10.4   0         \-   71,012 die
-C5     gmvc_bank      sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
-C5     gmvc           sign-off, PASS      +70.8     0            +10.4   0         0    71,012 die
-R5     gmvc_bank      release, PASS       +42.0     0            +8.2    0         0    10,262 die
-R5     gmvc           release, PASS       +70.8     0            +10.4   0         0    71,012 die
-C8     gmvc_bank      sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
-C8     gmvc           sign-off, PASS      +70.8     0            +10.4   0         0    71,012 die
-C8     gmvc_bank_eco  sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
-C8     gmvc_eco       sign-off, OPEN      +70.8     0            +10.4   0         0    71,012 die
-D4     gmvc_bank_eco  DRC seeds 22, 26    \-        \-           \-      \-        0    10,262 die
-R6     gmvc_bank_eco  release, PASS       +42.0     0            +8.2    0         0    10,262 die
-R6     gmvc_eco       release, FAIL       +70.8     0            +10.4   0         0    71,012 die
-R7     gmvc_bank_eco  release, PASS       +42.0     0            +8.2    0         0    10,262 die
-R7     gmvc_eco       release, FAIL       +70.8     0            +10.4   0         0    71,012 die
-C9     gmvc_bank      sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
-C9     gmvc           sign-off, PASS      +70.8     0            +10.4   0         0    71,012 die
-C9     gmvc_bank_eco  sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
-C9     gmvc_eco       sign-off, PASS      +70.8     0            +10.4   0         0    71,012 die
-R8     gmvc_bank_eco  release, PASS       +42.0     0            +8.2    0         0    10,262 die
-R8     gmvc_eco       release, PASS       +70.8     0            +10.4   0         0    71,012 die
-P5     gmvc_bank      placement, 1.1 GHz  +36.2     0            \-      0         \-   10,262 die
-P5     gmvc           placement, 1.1 GHz  +96.5     0            \-      0         \-   71,012 die
-P5     both, flat     placement, 1.1 GHz  +36.2     0            \-      \-        \-   71,012 die
-P5     gmvc_bank      placement, 1.0 GHz  +35.0     0            \-      \-        \-   10,262 die
-P5     gmvc           placement, 1.0 GHz  +133.2    0            \-      \-        \-   71,012 die
-P6     gmvc_bank      routed, 1.1 GHz     +30.4     0            +8.8    0         0    10,262 die
-P6     gmvc           routed, repair of   +1.7      0            +12.8   0         0    71,012 die
-                      failing paths
-P6     gmvc           routed, every cell  +38.6     0            +10.6   0         0    71,012 die
-C10    gmvc_bank      sign-off, PASS      +35.4     0            +8.6    0         0    10,262 die
-C10    gmvc           sign-off, PASS      +35.3     0            +10.7   0         0    71,012 die
-R9     gmvc_bank      release, PASS       +35.4     0            +8.6    0         0    10,262 die
-R9     gmvc           release, PASS       +35.3     0            +10.7   0         0    71,012 die
-=====  =============  ==================  ========  ===========  ======  ========  ===  ===================
+=====  ===============  ==================  ========  ===========  ======  ========  ===  ===================
+Run    Level            Stage reached       WNS (ps)  TNS (ps)     Hold    Overflow  DRC  Area (um2)
+=====  ===============  ==================  ========  ===========  ======  ========  ===  ===================
+S1     gmvc_bank        synthesis           -27       -317         \-      \-        \-   3,081 std cells
+S1     gmvc             synthesis           -134      -829         \-      \-        \-   10,181 cells, SRAMs
+P1     gmvc_bank        placement           -3,283    -6,407       \-      \-        \-   10,379 die
+P2     gmvc_bank        placement           +49.9     0            \-      \-        \-   10,379 die
+P3     gmvc             placement           +118.9    0            \-      \-        \-   71,626 die
+R1     gmvc_bank        sign-off, PASS      +46.2     0            +6.6    0         0    10,379 die
+T1     gmvc             sign-off, FAIL      +89.5     0            +8.8    0         130  71,625 die
+S2     gmvc_bank        synthesis x 5       -25.8 to  \-           \-      \-        \-   5,145 to 5,649 cells
+                                            -62.6                                             with SRAMs
+I1     gmvc_bank        partial (ir)        \-        \-           \-      \-        \-   10,814 die
+D1     gmvc_bank        kit deck, M4        \-        \-           \-      \-        0    10,814 die
+C1     gmvc_bank        sign-off, PASS      +36.1     0            +4.8    0         0    10,814 die
+C1     gmvc             sign-off, PASS      +71.3     0            +11.8   0         0    73,867 die
+E1     gmvc_bank        partial (power)     +36.8     0            +6.2    \-        \-   10,156 die
+E1     gmvc             partial (power)     \-        \-           \-      \-        \-   70,454 die
+C2     gmvc_bank        sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
+C2     gmvc             sign-off, stopped   \-        \-           \-      \-        \-   70,454 die
+C3     gmvc_bank        sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
+C3     gmvc             sign-off, PASS      +84.9     0            +11.4   0         0    70,454 die
+R3     gmvc_bank        release, PASS       +36.8     0            +6.2    0         0    10,156 die
+R3     gmvc             release, PASS       +84.9     0            +11.4   0         0    70,454 die
+D2     gmvc             DRC seed 13, FAIL   \-        \-           \-      \-        4    70,454 die
+C4     gmvc_bank        sign-off, PASS      +36.8     0            +6.2    0         0    10,156 die
+C4     gmvc             sign-off, PASS      +84.9     0            +11.4   0         0    70,454 die
+R4     gmvc_bank        release, PASS       +36.8     0            +6.2    0         0    10,156 die
+R4     gmvc             release, PASS       +84.9     0            +11.4   0         0    70,454 die
+P4     gmvc_bank        sign-off, FAIL      +42.0     0            +8.2    0         0    10,262 die
+                        (record only)
+P4     gmvc             partial, no drc     +70.8     0            +10.4   0         \-   71,012 die
+C5     gmvc_bank        sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
+C5     gmvc             sign-off, PASS      +70.8     0            +10.4   0         0    71,012 die
+R5     gmvc_bank        release, PASS       +42.0     0            +8.2    0         0    10,262 die
+R5     gmvc             release, PASS       +70.8     0            +10.4   0         0    71,012 die
+C8     gmvc_bank        sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
+C8     gmvc             sign-off, PASS      +70.8     0            +10.4   0         0    71,012 die
+C8     gmvc_bank_eco    sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
+C8     gmvc_eco         sign-off, OPEN      +70.8     0            +10.4   0         0    71,012 die
+D4     gmvc_bank_eco    DRC seeds 22, 26    \-        \-           \-      \-        0    10,262 die
+R6     gmvc_bank_eco    release, PASS       +42.0     0            +8.2    0         0    10,262 die
+R6     gmvc_eco         release, FAIL       +70.8     0            +10.4   0         0    71,012 die
+R7     gmvc_bank_eco    release, PASS       +42.0     0            +8.2    0         0    10,262 die
+R7     gmvc_eco         release, FAIL       +70.8     0            +10.4   0         0    71,012 die
+C9     gmvc_bank        sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
+C9     gmvc             sign-off, PASS      +70.8     0            +10.4   0         0    71,012 die
+C9     gmvc_bank_eco    sign-off, PASS      +42.0     0            +8.2    0         0    10,262 die
+C9     gmvc_eco         sign-off, PASS      +70.8     0            +10.4   0         0    71,012 die
+R8     gmvc_bank_eco    release, PASS       +42.0     0            +8.2    0         0    10,262 die
+R8     gmvc_eco         release, PASS       +70.8     0            +10.4   0         0    71,012 die
+P5     gmvc_bank        placement, 1.1 GHz  +36.2     0            \-      0         \-   10,262 die
+P5     gmvc             placement, 1.1 GHz  +96.5     0            \-      0         \-   71,012 die
+P5     both, flat       placement, 1.1 GHz  +36.2     0            \-      \-        \-   71,012 die
+P5     gmvc_bank        placement, 1.0 GHz  +35.0     0            \-      \-        \-   10,262 die
+P5     gmvc             placement, 1.0 GHz  +133.2    0            \-      \-        \-   71,012 die
+P6     gmvc_bank        routed, 1.1 GHz     +30.4     0            +8.8    0         0    10,262 die
+P6     gmvc             routed, repair of   +1.7      0            +12.8   0         0    71,012 die
+                        failing paths
+P6     gmvc             routed, every cell  +38.6     0            +10.6   0         0    71,012 die
+C10    gmvc_bank        sign-off, PASS      +35.4     0            +8.6    0         0    10,262 die
+C10    gmvc             sign-off, PASS      +35.3     0            +10.7   0         0    71,012 die
+R9     gmvc_bank        release, PASS       +35.4     0            +8.6    0         0    10,262 die
+R9     gmvc             release, PASS       +35.3     0            +10.7   0         0    71,012 die
+P7     gmvc_bank_tall   placement           +32.0     0            \-      \-        \-   10,262 die
+P7     gmvc_tall        placement           +47.0     0            \-      \-        \-   71,099 die
+C11    gmvc_bank_tall   sign-off, PASS      +37.2     0            +7.2    0         0    10,262 die
+C11    gmvc_tall        sign-off, FAIL      +29.2     0            +9.9    0         0    71,099 die
+                        (electrical)
+=====  ===============  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
 
@@ -137,11 +142,11 @@ R9     release run of 1.4, hand-off and its check             pass, both; hand-o
                                                               of 97
 D5     DRC group with four more seeds, both levels, 1.4       pass, 75 of 121 and 271
                                                               of 736 windows
-=====  ================================================P7     tall outline placed and judged, budgets set from its   pass; port groups >= +68.6
+P7     tall outline placed and judged, budgets set from its   pass; port groups >= +68.6
        legs, then both tall levels built to GDS               ps; ms_* budget 300 ps
 B2     base outline rebuilt from the 1.5 tree, twice          23 of 23 files equal
                                                               release 1.4's; 4 of 4 sums
 C11    first closing run of the tall outline                  bank pass; top fails
                                                               electrical (slew, port
                                                               buffers)
-=====  ========================
+=====  =====================================================  ========================
