@@ -75,7 +75,7 @@ C10    gmvc             sign-off, PASS      +35.3     0            +10.7   0    
 R9     gmvc_bank        release, PASS       +35.4     0            +8.6    0         0    10,262 die
 R9     gmvc             release, PASS       +35.3     0            +10.7   0         0    71,012 die
 P7     gmvc_bank_tall   placement           +32.0     0            \-      \-        \-   10,262 die
-P7     gmvc_tall        placement           +47.0     0            \-      \-        \-   71,099 die
+P7     gmvc_tall        placement           +52.7     0            \-      \-        \-   71,099 die
 C11    gmvc_bank_tall   sign-off, PASS      +37.2     0            +7.2    0         0    10,262 die
 C11    gmvc_tall        sign-off, FAIL      +29.2     0            +9.9    0         0    71,099 die
                         (electrical)
