@@ -37,3 +37,41 @@ gmvc_bank,setup_slack_ns,0.035354
 gmvc_bank,synth_cells,20442
 gmvc_bank,timed_endpoints,18170
 gmvc_bank,wire_length_um,159536
+gmvc_bank_tall,bench_cycles,10377
+gmvc_bank_tall,bench_distinct_bank_triangles_per_kcycle,1000
+gmvc_bank_tall,bench_hit_latency_bank0_cycles,7
+gmvc_bank_tall,bench_hit_latency_bank1_cycles,7
+gmvc_bank_tall,bench_hit_latency_bank2_cycles,7
+gmvc_bank_tall,bench_hit_latency_bank3_cycles,7
+gmvc_bank_tall,cell_area_um2,3730.54
+gmvc_bank_tall,core_area_um2,9776.06
+gmvc_bank_tall,die_area_um2,10262.4
+gmvc_bank_tall,excepted_endpoints,340
+gmvc_bank_tall,exceptions,12
+gmvc_bank_tall,hold_slack_ns,0.007155
+gmvc_bank_tall,max_delays_ns,0.909
+gmvc_bank_tall,period_ns,0.909
+gmvc_bank_tall,power_mw,27.1642
+gmvc_bank_tall,setup_slack_ns,0.037167
+gmvc_bank_tall,synth_cells,20442
+gmvc_bank_tall,timed_endpoints,18170
+gmvc_bank_tall,wire_length_um,158128
+gmvc_tall,bench_cycles,10377
+gmvc_tall,bench_distinct_bank_triangles_per_kcycle,1000
+gmvc_tall,bench_hit_latency_bank0_cycles,7
+gmvc_tall,bench_hit_latency_bank1_cycles,7
+gmvc_tall,bench_hit_latency_bank2_cycles,7
+gmvc_tall,bench_hit_latency_bank3_cycles,7
+gmvc_tall,cell_area_um2,7628.81
+gmvc_tall,core_area_um2,66484.2
+gmvc_tall,die_area_um2,71099
+gmvc_tall,excepted_endpoints,381
+gmvc_tall,exceptions,21
+gmvc_tall,hold_slack_ns,0.009299
+gmvc_tall,max_delays_ns,1.118
+gmvc_tall,period_ns,0.909
+gmvc_tall,power_mw,178.275
+gmvc_tall,setup_slack_ns,0.011123
+gmvc_tall,synth_cells,31194
+gmvc_tall,timed_endpoints,46170
+gmvc_tall,wire_length_um,676392
