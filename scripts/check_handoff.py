@@ -149,7 +149,7 @@ def check_table(path):
 
 def check_power(path, level, signoff_dir, note, accept_open, suffix):
     """Hold a Liberty view's power, and the figures in its manifest note, to the level's sign-off report."""
-    total, leakage, report = signoff_power(signoff_dir, level + suffix, accept_open)
+    total, leakage, report = signoff_power(signoff_dir, level, accept_open, level + suffix)
     summary = compare(Path(path).read_text(), level, total, leakage)
     noted = re.search(r"bench workload, ([\d.]+) mW, of which ([\d.]+) mW leakage", note)
     if not noted:

@@ -136,7 +136,7 @@ def main():
             continue
         try:
             if level not in power:
-                power[level] = signoff_power(args.signoff_dir, level + suffix, args.accept_open)
+                power[level] = signoff_power(args.signoff_dir, level, args.accept_open, level + suffix)
                 total, leakage, report = power[level]
                 print(f"handoff: {level} power {total:.3f} mW, {leakage:.3f} mW leakage, from {report}")
             libraries[name] = add_power(source.read_text(), level, *power[level][:2])

@@ -37,11 +37,14 @@ def cycle_energy(power_mw, leakage_mw):
     return (power_mw - leakage_mw) * 1e-3 * core_period_ps() * 1e-12
 
 
-def signoff_power(folder, level, accept_open=False):
+def signoff_power(folder, level, accept_open=False, name=None):
     """Return the total and leakage power in mW of a level's passing sign-off report, and its path.
 
-    With accept_open, a report whose only failures are on the pending list (OPEN) is taken too."""
-    path = Path(folder) / level / "report.json"
+    The report lies in the folder of the sign-off configuration's name, the level's own unless an
+    outline names it otherwise. With accept_open, a report whose only failures are on the pending
+    list (OPEN) is taken too."""
+    name = name or level
+    path = Path(folder) / name / "report.json"
     try:
         report = json.loads(path.read_text())
     except (OSError, ValueError) as error:
@@ -50,8 +53,8 @@ def signoff_power(folder, level, accept_open=False):
     if verdict != "pass" and not (accept_open and verdict == "open"):
         wanted = "pass or open" if accept_open else "pass"
         raise PowerError(f"{path} has the verdict {report.get('verdict')}, not {wanted}")
-    if report.get("top") != level:
-        raise PowerError(f"{path} is a report of {report.get('top')}, not {level}")
+    if report.get("top") != level or report.get("name", name) != name:
+        raise PowerError(f"{path} is a report of {report.get('name')} ({report.get('top')}), not {name} ({level})")
     figures = report.get("figures") or {}
     values = []
     for name in ("power_mw", "leakage_power_mw"):
