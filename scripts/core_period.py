@@ -18,13 +18,14 @@ PERIOD_FILE = "constraints/core_clock.tcl"
 CLOCK = "clk"
 DESIGNS = ["designs/gmvc.json", "designs/gmvc_bank.json", "designs/gmvc_eco.json", "designs/gmvc_bank_eco.json"]
 LIMITS = ["signoff/gmvc.limits.toml", "signoff/gmvc_bank.limits.toml", "signoff/gmvc_eco.limits.toml",
-          "signoff/gmvc_bank_eco.limits.toml"]
+          "signoff/gmvc_bank_eco.limits.toml", "signoff/gmvc_tall.limits.toml", "signoff/gmvc_bank_tall.limits.toml"]
 # Each SDC with its mode and the limits that give its other clocks
 SDCS = {
     "constraints/gmvc.func.sdc": ("func", "signoff/gmvc.limits.toml"),
     "constraints/gmvc.shift.sdc": ("shift", "signoff/gmvc.limits.toml"),
     "constraints/gmvc_bank.func.sdc": ("func", "signoff/gmvc_bank.limits.toml"),
     "constraints/gmvc_bank.shift.sdc": ("shift", "signoff/gmvc_bank.limits.toml"),
+    "constraints/gmvc_bank_tall.func.sdc": ("func", "signoff/gmvc_bank_tall.limits.toml"),
 }
 POWER_SCRIPT = "flow/handoff/liberty_power.py"
 # The SDCs are read a second time with core_period moved by this much, and a bound typed in then stays put
@@ -211,7 +212,7 @@ def run_sdc(root, name, shift):
     records = []
     for line in lines[:-1]:
         words = line.split()
-        if len(words) < 2 or words[0] not in ("sourced", "skipped", "clock", "max_delay"):
+        if len(words) < 2 or words[0] not in ("sourced", "skipped", "included", "clock", "max_delay"):
             raise CheckError(f"unparsed line from tclsh: {line}")
         records.append((words[0], words[1], words[2:]))
     return records

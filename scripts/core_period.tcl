@@ -65,12 +65,18 @@ proc set_max_delay {args} {
     puts [list max_delay [sdc_line] {*}$values]
 }
 
-# Read the core clock file and move its period, skip the budget helper, and refuse any other file
+# Read the core clock file and move its period, skip the budget helper, read another of the
+# project's SDCs in place, and refuse any other file
 rename source tcl_source
 proc source {args} {
     set file [lindex $args end]
     if {$file eq $::budget_helper} {
         puts [list skipped [sdc_line] $file]
+        return
+    }
+    if {[file dirname [file normalize $file]] eq [file normalize constraints] && [file extension $file] eq ".sdc"} {
+        puts [list included [sdc_line] $file]
+        uplevel #0 [list tcl_source $file]
         return
     }
     if {[file normalize $file] ne $::period_file} {

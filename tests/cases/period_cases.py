@@ -65,6 +65,11 @@ def limits_without_clk(tree):
     edit(tree, "signoff/gmvc_bank_eco.limits.toml", 'name = "clk"', 'name = "core_clk"')
 
 
+def tall_budget_typed_in(tree):
+    with open(tree / "constraints/gmvc_bank_tall.func.sdc", "a") as sdc:
+        sdc.write("set_max_delay 909 -from [get_ports fl_valid]\n")
+
+
 def unknown_source(tree):
     with open(tree / "constraints/gmvc.shift.sdc", "a") as sdc:
         sdc.write("source constraints/extra.tcl\n")
@@ -74,18 +79,20 @@ def unknown_source(tree):
 CASES = [
     ("clean", None, 0, []),
     ("design file at 1.0 ns", design_at_1ns, 1, ["designs/gmvc_bank.json clk period_ns"]),
-    ("set_max_delay typed in", typed_bound, 1, ["constraints/gmvc_bank.func.sdc:76"]),
+    ("set_max_delay typed in", typed_bound, 1, ["constraints/gmvc_bank.func.sdc:76",
+                                                 "constraints/gmvc_bank_tall.func.sdc:76"]),
     ("set_max_delay typed in as a sum", bound_as_sum, 1, ["constraints/gmvc.shift.sdc:73"]),
     ("clk created at 1000 ps", clock_at_1ns, 1, ["constraints/gmvc.func.sdc:5"]),
     ("SDC sets the period itself", period_set_in_sdc, 1, ["constraints/gmvc_bank.shift.sdc"]),
     ("period file off the limits, design files rewritten", source_off_limits, 1,
      ["signoff/gmvc.limits.toml", "signoff/gmvc_bank.limits.toml", "signoff/gmvc_eco.limits.toml",
-      "signoff/gmvc_bank_eco.limits.toml"]),
+      "signoff/gmvc_bank_eco.limits.toml", "signoff/gmvc_tall.limits.toml", "signoff/gmvc_bank_tall.limits.toml"]),
     ("copy of the period in a flow file", copy_in_flow, 1, ["flow/bank/settings.tcl:"]),
     ("power script at 1 GHz", power_at_1ghz, 1, ["flow/handoff/liberty_power.py energy a cycle"]),
     ("design file missing", design_missing, 1, ["designs/gmvc_eco.json"]),
     ("limits without a clk entry", limits_without_clk, 1, ["signoff/gmvc_bank_eco.limits.toml"]),
     ("SDC sources an unknown file", unknown_source, 1, ["constraints/gmvc.shift.sdc"]),
+    ("bound typed into the tall partition's SDC", tall_budget_typed_in, 1, ["constraints/gmvc_bank_tall.func.sdc"]),
 ]
 
 
