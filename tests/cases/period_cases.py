@@ -92,7 +92,7 @@ CASES = [
     ("design file missing", design_missing, 1, ["designs/gmvc_eco.json"]),
     ("limits without a clk entry", limits_without_clk, 1, ["signoff/gmvc_bank_eco.limits.toml"]),
     ("SDC sources an unknown file", unknown_source, 1, ["constraints/gmvc.shift.sdc"]),
-    ("bound typed into the tall partition's SDC", tall_budget_typed_in, 1, ["constraints/gmvc_bank_tall.func.sdc"]),
+    ("tall SDC bound typed in", tall_budget_typed_in, 1, ["constraints/gmvc_bank_tall.func.sdc"]),
 ]
 
 
