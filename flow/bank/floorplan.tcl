@@ -262,6 +262,18 @@ proc place_bits {bits} {
     return [to_um $place]
 }
 
+# Place the functional pins from the corner, then the control pins after their gap
+# The places are sorted from the corner, and the last functional and control places are kept (um).
+proc place_field {} {
+    global slots slot_index functional_bits control_bits control_gap functional_end control_end
+    set slots [lsort -integer -decreasing -index 0 $slots]
+    set slot_index 0
+    set functional_end [place_bits $functional_bits]
+    set control_start [expr {$functional_end - $control_gap}]
+    while {[to_um [lindex $slots $slot_index 0]] > $control_start} { incr slot_index }
+    set control_end [place_bits $control_bits]
+}
+
 if {$pin_edge eq "north"} {
     source [file join [file dirname [info script]] pins_north.tcl]
 } else {
@@ -281,14 +293,9 @@ if {$pin_edge eq "north"} {
             if {$y <= $top_limit && $from_strap > $keepout} { lappend slots [list $y M6] }
         }
     }
-    set slots [lsort -integer -decreasing -index 0 $slots]
 
     # Place the pins
-    set slot_index 0
-    set functional_end [place_bits $functional_bits]
-    set control_start [expr {$functional_end - $control_gap}]
-    while {[to_um [lindex $slots $slot_index 0]] > $control_start} { incr slot_index }
-    set control_end [place_bits $control_bits]
+    place_field
     puts [format "floorplan: %d functional pins from y %.3f to %.3f, %d control pins down to y %.3f" \
         [llength $functional_bits] [to_um $top_limit] $functional_end [llength $control_bits] $control_end]
 

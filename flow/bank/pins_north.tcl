@@ -14,14 +14,9 @@ foreach layer $pin_layers {
         if {$from_strap >= $keepout && $x >= [to_dbu $pin_corner_space]} { lappend slots [list $x $layer] }
     }
 }
-set slots [lsort -integer -decreasing -index 0 $slots]
 
 # Place the pins
-set slot_index 0
-set functional_end [place_bits $functional_bits]
-set control_start [expr {$functional_end - $control_gap}]
-while {[to_um [lindex $slots $slot_index 0]] > $control_start} { incr slot_index }
-set control_end [place_bits $control_bits]
+place_field
 set field_end [place_bits $scan_bits]
 puts [format "floorplan: %d functional pins from x %.3f to %.3f, %d control and %d scan pins down to x %.3f" \
     [llength $functional_bits] [to_um $right_limit] $functional_end [llength $control_bits] [llength $scan_bits] $field_end]
