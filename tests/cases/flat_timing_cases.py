@@ -26,10 +26,17 @@ def write_summary(folder, corner, ideal):
     (folder / f"{corner}_func_summary.txt").write_text("".join(f"{corner} func {line}\n" for line in lines))
 
 
-def table(clocks, ss_ideal=True, ff_ideal=True):
+def write_legs(folder, extra=""):
+    lines = ["u_bank0 input fl_record[0] 480.0", "u_bank0 input lk_key[3] 240.0", "u_bank0 output ms_key[0] 200.0"]
+    (folder / "SS_func_legs.txt").write_text("".join(f"{line}\n" for line in lines) + extra)
+
+
+def table(clocks, ss_ideal=True, ff_ideal=True, legs=True, bad_leg=""):
     def plant(folder):
         write_summary(folder, "SS", ss_ideal)
         write_summary(folder, "FF", ff_ideal)
+        if legs:
+            write_legs(folder, bad_leg)
         settings = {"FLAT_STEP": "table", "FLAT_MODES": "func", "FLAT_INSTANCES": "u_bank0"}
         if clocks:
             settings["FLAT_CLOCKS"] = clocks
@@ -70,6 +77,9 @@ CASES = [
     ("bank abstract missing", estimate_without_abstract, 1, "missing {folder}/gmvc_bank.lef"),
     ("estimate missing", session_without_estimate, 1, "missing {folder}/gmvc_bank_place.spef"),
     ("unknown clocks", unknown_clocks, 1, "FLAT_CLOCKS is tree, neither propagated nor ideal"),
+    ("ideal table without legs", table("ideal", legs=False), 1, "no such file or directory"),
+    ("leg line unread", table("ideal", bad_leg="u_bank0 sideways lk_key[4] 12.0\n"), 1,
+     "cannot read the leg line 'u_bank0 sideways lk_key[4] 12.0'"),
 ]
 
 
