@@ -79,6 +79,10 @@ P7     gmvc_tall        placement           +52.7     0            \-      \-   
 C11    gmvc_bank_tall   sign-off, PASS      +37.2     0            +7.2    0         0    10,262 die
 C11    gmvc_tall        sign-off, FAIL      +29.2     0            +9.9    0         0    71,099 die
                         (electrical)
+C12    gmvc_bank_tall   sign-off, PASS      +37.2     0            +7.2    0         0    10,262 die
+C12    gmvc_tall        sign-off, PASS      +11.1     0            +9.3    0         0    71,099 die
+R10    gmvc_bank_tall   release, PASS       +37.2     0            +7.2    0         0    10,262 die
+R10    gmvc_tall        release, PASS       +11.1     0            +9.3    0         0    71,099 die
 =====  ===============  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
@@ -149,4 +153,7 @@ B2     base outline rebuilt from the 1.5 tree, twice          23 of 23 files equ
 C11    first closing run of the tall outline                  bank pass; top fails
                                                               electrical (slew, port
                                                               buffers)
+C12    closing run of the tall outline, both sign-offs        pass, both; every
+       and the closing checks                                 closing check passes
+B3     tall layouts rebuilt from the final tree               4 of 4 sums equal C12's
 =====  =====================================================  ========================
