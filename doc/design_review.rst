@@ -387,7 +387,7 @@ outline kept as released.  Each has the test or run that covers it.
        the floorplan stops on any copy pin that is off track.
      - ``tests/cases/copy_track_cases.py`` (the floorplan stops on three
        copies moved off the grid, in CI); the tall top's routing with no
-       violations (runs P7 and C11)
+       violations (runs P7 and C12)
    * - T2
      - Release 1.4's top closed at +35.3 ps on its port paths.  Each gains
        about 106 um of M7 across a partition row, about 36 ps at SS, with
@@ -396,7 +396,7 @@ outline kept as released.  Each has the test or run that covers it.
      - The channels keep their rows, so the port registers and buffers stand
        in them, and the crossing falls inside the register-to-band paths.
      - the port-group table of run P7 (every group at +68.6 ps or more with
-       ideal clocks), and the top and flat timing of the closing run C11
+       ideal clocks), and the top and flat timing of the closing run C12 (top +11.1 ps, flat +13.0 ps)
    * - T3
      - The bank's synthesis reads the budget constraints, and the base and
        ECO configurations share the sign-off include.  New figures there
@@ -414,7 +414,7 @@ outline kept as released.  Each has the test or run that covers it.
      - medium
      - The tall top keeps release 1.4's M7 strap pattern over the whole
        core, and the crossing pins take the free tracks between the straps.
-     - the static drop of both tall levels in the closing run C11
+     - the static drop of both tall levels in the closing and release runs (bank 0.20% in R10, top 1.76% in C12)
    * - T5
      - Two different ``gmvc`` and ``gmvc_bank`` cells would meet in one chip
        library.
