@@ -58,6 +58,18 @@ final                  +39.8 / +7.6 ps, 4.6%          +12.7 / +9.9 ps, 6.8%
 The figures are the flow's own (setup at SS / hold at FF).  Sign-off read the
 top's setup 1.6 ps under the flow's last figure.  No spare cell was used.
 
+Later commits
+-------------
+
+The commits after 785be10 share more of the floorplans' steps between the
+outlines, widen the period check to the tall levels' limits and partition
+SDC, and change the hand-off, cases and documents.  Run B3 rebuilt the tall
+layouts from commit 0f800d1 in a clean clone, and their final DEF and GDS
+equal C12's (``layout sums: PASS, 4 of 4 files as recorded``, the GDS with
+their dates zeroed).  The period check on the final tree passes 48 items,
+the tall ones among them; C12's own period check did not yet hold the tall
+files.
+
 What was not run
 ----------------
 
