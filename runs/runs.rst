@@ -83,6 +83,8 @@ C12    gmvc_bank_tall   sign-off, PASS      +37.2     0            +7.2    0    
 C12    gmvc_tall        sign-off, PASS      +11.1     0            +9.3    0         0    71,099 die
 R10    gmvc_bank_tall   release, PASS       +37.2     0            +7.2    0         0    10,262 die
 R10    gmvc_tall        release, PASS       +11.1     0            +9.3    0         0    71,099 die
+C13    gmvc_bank        release, PASS       +35.4     0            +8.6    0         0    10,262 die
+C13    gmvc             release, PASS       +35.3     0            +10.7   0         0    71,012 die
 =====  ===============  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
@@ -156,4 +158,10 @@ C11    first closing run of the tall outline                  bank pass; top fai
 C12    closing run of the tall outline, both sign-offs        pass, both; every
        and the closing checks                                 closing check passes
 B3     tall layouts rebuilt from the final tree               4 of 4 sums equal C12's
+R10    release run of 1.5, tall levels, hand-off, renaming    pass, both; hand-off 97
+       and its check and proofs                               of 97; rename 23, 12
+                                                              cases
+C13    base outline rebuilt and signed off under the          pass, both; every
+       release bars, closing checks, hand-off                 closing check; hand-off
+                                                              equals R9's
 =====  =====================================================  ========================
