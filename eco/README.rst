@@ -14,7 +14,9 @@ The start must be the released layout.  Before it copies anything, the stage
 takes the lines of the start folder from ``ECO_START_SUMS`` (by default
 ``eco/base.sha256``) and checks the start's final DEF and GDS against them.
 It stops on any difference, and on a start folder that the list does not
-name, so for another start give a list of your own.
+name, so for another start give a list of your own.  The checksums are the
+base outline's, so the ECO stages serve the base outline; the tall outline's
+layouts are not a start that they take.
 
 ``make eco-bank-spares ECO_OUT=build/NAME`` lists each spare group with its
 free inverters and up to five nets beside it (8 um or less from the group)
