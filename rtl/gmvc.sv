@@ -85,18 +85,28 @@ module gmvc (
     end
   end
 
-  // Close the port handshakes at once when rst_n falls
+  // Keep the load path out of reset until the last load that ld_ready let in has been written.
+  // ld_ready falls one cycle after top_rst_n, so a load accepted at that edge is captured, and
+  // written one cycle later, before this stage clears the capture.
+  logic load_rst_n;
+
+  always_ff @(posedge clk) begin
+    load_rst_n <= top_rst_n;
+  end
+
+  // Close the request and response handshakes at once when rst_n falls
 
   logic ports_open;
   logic req_ready_state;
   logic rsp_valid_state;
   logic ld_ready_state;
+  logic load_pause;
   logic req_accept;
   logic rsp_taken;
   logic ld_accept;
 
-  // Clear the gate register without a clock, so that the ports drop as soon as rst_n falls while
-  // the reset drives no gate. Taking top_rst_n makes it one more stage of the reset pipeline.
+  // Clear the gate register without a clock, so that the ports stay closed from the fall of rst_n
+  // until the release. Taking top_rst_n makes it one more stage of the reset pipeline.
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       ports_open <= 1'b0;
@@ -105,20 +115,26 @@ module gmvc (
     end
   end
 
+  // The pins also take rst_n itself, so that their fall is one timed path from the reset input
+  assign req_ready = req_ready_state && ports_open && rst_n;
+  assign rsp_valid = rsp_valid_state && ports_open && rst_n;
+  assign req_accept = req_valid && req_ready_state && ports_open;
+  assign rsp_taken = rsp_ready && rsp_valid_state && ports_open;
+
+  // ld_ready is a register and changes only at a rising edge of clk, so that the L1, which sees it
+  // across the core, takes a load in the very cycles in which the block does. It falls one cycle
+  // after top_rst_n. After each accepted load that holds a fill read, it falls for one cycle while
+  // a fill is in the fill server, so that the read is not held again.
   always_ff @(posedge clk) begin
     if (!top_rst_n) begin
       ld_ready_state <= 1'b0;
     end else begin
-      ld_ready_state <= ports_enabled;
+      ld_ready_state <= ports_enabled && !load_pause;
     end
   end
 
-  assign req_ready = req_ready_state && ports_open;
-  assign rsp_valid = rsp_valid_state && ports_open;
-  assign ld_ready = ld_ready_state && ports_open;
-  assign req_accept = req_valid && req_ready;
-  assign rsp_taken = rsp_valid && rsp_ready;
-  assign ld_accept = ld_valid && ld_ready;
+  assign ld_ready = ld_ready_state;
+  assign ld_accept = ld_valid && ld_ready_state;
 
   // Bank port bundles
 
@@ -216,6 +232,7 @@ module gmvc (
   gmvc_fill_server u_fill_server (
     .clk              (clk),
     .rst_n            (top_rst_n),
+    .load_rst_n       (load_rst_n),
     .scan_en          (scan_en),
     .ms_valid         (ms_valid),
     .ms_mshr          (ms_mshr),
@@ -228,16 +245,38 @@ module gmvc (
     .ld_op            (ld_op),
     .ld_addr          (ld_addr),
     .ld_data          (ld_data),
+    .load_pause       (load_pause),
     .record_event     (record_event),
     .load_event       (load_event),
     .invalidate_event (invalidate_event)
   );
 
+  // Hold every node's ring input at 0 from the moment ring_rst_n falls, so that no frame in flight
+  // or entering acts on a node while the nodes' own reset is still on its way. ring_open is cleared
+  // as ports_open is. It opens two cycles after the release, before the nodes leave their own
+  // reset, so it never holds back a frame.
+  logic ring_open;
+
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n) begin
+      ring_open <= 1'b0;
+    end else begin
+      ring_open <= top_ring_rst_n;
+    end
+  end
+
   // Count top events on node 0 of the control ring
 
   logic [4:0]  count_event;
   logic [23:0] ring_link [5];
+  logic [23:0] ring_feed [5];
   logic        node_inject;
+
+  assign ring_feed[0] = ring_in & {24{ring_open}};
+
+  for (genvar node = 1; node < 5; node++) begin : g_ring_feed
+    assign ring_feed[node] = ring_link[node - 1] & {24{ring_open}};
+  end
 
   always_ff @(posedge clk) begin
     if (!top_rst_n) begin
@@ -257,7 +296,7 @@ module gmvc (
   ) u_ring (
     .ring_clk      (ring_clk),
     .ring_rst_n    (node_ring_rst_n[1]),
-    .ring_in       (ring_in),
+    .ring_in       (ring_feed[0]),
     .ring_out      (ring_link[0]),
     .clk           (clk),
     .rst_n         (top_rst_n),
@@ -291,7 +330,7 @@ module gmvc (
     .ms_credit  (ms_credit[0]),
     .fl_valid   (fl_valid),
     .fl_record  (fl_record),
-    .ring_in    (ring_link[0]),
+    .ring_in    (ring_feed[1]),
     .ring_out   (ring_link[1]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
@@ -323,7 +362,7 @@ module gmvc (
     .ms_credit  (ms_credit[1]),
     .fl_valid   (fl_valid),
     .fl_record  (fl_record),
-    .ring_in    (ring_link[1]),
+    .ring_in    (ring_feed[2]),
     .ring_out   (ring_link[2]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
@@ -355,7 +394,7 @@ module gmvc (
     .ms_credit  (ms_credit[2]),
     .fl_valid   (fl_valid),
     .fl_record  (fl_record),
-    .ring_in    (ring_link[2]),
+    .ring_in    (ring_feed[3]),
     .ring_out   (ring_link[3]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
@@ -387,7 +426,7 @@ module gmvc (
     .ms_credit  (ms_credit[3]),
     .fl_valid   (fl_valid),
     .fl_record  (fl_record),
-    .ring_in    (ring_link[3]),
+    .ring_in    (ring_feed[4]),
     .ring_out   (ring_link[4]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
@@ -395,20 +434,8 @@ module gmvc (
     .scan_out   (scan_out[30:26])
   );
 
-  // Hold ring_out at 0 from the moment ring_rst_n falls
-  // ring_open is cleared as ports_open is. It opens two cycles after the release, before the last
-  // node leaves its own reset, so it never holds back a frame.
-  logic ring_open;
-
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
-      ring_open <= 1'b0;
-    end else begin
-      ring_open <= top_ring_rst_n;
-    end
-  end
-
-  assign ring_out = ring_link[4] & {24{ring_open}};
+  // ring_out also takes ring_rst_n itself, so that its fall is one timed path from the reset input
+  assign ring_out = ring_link[4] & {24{ring_open && ring_rst_n}};
 
   // Top chains are stitched into the netlist after placement
   assign scan_out[10:0] = 11'b0;

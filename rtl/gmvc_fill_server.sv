@@ -3,6 +3,7 @@
 module gmvc_fill_server (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         load_rst_n,
   input  logic         scan_en,
 
   input  logic [3:0]   ms_valid,
@@ -18,6 +19,7 @@ module gmvc_fill_server (
   input  logic [1:0]   ld_op,
   input  logic [8:0]   ld_addr,
   input  logic [127:0] ld_data,
+  output logic         load_pause,
 
   output logic         record_event,
   output logic         load_event,
@@ -30,7 +32,9 @@ module gmvc_fill_server (
   localparam logic [1:0] OP_DISPLACEMENT = 2'd1;
   localparam logic [1:0] OP_INVALIDATE = 2'd2;
 
-  // Capture the load command decoded, so that the stall fan-out starts at a register
+  // Capture the load command decoded, so that the stall fan-out starts at a register.
+  // The load path takes load_rst_n, which falls one cycle after rst_n, so that a load accepted in
+  // the cycle in which rst_n falls is still captured and written.
 
   logic         descriptor_low;
   logic         descriptor_high;
@@ -41,7 +45,7 @@ module gmvc_fill_server (
   logic [127:0] load_data;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!load_rst_n) begin
       descriptor_low <= 1'b0;
       descriptor_high <= 1'b0;
       descriptor_write <= 1'b0;
@@ -69,7 +73,7 @@ module gmvc_fill_server (
   logic [255:0] gather;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!load_rst_n) begin
       gather <= '0;
     end else if (descriptor_low) begin
       gather[127:0] <= load_data;
@@ -582,6 +586,19 @@ module gmvc_fill_server (
   always_ff @(posedge broadcast_clk) begin
     fl_record <= record_next;
   end
+
+  // Ask for a cycle without a load after each accepted load that will hold a stage, while a fill
+  // is anywhere in the server, so that a fill read waits at most one cycle for each load.
+  // Invalidate-all also holds the last stage.
+  logic load_holds;
+  logic fill_waiting;
+
+  assign load_holds = (ld_op == OP_DESCRIPTOR && ld_addr[1:0] == 2'd2) || ld_op == OP_DISPLACEMENT
+                      || ld_op == OP_INVALIDATE;
+  assign fill_waiting = (|capture_valid) || (|queue_ready) || request_valid || flight_valid
+                        || read_valid || sum_valid || product_valid || word_valid
+                        || (ld_op == OP_INVALIDATE && fetch_valid);
+  assign load_pause = ld_accept && load_holds && fill_waiting;
 
   // Tie off bits that no stage reads
   logic unused_bits;
