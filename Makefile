@@ -74,7 +74,6 @@ help:
 	@echo "handoff-rename  copy the tall hand-off with the cells renamed gmvc_tall and gmvc_bank_tall"
 	@echo "rename-check, rename-equiv, rename-cases  hold the renamed views to the signed-off ones"
 	@echo "views-compare-release  the bank's abstract and timing models against OLD_VIEWS, an earlier release's"
-	@echo "eco-rehearsal  both levels' spare-cell ECO stages on copies of the released layouts"
 	@echo "assertions   show each bank assertion failing on its bad input"
 	@echo "xcheck       four-state reset check on the RTL and the routed netlists"
 	@echo "mshr-sweep   synthesize the bank at each MSHR_COUNT and tabulate its size"

@@ -1,6 +1,12 @@
 ECO edit lists
 ==============
 
+The ECO stages take release 1.5's layouts and run at commit 76e1a7c (tag
+``v1.5``), where their make files stand in ``flow/``.  The layouts of the
+current RTL are not a start that they take, so their make files are kept in
+``eco/make/`` outside the build, and CI does not run them.  Check out that
+commit to run them as this page describes.
+
 An edit list changes the wiring of the routed bank partition and nothing else.
 ``make eco-bank ECO_EDITS=eco/NAME.edits ECO_OUT=build/NAME`` copies the final
 files of ``ECO_START`` (by default ``build/gmvc_bank``) into ``ECO_OUT/start``,
@@ -171,8 +177,7 @@ synthesize the patched bank with ``make eco-synth`` into
 
 The ECO configurations take the power goals of the 1.1 GHz grade, 28.6 mW
 for the bank and 187 mW for the block, and the period check covers their
-design files and limits.  CI runs the ``lock``, ``design`` and ``bench``
-checks of both on every change.
+design files and limits.
 
 Base checksums
 --------------

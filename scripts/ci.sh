@@ -92,17 +92,9 @@ layout_lane=$!
 
 wait $bank_bench_lane $top_bench_lane $layout_lane
 
-# Release 1.3's testbench on the patched copy of the RTL and bench, both ECO configurations
-eco_checks=lock,design,bench
-step eco-src make --no-print-directory eco-src
-step eco-bench-bank signoff_step build/ci/eco-bench-bank signoff/gmvc_bank_eco.toml --only $eco_checks -j $bank_threads &
-eco_bank_lane=$!
-step eco-bench-top signoff_step build/ci/eco-bench-top signoff/gmvc_eco.toml --only $eco_checks -j $top_threads &
-eco_top_lane=$!
-step layout-sums-cases python3 tests/cases/layout_sums_cases.py
+# Cases of the checks that the closing run and the hand-off use
 step spare-usage-cases python3 tests/cases/spare_usage_cases.py
 step views-compare-cases python3 tests/cases/views_compare_cases.py
-wait $eco_bank_lane $eco_top_lane
 
 # Report every step in order, counting one that left no result as failed
 passed=0
@@ -111,8 +103,7 @@ failures=()
 for name in lock bench-bank bench-top synth-bank place-bank gate-bank floorplan-bank outline-bank equiv-bank \
         early-bank synth-top early-top slvt scan-cases rtl-freeze rtl-freeze-cases period-check period-cases \
         outline-cases flat-timing-cases spare-cases place-bank-tall early-bank-tall early-top-tall views-bank-tall \
-        pdn-top-tall slot-tall slot-cases copy-track-cases eco-src eco-bench-bank eco-bench-top layout-sums-cases spare-usage-cases \
-        views-compare-cases; do
+        pdn-top-tall slot-tall slot-cases copy-track-cases spare-usage-cases views-compare-cases; do
     echo "ci: --- $name"
     cat "$steps/$name.out" 2>/dev/null
     status=missing
