@@ -89,19 +89,30 @@ third rising edge of its clock after the input rises.  In shift mode
 ``scan_mode`` bypasses both synchronizers, so the tester drives the resets
 straight.
 
-=================  ==============================================================
-Domain             Behaviour
-=================  ==============================================================
-core (``rst_n``)   The top's units leave reset one ``clk`` cycle after the
-                   synchronizer, each bank three cycles after it.  ``req_ready``,
-                   ``ld_ready`` and ``rsp_valid`` fall as soon as ``rst_n``
-                   falls, within one ``clk`` period.  They rise again only
-                   after the last bank has left reset.  The ring keeps running.
-ring               All five ring nodes leave reset in one ``ring_clk`` cycle,
-(``ring_rst_n``)   three cycles after the synchronizer.  ``ring_out`` falls to 0
-                   as soon as ``ring_rst_n`` falls, within one ``ring_clk``
-                   period.  The core keeps running.
-=================  ==============================================================
+======================  ==============================================================
+Domain                  Behaviour
+======================  ==============================================================
+core (``rst_n``)        The top's units leave reset one ``clk`` cycle after the
+                        synchronizer, each bank three cycles after it.  ``req_ready``
+                        and ``rsp_valid`` fall as soon as ``rst_n`` falls.  Static
+                        timing bounds that path at 509 ps, the ``clk`` period less
+                        their 400 ps output budget, so the intersection unit sees
+                        them low within one ``clk`` period.  ``ld_ready`` is a
+                        register output, so the L1, which sees it across the core
+                        within its 550 ps budget, takes a load in the same cycles as
+                        the block.  It falls after the second or the third rising
+                        edge of ``clk`` after ``rst_n`` falls, because the first
+                        reset stage samples a synchronizer output that falls without
+                        a clock and may resolve a cycle late.  From power-up it is
+                        unknown until the second rising edge of ``clk``.  None of the
+                        three rises again before the last bank has left reset.  The
+                        ring keeps running.
+ring (``ring_rst_n``)   All five ring nodes leave reset in one ``ring_clk`` cycle,
+                        three cycles after the synchronizer.  ``ring_out`` falls to 0
+                        as soon as ``ring_rst_n`` falls.  Static timing bounds that
+                        path at 6 ns, the ``ring_clk`` period less its 4 ns output
+                        budget.  The core keeps running.
+======================  ==============================================================
 
 The partition's ``rst_n`` and ``ring_rst_n`` are synchronized resets that the
 top pipelines and times like data, so never drive them from an asynchronous

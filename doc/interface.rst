@@ -154,9 +154,12 @@ while a fill for its key is in flight, not yet written and not closed by
 invalidate-all, joins that fill and starts none of its own.  Any other miss
 takes one of the bank's 12 miss registers and a victim line for its fill: an
 invalid line first (either one when both are invalid), otherwise the least
-recently used line, and never a line whose miss register is still busy.  A miss register is busy from the lookup that takes it until
-its completion has been sent, also after invalidate-all has closed it.  A hit
-and an installed fill make their line the most recently used.
+recently used line, and never a line whose miss register is still busy.  The
+victim line is invalid from the lookup that takes its miss register, so its
+old key misses and its parity is not checked.  A miss register is busy from
+the lookup that takes it until its completion has been sent, also after
+invalidate-all has closed it.  A hit and an installed fill make their line the
+most recently used.
 
 A bank takes lookups in the order received.  When a lookup misses and finds
 every miss register busy, or both lines of its set held by busy registers, the
@@ -179,8 +182,9 @@ Coordinates are 21-bit two's-complement integers.  Each vertex is the value
 that the fill arithmetic below gives for its key.
 
 Ordering.  Responses may leave out of request order.  Among requests whose
-three vertices are complete, the one accepted first is sent first.  Requests
-whose vertices all hit therefore answer in request order.
+three vertices are complete, the one accepted first is sent first.  A request
+whose vertices all hit can therefore pass an earlier one whose lookup waits in
+a stalled or busy bank.
 
 Latency and throughput.  A request whose three vertices hit, in distinct
 banks, with no fill into those banks and no other traffic, has
@@ -199,6 +203,11 @@ Load port
 
 The L1 writes the descriptor table and the displacement store, and issues
 invalidate-all, through ``ld_``.  Loads are carried out in the order accepted.
+``ld_ready`` is a register output and changes only just after a rising edge of
+``clk``.  With no fill in the fill server, a load is accepted in every cycle.
+A descriptor beat 2, displacement load or invalidate-all accepted while a fill
+is in the fill server is followed by one cycle with ``ld_ready`` low, so that a
+fill read waits at most one cycle for each load.
 
 =========  ==================  =====================================================
 ``ld_op``  ``ld_addr``         action
@@ -297,6 +306,8 @@ Each bank stores a vertex as ``{parity, z, y, x}``, with even parity over
 the 64 bits.  A stored word whose parity is odd is not used: the lookup is
 handled as a miss, the line's valid bit is cleared at once, that way becomes
 the victim of the refill, and the bank's parity-error count rises by one.
+The error counts once, at the compare that finds it, also when that lookup
+then stalls and is read again.
 
 Control ring
 ------------
@@ -369,8 +380,10 @@ at 0.
 Snapshot.  A write to ``STATUS`` starts a snapshot unless one is busy.  The
 node copies all five counters in one ``clk`` cycle into its ``COUNT``
 registers through a four-phase request and acknowledge, and clears busy.  A
-snapshot takes at most 6 ``ring_clk`` cycles.  While the core is in reset, a
-snapshot completes at once with all five ``COUNT`` registers at 0.
+``STATUS`` read that the node takes 6 or more ``ring_clk`` cycles after it
+took the write finds busy clear and the new counts.  A ``STATUS`` write taken
+while ``STATUS`` bit 1 reads 1 leaves busy clear and all five ``COUNT``
+registers at 0 for every read until the next snapshot.
 
 Parity injection.  While the synchronized ``inject_parity`` of a bank is high,
 every vertex word that the bank writes is stored with inverted parity.  The
@@ -387,24 +400,29 @@ released on the third rising edge of its clock after the reset input rises.
 Core reset alone (``rst_n`` low).  Every request, response and fill in
 progress is dropped, all lines and miss registers are cleared, a partly
 gathered descriptor is dropped and the top and bank counters clear.  A load
-accepted before ``rst_n`` falls still takes effect (section Resets in
-mid-traffic).  The
-descriptor table and displacement store keep their contents.  ``req_ready``,
-``ld_ready`` and ``rsp_valid`` fall as soon as ``rst_n`` falls, without
-waiting for an edge of ``clk``, and are low at every rising edge of ``clk`` at
-which ``rst_n`` is low.  They rise no later than 8 cycles after ``rst_n``
-rises.  The ring keeps running.  Its registers keep their values, ``STATUS``
-bit 1 reads 1 from at most 4 ``ring_clk`` cycles after ``rst_n`` falls until
-at most 4 after the core leaves reset, and a snapshot then gives zeros.
+accepted while ``ld_ready`` is high still takes effect (section Resets in
+mid-traffic).  The descriptor table and displacement store keep their
+contents.  ``req_ready`` and ``rsp_valid`` fall as soon as ``rst_n`` falls,
+without waiting for an edge of ``clk``, and are low at every rising edge of
+``clk`` at which ``rst_n`` is low.  ``ld_ready`` falls after the second or the
+third rising edge of ``clk`` after ``rst_n`` falls (the second in simulation)
+and stays low until the release.  From power-up with ``rst_n`` low it is
+unknown until the second rising edge of ``clk``.  ``req_ready`` and
+``ld_ready`` are high at the ninth rising edge of ``clk`` after ``rst_n``
+rises, or earlier.  The ring keeps running.  Its registers keep their values,
+``STATUS`` bit 1 reads 1 from at most 4 ``ring_clk`` cycles after ``rst_n``
+falls until at most 4 after the core leaves reset, and a snapshot then gives
+zeros.
 
 Ring reset alone (``ring_rst_n`` low).  Frames in flight are lost.
 ``ring_out`` falls to 0 as soon as ``ring_rst_n`` falls, without waiting for
 an edge of ``ring_clk``, and stays 0 while it is low.  ``CTRL`` and the
-``COUNT`` registers clear, so parity injection and counter clearing stop.  A
-snapshot in progress is abandoned.  After release a node starts its next
-snapshot only once the core side's acknowledge has fallen.  Frames that enter
-while the ring is in reset are lost.  The core keeps running, and its counters
-keep counting.
+``COUNT`` registers clear, so parity injection and counter clearing stop.
+``CTRL`` is undefined until a ring reset has been applied with ``ring_clk``
+running.  A snapshot in progress is abandoned.  After release a node starts
+its next snapshot only once the core side's acknowledge has fallen.  Frames
+that enter while the ring is in reset are lost.  The core keeps running, and
+its counters keep counting.
 
 Where requests meet
 -------------------
@@ -434,8 +452,10 @@ order is free, a testbench must accept either result.
        new line.  The write changes only the fill's own line, and a lookup of
        another key sees the set's other line as it was.
    * - a hit and a fill that overlap on one set
-     - Both make their line the most recently used.  Which of the two updates
-       comes last is free.
+     - Both make their line the most recently used.  They overlap when the
+       hit's result leaves ``rs_`` in one of the two cycles before the fill's
+       completion, and which of the two updates comes last is then free.
+       Otherwise the later of the two updates comes last.
    * - both lines of a set held by busy miss registers, and a third key
      - The bank stalls until its next completion has been sent, then reads
        the lookup again.  Every lookup behind it waits, hits included.
@@ -444,7 +464,8 @@ order is free, a testbench must accept either result.
    * - two vertices of one request in one bank
      - They are looked up in successive cycles.
    * - a load and a fill read of the same memory
-     - The load takes the memory's cycle and the read waits one cycle.
+     - The load takes the memory's cycle and the read waits one cycle, at
+       most one cycle for each load (section Load port).
    * - a descriptor or displacement load and a fill that reads the same
        descriptor or word
      - The read returns the whole descriptor or word as one write left it,
@@ -462,7 +483,8 @@ order is free, a testbench must accept either result.
      - A request accepted in any cycle after the one in which invalidate-all
        is accepted is handled as section Invalidate-all states.  A request
        accepted in that cycle or earlier may hit an old line or join an old
-       fill, or may not.  Which one is free.
+       fill, or may not, and its own fill may be installed or not.  Which one
+       is free.
    * - a ring read during a core reset
      - ``STATUS`` bit 1 reads 1, ``CTRL`` keeps its value and the ``COUNT``
        registers keep their last snapshot.
@@ -478,14 +500,15 @@ Resets in mid-traffic
 
 A core reset ends every request in flight.  No response is sent for a request
 accepted before ``rst_n`` falls, and a response on offer is withdrawn, so the
-requester can treat every outstanding tag as free.  A load is carried out in
-the cycle after it is accepted, so every load accepted before ``rst_n`` falls
-takes effect.  Only a partly gathered descriptor is lost: a beat 2 accepted
-after the release without new beats 0 and 1 writes zeros in their place.
-Fills in flight are dropped and nothing is installed.  After the release, the
-first request and the first load offered while ``req_ready`` or ``ld_ready``
-is high are accepted and handled like any other, and every lookup misses
-until lines are installed again.
+requester can treat every outstanding tag as free.  Every load accepted while
+``ld_ready`` is high takes effect, also one accepted at an edge after ``rst_n``
+has fallen, because the load path is reset one cycle after ``ld_ready`` falls.
+Only a partly gathered descriptor is lost: a beat 2 accepted after the release
+without new beats 0 and 1 writes zeros in their place.  Fills in flight are
+dropped and nothing is installed.  After the release, the first request and
+the first load offered while ``req_ready`` or ``ld_ready`` is high are
+accepted and handled like any other, and every lookup misses until lines are
+installed again.
 
 A ring reset ends every frame in flight, and a read caught by it returns no
 frame.  Requests, loads and responses go on undisturbed, and the counters keep
@@ -634,8 +657,9 @@ Protocol between the banks and the top:
   miss register whose completion will carry the vertex.  ``rs_mshr`` and
   ``ms_mshr`` carry the register's number, 0 to 11.  A completion is sent
   exactly once for each miss register that was allocated.
-* One bank's results reach the top in the order sent.  A miss register is
-  reused only after its completion has been sent.
+* One bank's results reach the top in the order sent.  Fill records for one
+  bank's miss registers may arrive in any order.  A miss register is reused
+  only after its completion has been sent.
 * Invalidate-all clears every valid bit of the bank and closes every live miss
   register.  A closed register takes no secondary miss, and its fill is
   delivered but not written.  Its line stays out of victim choice until its
