@@ -90,9 +90,9 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring_rst_n has no clock, so it has no hold check.
 set_false_path -hold -from [get_ports ring_rst_n]
-# The ready and valid outputs drop with the clear of ports_open. ld_ready's 550 ps budget leaves the rest of one core period, of which 150 ps are kept for the path from ports_open to the pin.
-set_max_delay [expr {$core_period - 550 - 150}] -ignore_clock_latency -from [get_ports rst_n] -to [get_cells ports_open*]
-# ring_out drops with the clear of ring_open, which the one-core-period bound on ring_rst_n leaves well inside one ring period.
+# req_ready and rsp_valid drop with rst_n itself, through one gate ahead of each pin. The one-core-period bound above, less their 400 ps output budget, lets the intersection unit see them low within one period of the fall.
+# ring_out drops with ring_rst_n itself, through one gate ahead of each pin. It takes one ring period, less its 4 ns output budget, so that the next node sees it low within one ring period of the fall.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out*]
 
 # Crossings between clk and ring_clk
 # Synchronizer inputs and handshake-held data settle within one core period, well before two synchronizer stages release them.

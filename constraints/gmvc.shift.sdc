@@ -77,7 +77,9 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring_rst_n has no clock, so it has no hold check.
 set_false_path -hold -from [get_ports ring_rst_n]
-# The ready and valid outputs and ring_out drop with the clears of ports_open and ring_open, which the one-core-period bounds above keep well inside one shift period.
+# req_ready, rsp_valid and ring_out drop with their reset input itself, through one gate ahead of each pin. They take one shift period, less the outputs' 4 ns budget, so that the tester sees them low within one shift period of the fall.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {req_ready rsp_valid}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_ports ring_out*]
 
 # Crossings between clk and ring_clk
 # The clocks stay asynchronous in shift, and the functional crossings keep their one-core-period bound.
