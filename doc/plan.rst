@@ -654,21 +654,28 @@ The period of ``clk`` is set once, as ``core_period`` in
 ``constraints/core_clock.tcl``, which every SDC sources.  The SDCs derive
 from it the period of ``clk`` in ``func``, every bound of one core period
 (the crossings between ``clk`` and ``ring_clk`` and the paths from ``rst_n``
-and ``ring_rst_n``, in both modes) and the bound from ``rst_n`` into
-``ports_open``.  ``make period-write`` writes it into the design files, and
-``make period-check`` holds every other statement of it to that file.
+and ``ring_rst_n``, in both modes).  ``make period-write`` writes it into the
+design files, and ``make period-check`` holds every other statement of it to
+that file.
 
 At the top, the budgets are absolute, because each stands for a flop and a
 wire outside the block, which do not get faster with the clock.  They are
 400 ps of input and output delay on ``req_`` and ``rsp_``, 550 ps on ``ld_``,
-and 4 ns on ``ring_`` in ``func`` and on every port in ``shift``.  The ready
-and valid outputs drop with the clear of ``ports_open``, so the path from
-``rst_n`` into it takes what one period leaves after ``ld_ready``'s budget and
-150 ps kept for the path from ``ports_open`` to the pin:
+and 4 ns on ``ring_`` in ``func`` and on every port in ``shift``.
+``req_ready`` and ``rsp_valid`` drop with ``rst_n`` itself, and ``ring_out``
+with ``ring_rst_n``, through one gate ahead of each pin, so that each fall at a
+reset is a timed path from the reset input.  The bound leaves the block's far
+side one period after the fall:
 
 ::
 
-    rst_n into ports_open   909 - 550 - 150 = 209 ps (300 ps at 1000 ps)
+    rst_n to req_ready, rsp_valid     909 - 400 = 509 ps
+    ring_rst_n to ring_out            10,000 - 4,000 = 6,000 ps
+    in shift, all three               10,000 - 4,000 = 6,000 ps
+
+``ld_ready`` is a register, so the L1 sees it change only after a clock edge
+and takes a load in the cycles in which the block does.  It needs no bound of
+its own.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

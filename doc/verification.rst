@@ -349,8 +349,9 @@ and compares with it the period of ``clk`` in the four design files
 files and in the hand-off's Liberty power script, which takes the period from
 the same file for the clock pin's energy a cycle.  The SDC files are read
 twice in ``tclsh``, the second time with the period moved by 7 ps, so that
-every bound of one core period, and the reset bound into ``ports_open``, must
-move with it.  The check also fails on any number in the flow's own files
+every bound of one core period must move with it.  A bound of one period of
+another clock of the mode (``ring_clk`` in ``func``, the shift clocks) must
+equal that clock's period in the limits and stay.  The check also fails on any number in the flow's own files
 whose value is the period in ps, ns, us or s, a copy typed in.  ``make
 period-write`` writes the period into the design files.  Every stage's
 content stamp counts the period file in, so a new period redoes every stage.

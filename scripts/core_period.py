@@ -270,7 +270,11 @@ def check_sdc(root, name, mode, limits, period, results):
         except CheckError as error:
             results.report(False, what, str(error))
 
-    # Every maximum delay is one core period or derived from it
+    # Every maximum delay is one core period or derived from it, or one period of another clock of the mode
+    other_periods = set()
+    for entry in limit_clocks:
+        if mode in entry.get("modes", []) and not (mode == "func" and entry.get("name") == CLOCK):
+            other_periods.add(decimal(entry.get("period_ns"), f"period_ns of {entry.get('name')} in {limits}") * 1000)
     count = 0
     for (kind, line, words), (_, _, moved_words) in zip(base, moved):
         if kind != "max_delay":
@@ -283,8 +287,14 @@ def check_sdc(root, name, mode, limits, period, results):
         try:
             value = decimal(words[0], "the bound")
             moved_value = decimal(moved_words[0], "the bound")
-            results.report(moved_value - value == SHIFT_PS, what,
-                           f"{ps(value)} ps, then {ps(moved_value)} ps with the period file moved by {SHIFT_PS} ps")
+            if moved_value - value == SHIFT_PS:
+                results.report(True, what, f"{ps(value)} ps, then {ps(moved_value)} ps with the period file moved "
+                               f"by {SHIFT_PS} ps")
+            else:
+                ok = moved_value == value and value in other_periods
+                results.report(ok, what, f"{ps(value)} ps, then {ps(moved_value)} ps with the period file moved by "
+                               f"{SHIFT_PS} ps; expected to move with it, or one period of another {mode} clock "
+                               f"({', '.join(ps(period) for period in sorted(other_periods)) or 'none'} ps) that stays")
         except (CheckError, ArithmeticError) as error:
             results.report(False, what, str(error))
     print(f"period: {name} has {count} set_max_delay bounds", flush=True)

@@ -35,6 +35,11 @@ def bound_as_sum(tree):
          "set_max_delay [expr {900 + 9}] -ignore_clock_latency -from [get_ports rst_n]")
 
 
+def ring_bound_off_period(tree):
+    edit(tree, "constraints/gmvc.func.sdc", "set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]",
+         "set_max_delay 6000 -ignore_clock_latency -from [get_ports ring_rst_n]")
+
+
 def clock_at_1ns(tree):
     edit(tree, "constraints/gmvc.func.sdc", "-name clk -period $core_period", "-name clk -period 1000")
 
@@ -82,6 +87,7 @@ CASES = [
     ("set_max_delay typed in", typed_bound, 1, ["constraints/gmvc_bank.func.sdc:76",
                                                  "constraints/gmvc_bank_tall.func.sdc:76"]),
     ("set_max_delay typed in as a sum", bound_as_sum, 1, ["constraints/gmvc.shift.sdc:73"]),
+    ("ring bound at no clock's period", ring_bound_off_period, 1, ["constraints/gmvc.func.sdc:95"]),
     ("clk created at 1000 ps", clock_at_1ns, 1, ["constraints/gmvc.func.sdc:5"]),
     ("SDC sets the period itself", period_set_in_sdc, 1, ["constraints/gmvc_bank.shift.sdc"]),
     ("period file off the limits, design files rewritten", source_off_limits, 1,
