@@ -20,17 +20,21 @@ Run                      What it covers
 ``core_reset``           core reset alone three times in mid-traffic, a request and beat 2
                          held through each reset and taken in the first cycle of
                          ``req_ready`` and ``ld_ready``, memories kept, a partly gathered
-                         descriptor dropped
+                         descriptor dropped, loads in every cycle across six resets that
+                         fall 50 to 880 ps before an edge
 ``ring_reset``           ring reset alone in mid-snapshot and mid-read, a read in the first
-                         frame that the ring takes after the release, core traffic undisturbed
+                         frame that the ring takes after the release, core traffic
+                         undisturbed, ``CTRL`` writes that enter during a reset or are in
+                         flight at its start, for every node
 ``misses``               misses under hits, both ways pending, a third key of a set beside
                          the completion of each miss register with the other way's fill
-                         held, 16 misses held in one bank, secondary misses, registers
+                         pending, 16 misses held in one bank, secondary misses, registers
                          reused at once, LRU order in every bank
 ``loads``                loads beside fills, reload and invalidate-all with fills in flight,
                          the same key right after invalidate-all (S1), invalidate-all with
                          every miss register of a bank busy and with both lines of every
-                         set filled, a reloaded key in the register of the last fill record
+                         set filled, a reloaded key in the register of the last fill record,
+                         streams of loads beside misses and with no fill in the server
 ``parity``               parity injection through the ring, one refill, one count, lookups
                          right behind the error
 ``ring``                 hop count, CTRL, snapshot, all 25 counters against the bench's own
@@ -72,33 +76,118 @@ Every run also asserts that the bench's own L1 stimulus keeps the two loading
 rules of the interface specification (S2).  That assertion was seen to fail
 on a deliberately bad stimulus.
 
-Two cases, in ``misses`` and ``loads``, hold fills back with beat 2 of an
-idle slot's descriptor in every cycle.  The interface specification gives such
-a load the table's cycle ahead of any fill read, so a fill whose miss is looked
-up after the run has started cannot complete before the run ends.  In
-``misses`` the bench fails the case if the run has a gap, or if the fill that
-must complete inside the run did not, because the case would then check
-nothing.  Its third key is sent at six offsets around each completion, so that
-one of them reads the set in the cycle in which the completion leaves.
+Load pacing
+-----------
+
+A load that holds a fill stage (beat 2, a displacement load or invalidate-all)
+takes the memory's cycle, and the fill read waits one cycle.  After each such
+load the block drops ``ld_ready`` for one cycle while a fill is anywhere in the
+fill server, so a stream of loads can no longer hold a fill back.  With no fill
+in the server, loads go in at one a cycle.
+
+``loads`` offers 300 loads of one kind in consecutive cycles while 40 requests
+on slots 0 to 31 arrive beside them, first displacement loads to words that
+those slots never read, then invalidate-all, then beat 2 of the idle slot 127.
+Every request must be answered within 100 cycles, and the bench fails the case
+if the stream ended before the last answer.  Alone such a miss is answered
+after about 40 cycles.  Beside the streams, seeds 1 to 8 in the simulator gave
+at most 67 cycles, and the bound adds half of that.  The case then sends 300
+displacement loads alone and 300 beside a stream of hits, and fails if
+``ld_ready`` is low in any of those cycles.
+
+Before the pacing, two cases held fills back with beat 2 of an idle slot in
+every cycle.  Both now place their requests in time instead.
+
+* In ``misses``, A and B take both ways of a set, with B sent 12 cycles after A.
+  A neighbouring triangle first makes B's two keys outside the bank resident,
+  so B is answered as soon as its fill in the bank completes.  L, the third key,
+  is sent at six offsets around A's completion, so that one of them reads the
+  set in the cycle in which that completion leaves.  The hit behind L must be
+  answered before B.
+* In ``loads``, invalidate-all is accepted 8 cycles after the twelfth miss of a
+  bank.  Its record needs 2 cycles to reach the banks, and a response leaves
+  about 4 cycles after its fill completes, so the bench fails the case unless
+  the first of the twelve is answered at least 7 cycles after invalidate-all.
+
+In the sign-off command's bench run of these changes, the twelve runs took
+11.0 s of simulation together, with ``ring_reset`` at 43,059 cycles and
+``misses`` at 57,223.
 
 Resets
 ------
 
-The bench follows the reset section of the interface specification.  In every
-run it checks that ``req_ready``, ``ld_ready`` and ``rsp_valid`` are low at
-each rising edge of ``clk`` at which ``rst_n`` is low, and that ``ring_out`` is
-0 at each falling edge of ``ring_clk`` at which ``ring_rst_n`` is low.  After a
-core reset, the request and the load that were offered through it must be
-taken in the first cycle in which ``req_ready`` and ``ld_ready`` are high.
-After a ring reset, every frame sent from the eighth falling edge of
-``ring_clk`` after the release is checked, and ``ring_reset`` reads ``CTRL``
-with that first frame.
+The bench follows the reset section of the interface specification.  In every run it checks that
+``req_ready`` and ``rsp_valid`` are low at each rising edge of ``clk`` at which
+``rst_n`` is low, and that ``ring_out`` is 0 at each falling edge of
+``ring_clk`` at which ``ring_rst_n`` is low.  ``ld_ready`` is a register of
+``clk``.  It falls at the second rising edge after ``rst_n`` falls, and the
+bench checks that it changes only at rising edges of ``clk`` and that it is low
+at every later edge while ``rst_n`` stays low.  Every load taken up to that
+edge takes effect, so the reference model applies those loads before it clears
+the gathering buffer.  After a core reset, the request offered through it, and
+beat 2 offered from the third edge on, must be taken in the first cycle in
+which ``req_ready`` and ``ld_ready`` are high.  After a ring reset, every frame
+sent from the eighth falling edge of ``ring_clk`` after the release is checked,
+and ``ring_reset`` reads ``CTRL`` with that first frame.
+
+The bench's L1 sits across the core, as the real one does, and sees
+``ld_ready`` through a transport delay of 0.605 periods (550 ps at 909 ps).  It
+counts a load as taken at a rising edge at which ``ld_valid`` and that delayed
+view are high.  ``core_reset`` ends with six resets whose fall comes 50, 150,
+300, 500, 700 and 880 ps before a rising edge, scaled to the bench's period.
+The L1 offers a new load in every cycle and withdraws each one that it sees
+refused.  Beat 2 of four slots alternates with displacement loads for four
+reader slots, and the fall comes between the third and fourth load.  The L1
+must count exactly two loads taken after the fall, and a level-0 fill of every
+slot then shows that each load counted as taken did take effect and each one
+counted as refused did not.
+
+The ring nodes take their own reset only at the fourth ``ring_clk`` edge after
+``ring_rst_n`` falls, so the top holds every node's ring input at 0 from the
+fall.  ``ring_reset`` checks this with a ``CTRL`` write that would act on a
+node in those three edges.  Node 0 gets ``clear_counters`` in the second and
+third ring cycle of a reset under traffic, and its ``COUNT0`` must still hold
+every request.  Each bank node n gets ``clear_counters`` in flight, with the
+fall placed so that the frame would reach the node at the first, second or
+third edge after it, and its counters must keep their counts.  The same twelve
+cases are run with ``inject_parity`` while cold misses fill the node's bank
+through the reset.  Every key is then looked up again and must hit, and
+``CTRL`` must read 0.
 
 Each of these checks was seen to fail once on a bad input.  A design that
 clears ``ports_open`` or ``ring_open`` only on a clock edge fails the checks
 of the outputs during reset, and one that releases node 0 two cycles late
 fails the first frame.  A bench that holds the request or beat 2 back past
-the release fails the first-cycle check.
+the release fails the first-cycle check.  On the RTL of commit 76e1a7c,
+in which ``ld_ready`` follows ``ports_open`` and the ring inputs are not
+gated, the new cases fail as the table shows.  For falls 700 and 880 ps before the edge the L1
+and that block agree, so only the check of the new rule fails there.
+
+==================================================  ====================================================
+Case on the earlier RTL                             Failing line
+==================================================  ====================================================
+every core reset                                    ld_ready changed to 0 away from a rising edge of clk
+loads across a reset 50 to 500 ps before an edge    the L1 counted 1 loads taken after rst_n fell, not 2,
+                                                    then a wrong vertex of a read-back slot
+loads across a reset 700 or 880 ps before an edge   the L1 counted 0 loads taken after rst_n fell, not 2
+``clear_counters`` to node 0 during a reset         node 0 counter 0 reads 334, expected 400
+``clear_counters`` in flight to a bank node         node 1 counter 0 reads 0, expected 14, and likewise
+                                                    for every node and edge
+``inject_parity`` in flight to a bank node          node 1 counter 1 reads 69, expected 80, with the
+                                                    missing hits counted as parity errors
+load streams beside misses                          displacement loads in every cycle: 16 of 40 requests
+                                                    answered after more than 100 cycles, tag 558 after
+                                                    299
+==================================================  ====================================================
+
+The other new checks were seen to fail on scratch copies.  A fill server that
+drops ``ld_ready`` after every such load, fill or not, fails the streams with
+no fill in the server.  Miss registers that still report a way as pending in
+the cycle of their own completion fail the third-key case of ``misses`` at
+offsets 4 to 7, with the hit answered 2 cycles after B.  A register that takes
+a secondary miss after invalidate-all has closed it fails the closed-register
+case of ``loads``.  Invalidate-all sent 14 cycles after the twelfth miss, and
+300-load streams cut to 60, fail the bench's own timing checks of those cases.
 
 Bank assertions
 ---------------
@@ -521,12 +610,28 @@ Known weaknesses
   holds the node for at least three ``ring_clk`` cycles, and the synchronized
   acknowledge falls within two cycles after the request does, so no copy lands
   after a ring reset.
-* The held-fill case in ``misses`` is timed against the present fill
-  pipeline (``HOLD_START`` 12, ``FILLER_LEAD`` 13, offsets 4 to 9).  If that
-  pipeline changes, the bench's own checks fail when the hold has a gap or
-  the fill does not complete inside it, but the offsets that catch a stuck
-  pending flag (5 to 7) could drift out of the window without any check
-  failing.  The case lengthened ``misses`` from 16,603 to 65,623 cycles.
+* The third-key case in ``misses`` is timed against the present fill
+  pipeline (``SECOND_LEAD`` 12, ``FILLER_LEAD`` 13, offsets 4 to 9).  The hit
+  behind L was answered at least 8 cycles before B in every bank, and a stuck
+  pending flag moves it to 2 cycles after B.  If the pipeline changes, the
+  offsets that catch that flag (4 to 7) could drift out of the window without
+  any check failing.  ``misses`` now takes 57,223 cycles.
+* The closed-register case in ``loads`` also rests on timing.  Its own check
+  fails when invalidate-all comes too late, but not when it comes before the
+  twelfth miss has taken its register.
+* ``ld_ready`` falls at the second rising edge after ``rst_n`` falls in the
+  RTL.  In silicon the reset pipeline's first stage may resolve late, so
+  ``ld_ready`` may fall one edge later, as the interface specification allows.
+  The bench checks the edge of the RTL only.
+* The read of ``CTRL`` after the ``inject_parity`` cases of ``ring_reset`` was
+  not seen to fail, because on the earlier RTL the node's own reset clears
+  ``CTRL`` after the write, and only the parity errors show it.
+* The draw over all modules in the mutant run of this bench left one survivor
+  at the top, which loses the reset of the fill server's ``ms_credit``
+  (``rtl/gmvc_fill_server.sv``).  The extra credit reaches the bank's
+  ``miss_credit`` register one cycle before the bank's own reset sets its
+  credit count to 4 again, so no port shows it, but the proof did not finish
+  in its time.
 * Release 1.1's clock gates and fewer SRAM reads left the survivors as they
   were.  The mutants are drawn in the RTL, so the gates that synthesis inserts
   are not mutated.  A register gate held open changes power, not function.

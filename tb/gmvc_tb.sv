@@ -64,12 +64,30 @@ module gmvc_tb;
   localparam int PARITY_ERRORS  = 65600;
   localparam int RESET_BANK     = 1;
 
-  // Cases that hold fills back
-  localparam int HOLD_SLOT      = 127;
-  localparam int HOLD_START     = 12;
-  localparam int HOLD_LENGTH    = 80;
+  // Third key of a set beside a completion
+  localparam int SECOND_LEAD    = 12;
   localparam int FILLER_SLOT    = 100;
   localparam int FILLER_LEAD    = 13;
+
+  // Loads across a core reset
+  localparam int STREAM_SLOT    = 104;
+  localparam int READER_SLOT    = 108;
+  localparam int STREAM_PAIR    = 400;
+  localparam int STREAM_LOADS   = 8;
+
+  // Invalidate-all 8 cycles after the twelfth miss of a bank finds every register allocated, and
+  // the first of the twelve answers at least 10 cycles later. Its record needs 2 cycles to reach
+  // the banks, and a response leaves 4 cycles after its fill completes, so 7 cycles still land it
+  // ahead of the first completion.
+  localparam int CLOSE_DELAY    = 8;
+  localparam int CLOSE_MARGIN   = 7;
+
+  // Load streams beside misses. Alone such a miss is answered after about 40 cycles, and beside
+  // each of the three streams seeds 1 to 8 gave at most 67. The bound adds half of that, and stays
+  // far below the stream's length, for which a fill could wait before loads were paced.
+  localparam int IDLE_SLOT      = 127;
+  localparam int STREAM_LENGTH  = 300;
+  localparam int MISS_BOUND     = 100;
 
   // Run settings
   string  test_name;
@@ -105,6 +123,7 @@ module gmvc_tb;
     logic         follow;
     logic [10:0]  follow_tag;
     logic [15:0]  delay;
+    logic         once;
   } load_item_t;
 
   load_item_t load_queue [$];
@@ -131,7 +150,6 @@ module gmvc_tb;
   int           outstanding_exact;
   int           quiet_epoch;
   longint       last_load_cycle;
-  longint       follow_load_cycle;
   int           hit_order [$];
   int           max_outstanding;
   int           slot_outstanding [SLOTS];
@@ -143,8 +161,6 @@ module gmvc_tb;
   // Load-port state and the two rules of the L1
   bit     slot_named      [SLOTS];
   bit     slot_dirty      [SLOTS];
-  longint slot_load_cycle [SLOTS];
-  longint word_load_cycle [DISP_WORDS];
   int     invalidates_accepted;
   int     invalidates_queued;
   longint last_invalidate_cycle;
@@ -171,6 +187,15 @@ module gmvc_tb;
   bit     release_ld_seen;
   bit     release_req_taken;
   bit     release_ld_taken;
+  bit     release_ld_fell;
+  int     reset_edges = -1;
+  real    last_rise = -1.0;
+
+  // What the L1 sees of the load port
+  logic   ld_ready_seen = 1'b0;
+  int     load_waits = 0;
+  int     accepted_loads = 0;
+  int     loads_refused = 0;
 
   // Figures
   int hit_latency_max [BANKS];
@@ -233,9 +258,18 @@ module gmvc_tb;
 
   // Port checks
 
-  a_reset_quiet: assert property (@(posedge clk) !rst_n |-> !req_ready && !ld_ready && !rsp_valid)
-    else fail($sformatf("core in reset but req_ready %b ld_ready %b rsp_valid %b",
-                        req_ready, ld_ready, rsp_valid));
+  a_reset_quiet: assert property (@(posedge clk) !rst_n |-> !req_ready && !rsp_valid)
+    else fail($sformatf("core in reset but req_ready %b rsp_valid %b", req_ready, rsp_valid));
+
+  always @(ld_ready)
+    if (last_rise >= 0.0 && $realtime != last_rise)
+      fail($sformatf("ld_ready changed to %b away from a rising edge of clk", ld_ready));
+
+  // The L1 sits across the core and sees ld_ready 550 ps late, which is this share of the 909 ps
+  // period. It counts a load as taken when ld_valid and its own view of ld_ready are high.
+  localparam real LOAD_BUDGET = 0.605;
+
+  always @(ld_ready) ld_ready_seen <= #(LOAD_BUDGET * period_ns) ld_ready;
 
   a_response_stable: assert property (@(posedge clk) disable iff (!rst_n)
                                       rsp_valid && !rsp_ready |=> rsp_valid && $stable(rsp_data))
@@ -243,12 +277,29 @@ module gmvc_tb;
 
   // Monitor on the core clock
 
+  always @(negedge rst_n) reset_edges = 0;
+
   always @(posedge clk) begin
     cycle++;
+    last_rise = $realtime;
     if (rst_n) begin
       if (release_pending) check_release();
       if (req_valid && req_ready) accept_request();
-      if (ld_valid && ld_ready) accept_load();
+    end
+    if (ld_valid && ld_ready_seen) accept_load();
+    else if (ld_valid && rst_n) load_waits++;
+
+    // ld_ready falls at the second rising edge after rst_n falls, and the loads taken up to then
+    // still count. A pulse shorter than a cycle resets the core all the same.
+    if (reset_edges >= 0) begin
+      reset_edges++;
+      if (!rst_n && reset_edges > 2 && ld_ready !== 1'b0)
+        fail($sformatf("ld_ready %b at rising edge %0d of a core reset", ld_ready, reset_edges));
+      if (reset_edges == 2) settle_core_reset();
+      if (rst_n && reset_edges >= 2) reset_edges = -1;
+    end
+
+    if (rst_n) begin
       if (!rsp_ready) quiet_epoch++;
       if (rsp_valid) begin
         if (!rsp_presented) begin
@@ -276,9 +327,10 @@ module gmvc_tb;
 
   function void check_release();
     if (req_ready && !release_req_seen) release_req_taken = req_valid;
-    if (ld_ready && !release_ld_seen) release_ld_taken = ld_valid;
+    if (!ld_ready_seen) release_ld_fell = 1;
+    if (ld_ready_seen && release_ld_fell && !release_ld_seen) release_ld_taken = ld_valid;
     if (req_ready) release_req_seen = 1;
-    if (ld_ready) release_ld_seen = 1;
+    if (ld_ready_seen && release_ld_fell) release_ld_seen = 1;
     if (cycle - release_cycle >= LATENCY_BOUND + 1) begin
       if (!release_req_seen) fail("req_ready did not rise within 8 cycles of the reset release");
       if (!release_ld_seen) fail("ld_ready did not rise within 8 cycles of the reset release");
@@ -386,9 +438,9 @@ module gmvc_tb;
       item = load_queue.pop_front();
     end
     load_popped = 1;
+    accepted_loads++;
     last_progress = cycle;
     last_load_cycle = cycle;
-    if (item.follow) follow_load_cycle = cycle;
     quiet_epoch++;
 
     case (ld_op)
@@ -399,14 +451,12 @@ module gmvc_tb;
             else fail($sformatf("L1 rule broken: descriptor of slot %0d overwritten with %0d requests outstanding",
                                 slot, slot_outstanding[slot]));
           if (slot_named[slot]) slot_dirty[slot] = 1;
-          slot_load_cycle[slot] = cycle;
         end
         if (ld_addr[1:0] == 2'd3) window_odd_loads = 1;
       end
       2'd1: begin
         for (int k = 0; k < 2; k++) begin
           word = 2 * int'(ld_addr) + k;
-          word_load_cycle[word] = cycle;
           for (int s = 0; s < SLOTS; s++) begin
             if (model.uses_word(s, word)) begin
               a_l1_words_quiet: assert (slot_outstanding[s] == 0)
@@ -512,6 +562,11 @@ module gmvc_tb;
 
   // A load can wait for a request's acceptance plus a delay, so that invalidate-all lands in an exact cycle
   always @(negedge clk) begin
+    if (ld_valid && !load_popped && load_queue.size() > 0 && load_queue[0].once) begin
+      void'(load_queue.pop_front());
+      loads_refused++;
+      load_popped = 1;
+    end
     if (load_popped || !ld_valid) begin
       load_popped = 0;
       ld_valid = 1'b0;
@@ -873,13 +928,14 @@ module gmvc_tb;
     wait_idle(2);
   endtask
 
-  function void queue_load(int op, int address, logic [127:0] data, int gap = 0);
+  function void queue_load(int op, int address, logic [127:0] data, int gap = 0, bit once = 0);
     load_item_t item;
     item = '0;
     item.op = 2'(op);
     item.address = 9'(address);
     item.data = data;
     item.gap = 16'(gap);
+    item.once = once;
     load_queue.push_back(item);
   endfunction
 
@@ -939,25 +995,23 @@ module gmvc_tb;
     end
   endfunction
 
-  // Keep fill reads off the descriptor table with beat 2 of an idle slot in every cycle, the first
-  // one a set number of cycles after a request is accepted. Beats 0 and 1 go ahead of the run.
-  function void queue_descriptor_hold(int slot, int length, int follow_tag = -1, int delay = 0);
-    load_item_t item;
-    queue_load(0, slot * 4 + 0, random128());
-    queue_load(0, slot * 4 + 1, random128());
-    for (int k = 0; k < length; k++) begin
-      item = '0;
-      item.op = 2'd0;
-      item.address = 9'(slot * 4 + 2);
-      item.data = random128();
-      if (k == 0 && follow_tag >= 0) begin
-        item.follow = 1'b1;
-        item.follow_tag = 11'(follow_tag);
-        item.delay = 16'(delay);
-      end
-      load_queue.push_back(item);
+  // Draw three keys of one set in a bank, and a neighbour of the second that shares its two keys
+  // outside the bank and puts its own key there into another set
+  task automatic pick_pending_pair(int bank, output request_t helper);
+    vertex_triple_t vertices;
+    vertex_triple_t others;
+    int set;
+    for (int tries = 0; tries < 20; tries++) begin
+      same_set_in_bank(bank, 16, 47, 3);
+      vertices = request_vertices(stim.group[0]);
+      foreach (vertices[n]) if (int'(vertices[n].bank) == bank) set = vertices[n].set;
+      if (!stim.neighbour(stim.group[1], bank, helper)) continue;
+      others = request_vertices(helper);
+      foreach (others[n])
+        if (int'(others[n].bank) == bank && int'(others[n].set) != set) return;
     end
-  endfunction
+    fail($sformatf("bench: no neighbour found for the second key in bank %0d", bank));
+  endtask
 
   task automatic load_all_memories();
     note("loading 128 descriptors and 1024 displacement words");
@@ -985,7 +1039,6 @@ module gmvc_tb;
     foreach (slot_outstanding[s]) slot_outstanding[s] = 0;
     rsp_presented = 0;
     release_pending = 0;
-    model.core_reset();
     cache.clear_lines();
     cache.clear_counts();
     cache_known = 1;
@@ -996,11 +1049,15 @@ module gmvc_tb;
       slot_named[s] = 0;
       slot_dirty[s] = 0;
     end
-
-    // Forget memory contents whose loads may still have been in progress
-    foreach (slot_load_cycle[s]) if (cycle - slot_load_cycle[s] < 16) model.descriptor_loaded[s] = 0;
-    foreach (word_load_cycle[w]) if (cycle - word_load_cycle[w] < 16) model.disp_loaded[w] = 0;
   endtask
+
+  // Clear the gathering buffer and the counts once the loads of the first two edges are in
+  function void settle_core_reset();
+    model.core_reset();
+    cache.clear_counts();
+    window_invalidates = 0;
+    window_odd_loads = 0;
+  endfunction
 
   task automatic release_core_reset();
     @(negedge clk);
@@ -1011,6 +1068,7 @@ module gmvc_tb;
     release_ld_seen = 0;
     release_req_taken = 0;
     release_ld_taken = 0;
+    release_ld_fell = 0;
     last_progress = cycle;
     note("core reset released");
   endtask
@@ -1038,6 +1096,22 @@ module gmvc_tb;
 
   task automatic wait_ring_ready();
     while (ring_guard > 0 || !ring_rst_n || ring_queue.size() > 0) @(negedge ring_clk);
+  endtask
+
+  // Send a CTRL write that node 0 samples at ring edge E, let ring_rst_n fall between edges
+  // E - lead and E - lead + 1, release it 9 cycles later and wait for the ring to take frames.
+  // Three empty frames go first, so that the fall can come up to three edges ahead of E.
+  task automatic ring_reset_around(int node, logic [15:0] data, int lead);
+    wait_ring_ready();
+    @(negedge ring_clk);
+    #1;
+    repeat (3) ring_gap();
+    void'(ring_send(1'b1, node, REG_CTRL, data));
+    repeat (4 - lead) @(posedge ring_clk);
+    assert_ring_reset();
+    ring_cycles(8);
+    release_ring_reset();
+    wait_ring_ready();
   endtask
 
   // Random traffic over a range of slots, keeping the queue short so that other events interleave
@@ -1197,14 +1271,16 @@ module gmvc_tb;
       end
       note($sformatf("round %0d: %0d requests outstanding", round, outstanding));
 
-      // Keep offering a request and the lone beat 2 through the reset
+      // Keep offering a request through the reset, and the lone beat 2 once ld_ready has fallen
       assert_core_reset(0.3);
       void'(queue_request(stim.interior_request($urandom_range(0, 31))));
+      rsp_mode = 0;
+      if (round == 2) release_core_reset();
+      repeat (2) @(posedge clk);
       queue_load(0, partial_slot * 4 + 2, beat[2]);
       if (round == 0) cycles($urandom_range(3, 10));
       if (round == 1) cycles(20);
-      rsp_mode = 0;
-      release_core_reset();
+      if (round != 2) release_core_reset();
       first_tag = int'(request_queue[0].data[63:53]);
       while (!traffic_done) @(negedge clk);
       wait_loads();
@@ -1229,6 +1305,87 @@ module gmvc_tb;
     wait_idle(8);
     check_counters("after core reset");
     set_inject(2, 0);
+
+    loads_across_reset();
+  endtask
+
+  // A reader slot samples word 2 * pair at all three corners of its level-0 triangle. Shift 0 and
+  // odd directions make every change of the sample show in the vertex.
+  function logic [383:0] reader_descriptor(int pair);
+    logic [383:0] value;
+    value = {random128(), random128(), random128()};
+    for (int c = 0; c < 3; c++)
+      for (int axis = 0; axis < 3; axis++) value[120 * c + 63 + 19 * axis] = 1'b1;
+    value[372:360] = 13'(10 * pair);
+    value[375:373] = 3'd0;
+    value[379:376] = 4'd0;
+    return value;
+  endfunction
+
+  // The L1 offers a new load in every cycle and withdraws each one that it sees refused. rst_n
+  // falls a set time before the edge of the fourth load, and every load must take effect exactly
+  // when the L1 counted it as taken. Beat 2 flips bits 4:0 of its old value, which moves x of
+  // corner 2, and a displacement load inverts both words.
+  task automatic loads_across_reset();
+    int before_ps [6] = '{50, 150, 300, 500, 700, 880};
+    logic [383:0] value [4];
+    logic [127:0] beat [2];
+    logic [127:0] first_data;
+    int taken;
+    int refused;
+    int in_reset;
+    int pair;
+
+    for (int round = 0; round < 6; round++) begin
+      wait_idle(4);
+      for (int k = 0; k < 4; k++) queue_descriptor(READER_SLOT + k, reader_descriptor(STREAM_PAIR + k));
+      beat[0] = random128();
+      beat[1] = random128();
+      for (int k = 0; k < 4; k++) begin
+        value[k] = {random128(), beat[1], beat[0]};
+        value[k][372:360] = 13'($urandom_range(0, 2783));
+        queue_descriptor(STREAM_SLOT + k, value[k]);
+      end
+      wait_loads();
+      cycles(4);
+
+      // Alternate beat 2 and displacement loads, starting with the other kind in every other round
+      for (int k = 0; k < STREAM_LOADS; k++) begin
+        if ((k + round) % 2 == 0) begin
+          queue_load(0, (STREAM_SLOT + k / 2) * 4 + 2, value[k / 2][383:256] ^ 128'h1F, 0, 1);
+        end else begin
+          pair = STREAM_PAIR + k / 2;
+          queue_load(1, pair, ~{model.disp_word[2 * pair + 1], model.disp_word[2 * pair]}, 0, 1);
+        end
+      end
+      first_data = load_queue[0].data;
+      taken = accepted_loads;
+      refused = loads_refused;
+
+      // Reset between the edges of the third and fourth load
+      do @(posedge clk); while (!(ld_valid && ld_data == first_data));
+      @(posedge clk);
+      assert_core_reset(1.0 - before_ps[round] / 909.0);
+      in_reset = accepted_loads;
+      cycles(6);
+      in_reset = accepted_loads - in_reset;
+      release_core_reset();
+      wait_loads();
+      taken = accepted_loads - taken;
+      refused = loads_refused - refused;
+      note($sformatf("rst_n fell %0d ps before an edge at 909 ps: the L1 counted %0d loads taken, %0d of them after the fall, and %0d refused",
+                     before_ps[round], taken, in_reset, refused));
+      if (taken + refused != STREAM_LOADS) fail("bench: loads across the reset went missing");
+      if (in_reset != 2) fail($sformatf("the L1 counted %0d loads taken after rst_n fell, not 2", in_reset));
+
+      // Read every slot back through a fill
+      cycles(LATENCY_BOUND + 4);
+      for (int k = 0; k < 4; k++) begin
+        void'(queue_request(stim.make_request(STREAM_SLOT + k, 0, 0, 3'b000)));
+        void'(queue_request(stim.make_request(READER_SLOT + k, 0, 0, 3'b000)));
+      end
+      wait_idle(4);
+    end
   endtask
 
   // Ring reset alone, under core traffic
@@ -1307,6 +1464,78 @@ module gmvc_tb;
       send_sequential(request);
     end
     check_counters("after injection and clearing were reset");
+
+    // Node 0 still takes frames at the first three ring edges after the fall, so these writes
+    // would clear its counters if the top's gate did not hold them off
+    note("clear_counters written to node 0 in the second and third ring cycle of a reset");
+    clear_counters();
+    for (int late = 2; late <= 3; late++) begin
+      rsp_mode = 1;
+      rsp_ready_percent = 70;
+      fork
+        random_traffic(400, 0, 63, 1);
+        begin
+          cycles(100);
+          ring_reset_around(0, 16'h0002, late);
+        end
+      join
+      wait_idle(8);
+      rsp_mode = 0;
+      check_counters($sformatf("clear_counters entering at ring edge %0d of a reset", late));
+    end
+
+    // The write reaches node n at the j-th ring edge after the fall
+    note("clear_counters to each bank node in flight at a ring reset");
+    for (int node = 1; node < NODES; node++)
+      for (int j = 1; j <= 3; j++) begin
+        clear_counters();
+        random_traffic(24, 0, 63, 0);
+        wait_idle(4);
+        ring_reset_around(node, 16'h0002, j - node);
+        check_counters($sformatf("clear_counters to node %0d, %0d ring edges after the fall", node, j));
+      end
+
+    note("inject_parity to each bank node in flight at a ring reset, with fills into its bank");
+    for (int node = 1; node < NODES; node++)
+      for (int j = 1; j <= 3; j++) ring_reset_inject(node, j);
+  endtask
+
+  // Cold misses fill the node's bank all through the reset. Every key is then looked up again and
+  // must hit, because a line stored with bad parity would count as a parity error instead.
+  task automatic ring_reset_inject(int node, int j);
+    request_t burst [$];
+    request_t request;
+    logic [15:0] value;
+    bit ring_done;
+
+    invalidate_all();
+    stim.phase_reset();
+    ring_done = 0;
+    fork
+      while (!ring_done) begin
+        if (request_queue.size() < 4) begin
+          request = stim.cold_interior(0, 63, node - 1);
+          burst.push_back(request);
+          void'(queue_request(request));
+        end
+        @(negedge clk);
+      end
+      begin
+        ring_reset_around(node, 16'h0001, j - node);
+        ring_done = 1;
+      end
+    join
+    wait_idle(4);
+    ring_read(node, REG_CTRL, value);
+    if (value !== 16'h0)
+      fail($sformatf("CTRL of node %0d reads %h after a ring reset ended a write in flight", node, value));
+
+    clear_counters();
+    restore_cache_view(burst);
+    foreach (burst[k]) void'(queue_request(burst[k]));
+    wait_idle(4);
+    check_counters($sformatf("%0d requests again after inject_parity to node %0d, %0d ring edges after the fall",
+                             burst.size(), node, j));
   endtask
 
   // Misses: under hits, both ways pending, every miss register busy, secondary misses, reuse
@@ -1323,6 +1552,8 @@ module gmvc_tb;
     int hit_tags [$];
     int bank;
     int slot;
+    int closest;
+    request_t helper;
 
     load_all_memories();
     invalidate_all();
@@ -1402,44 +1633,42 @@ module gmvc_tb;
       check_counters($sformatf("set conflict in bank %0d", bank));
     end
 
-    // A and B hold both ways of a set, and the descriptor loads that start between them keep B's
-    // fill from reading. L asks for a third key of the set at a range of offsets, so that one of
-    // them reads the set in the cycle in which A's completion leaves. L waits at most for A, so the
-    // hit behind L must answer while B still cannot fill. Corner keys of slots 100 to 103 hold the
-    // registers below A's, so that A takes each register in turn.
-    note("third key of a set beside each register's completion, with the other way's fill held");
+    // A and B hold both ways of a set. L asks for a third key of the set at a range of offsets, so
+    // that one of them reads the set in the cycle in which A's completion leaves. L waits at most
+    // for A, so the hit behind L must answer before B's fill completes. B's other two keys are made
+    // resident first, so that B answers as soon as that fill completes. Corner keys of slots 100 to
+    // 103 hold the registers below A's, so that A takes each register in turn.
+    note("third key of a set beside each register's completion, with the other way's fill pending");
     for (int b = 0; b < BANKS; b++) begin
+      closest = HANG_CYCLES;
       for (int taken = 0; taken < MISS_REGISTERS; taken++) begin
         stim.phase_reset();
         for (int offset = 4; offset <= 9; offset++) begin
           invalidate_all();
-          same_set_in_bank(b, 16, 47, 3);
+          pick_pending_pair(b, helper);
           request = stim.cold_interior(48, 95, b);
           send_sequential(request);
+          send_sequential(helper);
           burst = stim.group;
           burst.push_back(request);
+          burst.push_back(helper);
           hold_registers(b, taken, burst);
           for (int k = 0; k < (taken + 2) / 3; k++) void'(queue_request(stim.make_request(FILLER_SLOT + k, 0, 0, 3'b000)));
 
           // Send A once the filler fills have read the table, but before the first of them completes
           first_tag = queue_request(stim.group[0], taken > 0 ? FILLER_LEAD - (taken + 2) / 3 : 0);
-          queue_descriptor_hold(HOLD_SLOT, HOLD_LENGTH, first_tag, HOLD_START);
-          second_tag = queue_request(stim.group[1], HOLD_START);
+          second_tag = queue_request(stim.group[1], SECOND_LEAD);
           void'(queue_request(stim.group[2], offset));
           hit_tag = queue_request(request);
           wait_idle(4);
-          if (tag_accept[second_tag] <= follow_load_cycle || last_load_cycle - follow_load_cycle != HOLD_LENGTH - 1)
-            fail($sformatf("bench: B accepted at cycle %0d, descriptor loads from %0d to %0d", tag_accept[second_tag],
-                           follow_load_cycle, last_load_cycle));
-          if (tag_answer[first_tag] + 40 > last_load_cycle)
-            fail($sformatf("bench: A answered at cycle %0d, too close to the end of the held loads at %0d",
-                           tag_answer[first_tag], last_load_cycle));
-          if (tag_answer[hit_tag] >= last_load_cycle)
-            fail($sformatf("bank %0d, %0d registers below A, L offset %0d: hit answered at cycle %0d, after the loads that hold B ended",
-                           b, taken, offset, tag_answer[hit_tag]));
+          if (tag_answer[hit_tag] >= tag_answer[second_tag])
+            fail($sformatf("bank %0d, %0d registers below A, L offset %0d: hit answered at cycle %0d, B at %0d",
+                           b, taken, offset, tag_answer[hit_tag], tag_answer[second_tag]));
+          if (tag_answer[second_tag] - tag_answer[hit_tag] < closest)
+            closest = int'(tag_answer[second_tag] - tag_answer[hit_tag]);
         end
       end
-      note($sformatf("bank %0d: the hit behind L answered at every offset while B was held", b));
+      note($sformatf("bank %0d: the hit behind L answered at every offset at least %0d cycles before B", b, closest));
     end
     for (int k = 0; k < 4; k++) stim.set_generic_slot(FILLER_SLOT + k);
 
@@ -1549,6 +1778,10 @@ module gmvc_tb;
     int old_tag;
     int new_tag;
     int offsets [5];
+    int waits;
+    int first_load;
+    int tags [$];
+    longint first_answer;
 
     load_all_memories();
     invalidate_all();
@@ -1637,24 +1870,29 @@ module gmvc_tb;
       check_counters("fill delivered but not installed");
     end
 
-    // Twelve misses hold every register of a bank while descriptor loads keep their fills back, and
-    // invalidate-all closes them all. A new miss then takes the first register that completes, and
-    // the twelfth key, asked again, must fill once more instead of joining its closed register.
+    // Twelve misses take every register of a bank, and invalidate-all closes them all before the
+    // first fill completes. A new miss then takes the first register that completes, and the twelfth
+    // key, asked again, must fill once more instead of joining its closed register.
     note("invalidate-all with every miss register of a bank busy");
     for (int b = 0; b < BANKS; b++) begin
       invalidate_all();
       clear_counters();
       stim.phase_reset();
       pair.delete();
+      tags.delete();
       for (int k = 0; k < MISS_REGISTERS; k++) pair.push_back(stim.cold_interior(0, 47, b));
       request = stim.cold_interior(0, 47, b);
-      queue_descriptor_hold(HOLD_SLOT, 60);
-      queue_invalidate();
-      for (int k = 0; k < 40; k++) queue_load(0, HOLD_SLOT * 4 + 2, random128());
-      foreach (pair[k]) void'(queue_request(pair[k]));
+      foreach (pair[k]) tags.push_back(queue_request(pair[k]));
+      queue_invalidate(0, tags[MISS_REGISTERS - 1], CLOSE_DELAY);
       void'(queue_request(request, 0, invalidates_queued));
       void'(queue_request(pair[MISS_REGISTERS - 1], 0, invalidates_queued));
       wait_idle(4);
+      first_answer = tag_answer[tags[0]];
+      foreach (tags[k]) if (tag_answer[tags[k]] < first_answer) first_answer = tag_answer[tags[k]];
+      if (last_invalidate_cycle - tag_accept[tags[MISS_REGISTERS - 1]] != CLOSE_DELAY
+          || first_answer - last_invalidate_cycle < CLOSE_MARGIN)
+        fail($sformatf("bench: bank %0d: invalidate-all at cycle %0d, twelfth miss accepted at %0d, first answer at %0d",
+                       b, last_invalidate_cycle, tag_accept[tags[MISS_REGISTERS - 1]], first_answer));
       pair.push_back(request);
       pair.push_back(pair[MISS_REGISTERS - 1]);
       cache.expect_cold(pair, 0);
@@ -1707,6 +1945,89 @@ module gmvc_tb;
       if (tag_seen[old_tag][199:11] == tag_seen[new_tag][199:11])
         fail("bench: the reloaded descriptor gives the same vertices");
     end
+
+    note("load streams beside misses");
+    for (int kind = 0; kind < 3; kind++) load_stream_beside_misses(kind);
+
+    // With no fill in the server, a stream of loads must go in at one a cycle, alone and beside hits
+    note("load streams with no fill in the server");
+    invalidate_all();
+    stim.phase_reset();
+    pair.delete();
+    for (int k = 0; k < 16; k++) pair.push_back(stim.cold_interior(0, 31));
+    foreach (pair[k]) void'(queue_request(pair[k]));
+    wait_idle(4);
+    restore_cache_view(pair);
+    for (int with_hits = 0; with_hits < 2; with_hits++) begin
+      waits = load_waits;
+      first_load = accepted_loads;
+      fork
+        for (int k = 0; k < STREAM_LENGTH; k++) queue_load(1, STREAM_PAIR + k % 112, random128());
+        if (with_hits) for (int k = 0; k < STREAM_LENGTH; k++) void'(queue_request(pair[$urandom_range(0, 15)]));
+      join
+      wait_idle(4);
+      if (!cache_known) fail("bench: lost track of the cache beside the load stream");
+      if (load_waits != waits || accepted_loads - first_load != STREAM_LENGTH)
+        fail($sformatf("%0d loads%s met ld_ready low %0d times with no fill in the server", STREAM_LENGTH,
+                       with_hits ? " beside hits" : "", load_waits - waits));
+    end
+    note($sformatf("%0d loads went in at one a cycle, alone and beside hits", STREAM_LENGTH));
+  endtask
+
+  // The L1 offers a load in every cycle while requests miss. Each accepted load that holds a fill
+  // read may take one cycle from it, so every miss must be answered within MISS_BOUND.
+  task automatic load_stream_beside_misses(int kind);
+    string kind_name [3] = '{"displacement", "invalidate-all", "descriptor beat 2"};
+    int tags [$];
+    int waits;
+    int worst;
+    int worst_tag;
+    int over;
+    longint first;
+    longint last_answer;
+
+    invalidate_all();
+    if (kind == 2) begin
+      queue_load(0, IDLE_SLOT * 4 + 0, random128());
+      queue_load(0, IDLE_SLOT * 4 + 1, random128());
+      wait_loads();
+    end
+    waits = load_waits;
+    first = cycle;
+    fork
+      for (int k = 0; k < STREAM_LENGTH; k++) begin
+        case (kind)
+          0: queue_load(1, STREAM_PAIR + k % 112, random128());
+          1: queue_invalidate();
+          default: queue_load(0, IDLE_SLOT * 4 + 2, random128());
+        endcase
+      end
+      begin
+        cycles(20);
+        for (int k = 0; k < 40; k++) tags.push_back(queue_request(stim.random_request(0, 31), $urandom_range(2, 8)));
+      end
+    join
+    wait_idle(4);
+    worst = 0;
+    worst_tag = 0;
+    over = 0;
+    last_answer = 0;
+    foreach (tags[k]) begin
+      if (tag_latency[tags[k]] > worst) begin
+        worst = tag_latency[tags[k]];
+        worst_tag = tags[k];
+      end
+      if (tag_latency[tags[k]] > MISS_BOUND) over++;
+      if (tag_answer[tags[k]] > last_answer) last_answer = tag_answer[tags[k]];
+    end
+    if (over > 0)
+      fail($sformatf("%s loads in every cycle: %0d of %0d requests answered after more than %0d cycles, tag %0d after %0d",
+                     kind_name[kind], over, tags.size(), MISS_BOUND, worst_tag, worst));
+    else if (last_answer > last_load_cycle)
+      fail($sformatf("bench: the %s stream ended at cycle %0d, before the last request was answered at %0d",
+                     kind_name[kind], last_load_cycle, last_answer));
+    note($sformatf("%0d %s loads in %0d cycles, ld_ready low %0d times, requests answered after at most %0d cycles",
+                   STREAM_LENGTH, kind_name[kind], last_load_cycle - first, load_waits - waits, worst));
   endtask
 
   // Parity injection through the ring
@@ -2396,8 +2717,6 @@ module gmvc_tb;
     end
     foreach (ctrl_shadow[n]) ctrl_shadow[n] = '0;
     foreach (slot_gate[s]) slot_gate[s] = 0;
-    foreach (slot_load_cycle[s]) slot_load_cycle[s] = -100;
-    foreach (word_load_cycle[w]) word_load_cycle[w] = -100;
     foreach (hit_latency_max[b]) hit_latency_max[b] = 0;
     foreach (tag_answer[t]) tag_answer[t] = 0;
     cache_known = 1;
