@@ -1,15 +1,16 @@
-# RTL freeze on release 1.3
+# RTL freeze on release 1.6
 
-RTL_FREEZE_SUMS := signoff/rtl_1.3.sha256
+RTL_FREEZE_SUMS := signoff/rtl_1.6.sha256
+RTL_FREEZE_COMMIT := 5cf92cf
 
 .PHONY: rtl-freeze rtl-freeze-sums rtl-freeze-cases
 
 rtl-freeze:
 	python3 scripts/rtl_sums.py check --sums $(RTL_FREEZE_SUMS) --rtl rtl
 
-# Rewrite the sums from release 1.3's commit and patch
+# Rewrite the sums from the commit that holds release 1.6's RTL
 rtl-freeze-sums:
-	python3 scripts/rtl_sums.py write --out $(RTL_FREEZE_SUMS)
+	python3 scripts/rtl_sums.py write --commit $(RTL_FREEZE_COMMIT) --out $(RTL_FREEZE_SUMS)
 
 rtl-freeze-cases:
 	python3 tests/cases/rtl_freeze_cases.py
