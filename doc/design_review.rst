@@ -344,8 +344,8 @@ it.  Each has the test or run that covers it.
        wraps and on one that survives core reset (runs V4 and V5) were made
        once, outside sign-off.
      - medium
-     - ``make rtl-freeze`` holds ``rtl/`` to release 1.3's RTL, and any
-       change must be proved equivalent to it.  Two sign-off faults plant a
+     - ``make rtl-freeze`` held ``rtl/`` to release 1.3's RTL through
+       releases 1.4 and 1.5, and holds it to release 1.6's RTL now.  Two sign-off faults plant a
        parity-error count that wraps and one that survives core reset.
      - the RTL freeze check and the faults check of the closing run (run
        C10)
@@ -426,3 +426,65 @@ outline kept as released.  Each has the test or run that covers it.
        to the signed-off ones.
      - ``make rename-check``, ``make rename-equiv`` and ``make rename-cases``
        on the tall hand-off (run R10), whose cases leave a view unrenamed
+
+Findings on release 1.6
+-----------------------
+
+These findings concern the top's ports at a reset and under a stream of
+loads, read against the interface specification and the integration notes.
+Each has a bench case that fails on the RTL before the fix (Verification,
+sections Resets and Load pacing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The ring reset reaches the nodes three ``ring_clk`` edges after its
+       synchronizer, and the nodes take frames under a synchronous reset.  A
+       ``CTRL`` write with ``clear_counters`` or ``inject_parity`` that enters
+       during the reset, or is in flight at its fall, still acts on its node.
+     - high
+     - ``ring_open``, cleared without a clock, gates node 0's ring input and
+       every partition's, so no frame acts on a node from the fall on.
+     - bench run ``ring_reset`` (node 0 during a reset, each bank node 1 to
+       3 edges after the fall, both bits)
+   * - U2
+     - A beat 2, displacement load or invalidate-all holds fill-read stages
+       for its cycle, and ``ld_ready`` never drops, so a load in every cycle
+       holds every fill for as long as the stream lasts (a miss answered
+       3,022 cycles late after 3,000 loads).
+     - high
+     - After each such load, ``ld_ready`` is low for one cycle while a fill
+       is in the fill server, so a read waits at most one cycle for each
+       load.
+     - bench run ``loads`` (three 300-load streams beside 40 requests, each
+       answered within 100 cycles, and loads at one a cycle with no fill)
+   * - U3
+     - ``ld_ready`` dropped with the clear of ``ports_open``, which
+       ``rst_n`` clears without a clock.  The L1 sees ``ld_ready`` through
+       550 ps, so for a fall about 0.3 to 0.88 ns before an edge it counts a
+       load as taken that the block dropped, and the store keeps a stale
+       word.  The load captures sampled that asynchronous signal.
+     - high
+     - ``ld_ready`` is a register and the accept takes it alone.  It falls
+       one cycle after the top's reset stage, and the load path takes a
+       reset one stage later, so every load accepted while ``ld_ready`` is
+       high is written.
+     - bench run ``core_reset`` (an L1 that sees ``ld_ready`` through 550 ps,
+       six falls 50 to 880 ps before an edge, every slot read back)
+   * - U4
+     - The bound from ``rst_n`` into ``ports_open`` was timed on no
+       functional path, because the timer does not follow the synchronizer's
+       clear, and only the scan bypass leg was timed.
+     - medium
+     - ``req_ready`` and ``rsp_valid`` also take ``rst_n`` through one gate
+       ahead of each pin, and ``ring_out`` takes ``ring_rst_n``, so each
+       fall is one timed path (509 ps and 6 ns).  The bound into
+       ``ports_open`` is gone.
+     - sign-off timing of both outlines' tops (runs C14 and C15)

@@ -337,6 +337,30 @@ up the rest of the total at the period of ``clk`` (909 ps).  The figures are the
 TT ones on the bench workload at that period, in the SS and FF views as well,
 and they are estimates for the SRAM reason given below.
 
+Release 1.6
+-----------
+
+Release 1.6 mends four faults at the top's ports and keeps everything else
+of release 1.5, in both outlines.  The ports, register map and reset values
+do not change, and both levels keep their dies and every pin.  The partition
+is release 1.5's byte for byte in its netlist, SPEF, LEF abstract and GDS,
+because only the top's RTL changed.
+
+For the integration, these change:
+
+* ``ld_ready`` is a register output.  At a core reset it falls after the
+  second or third rising edge of ``clk``, and every load accepted while it is
+  high takes effect (section Resets).  The L1 must not treat ``ld_ready`` as
+  dropped at once by ``rst_n``.
+* After each descriptor beat 2, displacement load or invalidate-all accepted
+  while a fill is in the fill server, ``ld_ready`` is low for one cycle.  A
+  bulk reload of the store therefore runs at up to one load in two cycles
+  while misses are being served, and at one a cycle otherwise.
+* A ring reset closes every node's ring input at once, so a frame in flight at
+  the fall acts on no node.
+* The top's netlist, SPEF, views and GDS are new.  Use the hand-off views of
+  release 1.6, and generate the top's scan patterns again from its netlist.
+
 Release 1.4
 -----------
 

@@ -790,14 +790,33 @@ only when the macro does not hold it       cycles, the displacement SRAMs in 15%
 =========================================  ==========================================
 
 Release 1.3 made counter 4 of the bank's ring node, the parity-error count,
-saturate.  Release 1.4 holds ``rtl/`` to release 1.3's RTL, which is release
-1.2's with that saturating count folded in, and changes nothing else.  ``make
-rtl-freeze`` checks every file of ``rtl/`` against a checksum list written
-from git (release 1.3's commit 7c87400 with its RTL patch applied).  An RTL
-change in release 1.4 needs a reason from a report and an equivalence proof
-against release 1.3's RTL, sequential where registers move and matched
-register for register otherwise, because the bench checks exact cycles only
-for hits without contention.
+saturate, and releases 1.4 and 1.5 kept release 1.3's RTL.  Release 1.6
+changes the top's RTL for four faults at its ports, each with a bench case
+that fails without the change (Design review, section Findings on release
+1.6):
+
+=========================================  ==========================================
+Change                                     Reason
+=========================================  ==========================================
+every node's ring input gated by           frames kept acting on the nodes for three
+``ring_open``                              ring edges after ``ring_rst_n`` fell
+``ld_ready`` low for one cycle after each  a load in every cycle held every fill read
+load that holds a fill stage, while a      for as long as the stream lasted
+fill is in the fill server
+``ld_ready`` a register, and the load      the L1, across the core, counted loads as
+path reset one stage later                 taken that the block had dropped, and the
+                                           load captures sampled an asynchronous
+                                           signal
+``req_ready``, ``rsp_valid`` and           their fall at a reset was timed on no
+``ring_out`` gated by their reset input    functional path
+=========================================  ==========================================
+
+The partition's RTL is release 1.3's.  ``make rtl-freeze`` checks every file
+of ``rtl/`` against a checksum list written from git (``rtl/`` of commit
+5cf92cf).  An RTL change after release 1.6 needs a reason from a report or a
+failing test, and an equivalence proof against the frozen RTL where the
+function is meant to stay, because the bench checks exact cycles only for hits
+without contention.
 
 Tall outline
 ------------

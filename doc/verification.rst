@@ -389,7 +389,7 @@ check's cases plant bad inputs and require it to fail on each (Test cases).
 ===================  ========================  ==============================================  ===========================
 Check                Target                    Holds                                           Cases (Test cases)
 ===================  ========================  ==============================================  ===========================
-RTL freeze           ``make rtl-freeze``       every file of ``rtl/`` to release 1.3's RTL     RTL freeze cases
+RTL freeze           ``make rtl-freeze``       every file of ``rtl/`` to release 1.6's RTL     RTL freeze cases
 core clock period    ``make period-check``     every statement of ``clk``'s period to          Core clock period cases
                                                ``constraints/core_clock.tcl``
 outline and pins     ``make outline-check``    the die box and every pin shape of both final   Outline check cases
@@ -402,13 +402,13 @@ parity-count faults  sign-off ``faults``       the bench fails on a count that w
 RTL freeze
 ~~~~~~~~~~
 
-``signoff/rtl_1.3.sha256`` holds a checksum for each file of release 1.3's
+``signoff/rtl_1.6.sha256`` holds a checksum for each file of release 1.6's
 RTL.  ``scripts/rtl_sums.py`` writes it from git (``make rtl-freeze-sums``),
-from ``rtl/`` of commit 7c87400 with that commit's ``eco/rtl.patch`` applied.
-``make rtl-freeze`` fails on a changed, missing or extra file in ``rtl/``, an
-include file too, and on a list that is missing, empty or holds a line that
-it can't read.  An RTL change therefore fails the check until its
-equivalence to release 1.3's RTL has been proved and the list written again
+from ``rtl/`` of commit 5cf92cf.  ``make rtl-freeze`` fails on a changed,
+missing or extra file in ``rtl/``, an include file too, and on a list that is
+missing, empty or holds a line that it can't read.  An RTL change therefore
+fails the check until it has its reason and, where the function is meant to
+stay, its equivalence proof, and the list has been written again
 (Guardant-MVC design plan, section RTL freeze).
 
 Parity-count faults
@@ -650,8 +650,9 @@ Known weaknesses
   Neither is part of the sign-off command.
 * The bench checks exact cycles only for hits without contention, so a change
   that moves a register could pass it and still change a cycle elsewhere.
-  Release 1.4 therefore holds ``rtl/`` to release 1.3's RTL and asks an
-  equivalence proof of any change (section Checks of release 1.4).
+  ``rtl/`` is therefore held to release 1.6's RTL, and a change that is
+  meant to keep the function needs an equivalence proof (section Checks of
+  release 1.4).
 * For the top, the outline check reads the same list that the floorplan
   placed the pins from.  It shows that the flow kept the list, not that the
   list is right, and the list rests on release 1.3's final layouts of run C9.
