@@ -85,6 +85,10 @@ R10    gmvc_bank_tall   release, PASS       +37.2     0            +7.2    0    
 R10    gmvc_tall        release, PASS       +11.1     0            +9.3    0         0    71,099 die
 C13    gmvc_bank        release, PASS       +35.4     0            +8.6    0         0    10,262 die
 C13    gmvc             release, PASS       +35.3     0            +10.7   0         0    71,012 die
+C14    gmvc_bank        sign-off, PASS      +35.4     0            +8.6    0         0    10,262 die
+C14    gmvc             sign-off, PASS      +22.1     0            +9.1    0         0    71,012 die
+C15    gmvc_bank_tall   sign-off, PASS      +37.2     0            +7.2    0         0    10,262 die
+C15    gmvc_tall        sign-off, PASS      +17.9     0            +9.6    0         0    71,099 die
 =====  ===============  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
@@ -164,4 +168,8 @@ R10    release run of 1.5, tall levels, hand-off, renaming    pass, both; hand-o
 C13    base outline rebuilt and signed off under the          pass, both; every
        release bars, closing checks, hand-off                 closing check; hand-off
                                                               equals R9's
+C14    closing run of release 1.6, base outline, both         pass, both; every
+       sign-offs and the closing checks                       closing check passes
+C15    closing run of release 1.6, tall outline, both         pass, both; every
+       sign-offs and the closing checks                       closing check passes
 =====  =====================================================  ========================

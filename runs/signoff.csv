@@ -1,24 +1,24 @@
 name,figure,value
-gmvc,bench_cycles,10377
+gmvc,bench_cycles,10410
 gmvc,bench_distinct_bank_triangles_per_kcycle,1000
 gmvc,bench_hit_latency_bank0_cycles,7
 gmvc,bench_hit_latency_bank1_cycles,7
 gmvc,bench_hit_latency_bank2_cycles,7
 gmvc,bench_hit_latency_bank3_cycles,7
-gmvc,cell_area_um2,7503.42
+gmvc,cell_area_um2,7618.44
 gmvc,core_area_um2,66405.7
 gmvc,die_area_um2,71012.1
-gmvc,excepted_endpoints,381
-gmvc,exceptions,21
-gmvc,hold_slack_ns,0.010719
-gmvc,max_delays_ns,1.118
+gmvc,excepted_endpoints,534
+gmvc,exceptions,23
+gmvc,hold_slack_ns,0.009054
+gmvc,max_delays_ns,10.909
 gmvc,period_ns,0.909
-gmvc,power_mw,176.969
-gmvc,setup_slack_ns,0.035299
-gmvc,synth_cells,31194
-gmvc,timed_endpoints,46172
-gmvc,wire_length_um,570101
-gmvc_bank,bench_cycles,10377
+gmvc,power_mw,177.928
+gmvc,setup_slack_ns,0.022092
+gmvc,synth_cells,31497
+gmvc,timed_endpoints,46166
+gmvc,wire_length_um,570290
+gmvc_bank,bench_cycles,10410
 gmvc_bank,bench_distinct_bank_triangles_per_kcycle,1000
 gmvc_bank,bench_hit_latency_bank0_cycles,7
 gmvc_bank,bench_hit_latency_bank1_cycles,7
@@ -32,12 +32,12 @@ gmvc_bank,exceptions,12
 gmvc_bank,hold_slack_ns,0.008606
 gmvc_bank,max_delays_ns,0.909
 gmvc_bank,period_ns,0.909
-gmvc_bank,power_mw,27.2041
+gmvc_bank,power_mw,27.3562
 gmvc_bank,setup_slack_ns,0.035354
 gmvc_bank,synth_cells,20442
 gmvc_bank,timed_endpoints,18170
 gmvc_bank,wire_length_um,159536
-gmvc_bank_tall,bench_cycles,10377
+gmvc_bank_tall,bench_cycles,10410
 gmvc_bank_tall,bench_distinct_bank_triangles_per_kcycle,1000
 gmvc_bank_tall,bench_hit_latency_bank0_cycles,7
 gmvc_bank_tall,bench_hit_latency_bank1_cycles,7
@@ -51,27 +51,27 @@ gmvc_bank_tall,exceptions,12
 gmvc_bank_tall,hold_slack_ns,0.007155
 gmvc_bank_tall,max_delays_ns,0.909
 gmvc_bank_tall,period_ns,0.909
-gmvc_bank_tall,power_mw,27.1642
+gmvc_bank_tall,power_mw,27.3159
 gmvc_bank_tall,setup_slack_ns,0.037167
 gmvc_bank_tall,synth_cells,20442
 gmvc_bank_tall,timed_endpoints,18170
 gmvc_bank_tall,wire_length_um,158128
-gmvc_tall,bench_cycles,10377
+gmvc_tall,bench_cycles,10410
 gmvc_tall,bench_distinct_bank_triangles_per_kcycle,1000
 gmvc_tall,bench_hit_latency_bank0_cycles,7
 gmvc_tall,bench_hit_latency_bank1_cycles,7
 gmvc_tall,bench_hit_latency_bank2_cycles,7
 gmvc_tall,bench_hit_latency_bank3_cycles,7
-gmvc_tall,cell_area_um2,7628.81
+gmvc_tall,cell_area_um2,7748.05
 gmvc_tall,core_area_um2,66484.2
 gmvc_tall,die_area_um2,71099
-gmvc_tall,excepted_endpoints,381
-gmvc_tall,exceptions,21
-gmvc_tall,hold_slack_ns,0.009299
-gmvc_tall,max_delays_ns,1.118
+gmvc_tall,excepted_endpoints,534
+gmvc_tall,exceptions,23
+gmvc_tall,hold_slack_ns,0.009551
+gmvc_tall,max_delays_ns,10.909
 gmvc_tall,period_ns,0.909
-gmvc_tall,power_mw,178.275
-gmvc_tall,setup_slack_ns,0.011123
-gmvc_tall,synth_cells,31194
-gmvc_tall,timed_endpoints,46170
-gmvc_tall,wire_length_um,676392
+gmvc_tall,power_mw,178.855
+gmvc_tall,setup_slack_ns,0.017907
+gmvc_tall,synth_cells,31497
+gmvc_tall,timed_endpoints,46164
+gmvc_tall,wire_length_um,689210
