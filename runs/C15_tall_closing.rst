@@ -64,5 +64,6 @@ netlists, the RTL freeze (17 of 17 files as in release 1.6), the period check
 What was not run
 ----------------
 
-No release run (``--release``) and no hand-off were made on these layouts.
+The release run and the hand-off were made afterwards on the same layouts
+(run R11).
 The DRC group ran on sign-off's own sample of windows only.

@@ -89,6 +89,10 @@ C14    gmvc_bank        sign-off, PASS      +35.4     0            +8.6    0    
 C14    gmvc             sign-off, PASS      +22.1     0            +9.1    0         0    71,012 die
 C15    gmvc_bank_tall   sign-off, PASS      +37.2     0            +7.2    0         0    10,262 die
 C15    gmvc_tall        sign-off, PASS      +17.9     0            +9.6    0         0    71,099 die
+R11    gmvc_bank        release, PASS       +35.4     0            +8.6    0         0    10,262 die
+R11    gmvc             release, PASS       +22.1     0            +9.1    0         0    71,012 die
+R11    gmvc_bank_tall   release, PASS       +37.2     0            +7.2    0         0    10,262 die
+R11    gmvc_tall        release, PASS       +17.9     0            +9.6    0         0    71,099 die
 =====  ===============  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
@@ -172,4 +176,6 @@ C14    closing run of release 1.6, base outline, both         pass, both; every
        sign-offs and the closing checks                       closing check passes
 C15    closing run of release 1.6, tall outline, both         pass, both; every
        sign-offs and the closing checks                       closing check passes
+R11    release run of 1.6, both outlines, hand-offs,          pass, all four; hand-off
+       renaming and its check and proofs                      97 of 97 each; rename 23
 =====  =====================================================  ========================
