@@ -997,7 +997,7 @@ module gmvc_tb;
 
   // Draw three keys of one set in a bank, and a neighbour of the second that shares its two keys
   // outside the bank and puts its own key there into another set
-  task automatic pick_pending_pair(int bank, output request_t helper);
+  task automatic pick_pending_pair(int bank, output request_t neighbour_request);
     vertex_triple_t vertices;
     vertex_triple_t others;
     int set;
@@ -1005,8 +1005,8 @@ module gmvc_tb;
       same_set_in_bank(bank, 16, 47, 3);
       vertices = request_vertices(stim.group[0]);
       foreach (vertices[n]) if (int'(vertices[n].bank) == bank) set = vertices[n].set;
-      if (!stim.neighbour(stim.group[1], bank, helper)) continue;
-      others = request_vertices(helper);
+      if (!stim.neighbour(stim.group[1], bank, neighbour_request)) continue;
+      others = request_vertices(neighbour_request);
       foreach (others[n])
         if (int'(others[n].bank) == bank && int'(others[n].set) != set) return;
     end
@@ -1553,7 +1553,7 @@ module gmvc_tb;
     int bank;
     int slot;
     int closest;
-    request_t helper;
+    request_t neighbour_request;
 
     load_all_memories();
     invalidate_all();
@@ -1645,13 +1645,13 @@ module gmvc_tb;
         stim.phase_reset();
         for (int offset = 4; offset <= 9; offset++) begin
           invalidate_all();
-          pick_pending_pair(b, helper);
+          pick_pending_pair(b, neighbour_request);
           request = stim.cold_interior(48, 95, b);
           send_sequential(request);
-          send_sequential(helper);
+          send_sequential(neighbour_request);
           burst = stim.group;
           burst.push_back(request);
-          burst.push_back(helper);
+          burst.push_back(neighbour_request);
           hold_registers(b, taken, burst);
           for (int k = 0; k < (taken + 2) / 3; k++) void'(queue_request(stim.make_request(FILLER_SLOT + k, 0, 0, 3'b000)));
 
