@@ -121,10 +121,10 @@ module gmvc (
   assign req_accept = req_valid && req_ready_state && ports_open;
   assign rsp_taken = rsp_ready && rsp_valid_state && ports_open;
 
-  // ld_ready is a register and changes only at a rising edge of clk, so that the L1, which sees it
-  // across the core, takes a load in the very cycles in which the block does. It falls one cycle
-  // after top_rst_n. After each accepted load that holds a fill read, it falls for one cycle while
-  // a fill is in the fill server, so that the read is not held again.
+  // ld_ready comes from registers and changes only at a rising edge of clk, so that the L1, which
+  // sees it across the core, takes a load in the very cycles in which the block does. It falls one
+  // cycle after top_rst_n. After each accepted load that holds a fill read, it falls for one cycle
+  // while a fill is in the fill server, so that the read is not held again.
   always_ff @(posedge clk) begin
     if (!top_rst_n) begin
       ld_ready_state <= 1'b0;
@@ -133,8 +133,11 @@ module gmvc (
     end
   end
 
-  assign ld_ready = ld_ready_state;
-  assign ld_accept = ld_valid && ld_ready_state;
+  // Gate the port with load_rst_n as well. Both registers take arbitrary values at power-up, and
+  // a load taken while the load path is in reset would be lost. From the first edge on,
+  // ld_ready_state is never set without load_rst_n, so the gate changes nothing in operation.
+  assign ld_ready = ld_ready_state && load_rst_n;
+  assign ld_accept = ld_valid && ld_ready;
 
   // Bank port bundles
 
