@@ -24,6 +24,11 @@ SIM := poppy
 SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
 SIM_RUN := $(SIM) sim
 
+# sim_random_start: seed, module
+# Start every instance of the module from a state drawn at random. Its assertions are left out,
+# because they judge the first edge of clk, before a reset has acted.
+sim_random_start = --two-state=random:$(1) --two-state-module $(2) --two-state-no-assert
+
 # Equivalence
 EQUIV := eqcheck
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
