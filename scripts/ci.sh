@@ -96,6 +96,10 @@ wait $bank_bench_lane $top_bench_lane $layout_lane
 step spare-usage-cases python3 tests/cases/spare_usage_cases.py
 step views-compare-cases python3 tests/cases/views_compare_cases.py
 
+# Loads offered from power-up, from random start states of the top
+step power-up make --no-print-directory THREADS=$cores power-up
+step power-up-cases make --no-print-directory THREADS=$cores power-up-cases
+
 # Report every step in order, counting one that left no result as failed
 passed=0
 failed=0
@@ -103,7 +107,7 @@ failures=()
 for name in lock bench-bank bench-top synth-bank place-bank gate-bank floorplan-bank outline-bank equiv-bank \
         early-bank synth-top early-top slvt scan-cases rtl-freeze rtl-freeze-cases period-check period-cases \
         outline-cases flat-timing-cases spare-cases place-bank-tall early-bank-tall early-top-tall views-bank-tall \
-        pdn-top-tall slot-tall slot-cases copy-track-cases spare-usage-cases views-compare-cases; do
+        pdn-top-tall slot-tall slot-cases copy-track-cases spare-usage-cases views-compare-cases power-up power-up-cases; do
     echo "ci: --- $name"
     cat "$steps/$name.out" 2>/dev/null
     status=missing

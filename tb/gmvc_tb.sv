@@ -75,6 +75,9 @@ module gmvc_tb;
   localparam int STREAM_PAIR    = 400;
   localparam int STREAM_LOADS   = 8;
 
+  // Load offered from power-up
+  localparam int POWER_PAIR     = 300;
+
   // Invalidate-all 8 cycles after the twelfth miss of a bank finds every register allocated, and
   // the first of the twelve answers at least 10 cycles later. Its record needs 2 cycles to reach
   // the banks, and a response leaves 4 cycles after its fill completes, so 7 cycles still land it
@@ -196,6 +199,9 @@ module gmvc_tb;
   int     load_waits = 0;
   int     accepted_loads = 0;
   int     loads_refused = 0;
+  bit     power_load_waiting = 0;
+  int     power_edges = 0;
+  int     power_load_edge = -1;
 
   // Figures
   int hit_latency_max [BANKS];
@@ -270,6 +276,15 @@ module gmvc_tb;
   localparam real LOAD_BUDGET = 0.605;
 
   always @(ld_ready) ld_ready_seen <= #(LOAD_BUDGET * period_ns) ld_ready;
+
+  // Note the rising edge at which the L1 counts the power-up load as taken
+  always @(posedge clk) begin
+    power_edges++;
+    if (power_load_waiting && ld_valid && ld_ready_seen) begin
+      power_load_edge = power_edges;
+      power_load_waiting = 0;
+    end
+  end
 
   a_response_stable: assert property (@(posedge clk) disable iff (!rst_n)
                                       rsp_valid && !rsp_ready |=> rsp_valid && $stable(rsp_data))
@@ -1019,6 +1034,39 @@ module gmvc_tb;
     for (int pair = 0; pair < DISP_WORDS / 2; pair++) queue_load(1, pair, random128());
     wait_loads();
     cycles(4);
+  endtask
+
+  // Offer a displacement load before the first edge of clk. The clocks are idle at power-up, so
+  // the L1 has long seen ld_ready by then.
+  task automatic offer_power_up_load();
+    logic [127:0] data;
+    data = random128();
+    queue_load(1, POWER_PAIR, data);
+    ld_valid = 1'b1;
+    ld_op = 2'd1;
+    ld_addr = 9'(POWER_PAIR);
+    ld_data = data;
+    power_load_waiting = 1;
+    fork
+      begin
+        #0.1;
+        ld_ready_seen = ld_ready;
+      end
+    join_none
+  endtask
+
+  // Read the power-up load back through the three corners of a reader slot's triangle
+  task automatic read_power_up_load();
+    int tag;
+    wait_loads();
+    note($sformatf("the L1 counted the power-up load of pair %0d as taken at rising edge %0d of clk",
+                   POWER_PAIR, power_load_edge));
+    queue_descriptor(READER_SLOT, reader_descriptor(POWER_PAIR));
+    wait_loads();
+    cycles(4);
+    tag = queue_request(stim.make_request(READER_SLOT, 0, 0, 3'b000));
+    wait_idle(4);
+    if (tag_answer[tag] == 0) fail("the request that reads the power-up load was not answered");
   endtask
 
   // Core reset in the middle of a cycle, with the bench's view dropped at once
@@ -2725,6 +2773,9 @@ module gmvc_tb;
 
     $display("gmvc_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
+    // Offer a load from power-up in the power-up and core reset tests
+    if (test_name == "power_up" || test_name == "core_reset") offer_power_up_load();
+
     // Reset both domains from a falling edge
     #0.2;
     rst_n = 1'b0;
@@ -2735,8 +2786,10 @@ module gmvc_tb;
     release_ring_reset();
     release_core_reset();
     wait_ring_ready();
+    if (test_name == "power_up" || test_name == "core_reset") read_power_up_load();
 
     case (test_name)
+      "power_up":     note("power-up load read back");
       "workload":     test_workload();
       "core_reset":   test_core_reset();
       "ring_reset":   test_ring_reset();
