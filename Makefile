@@ -65,7 +65,7 @@ help:
 	@echo "handoff      write the hand-off views and their manifest into build/handoff"
 	@echo "handoff-check  read every hand-off view back"
 	@echo "spare-cases  show the spare-cell list check failing on each bad input"
-	@echo "rtl-freeze   hold rtl/ to release 1.3's RTL"
+	@echo "rtl-freeze   hold rtl/ to the frozen release's RTL"
 	@echo "period-check hold every statement of the core clock period to constraints/core_clock.tcl"
 	@echo "outline-check  hold both levels' dies and pins to release 1.3's"
 	@echo "slot-check   hold the tall top's die, pins, copies and channels to its slot (OUTLINE=tall)"

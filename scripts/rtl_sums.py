@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""RTL freeze on release 1.6"""
+"""RTL freeze on release 1.7"""
 
 import argparse
 import hashlib
@@ -11,7 +11,7 @@ import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-RELEASE = "1.6"
+RELEASE = "1.7"
 SUMS = ROOT / f"signoff/rtl_{RELEASE}.sha256"
 LINE = re.compile(r"^([0-9a-f]{64})  rtl/([A-Za-z0-9_.]+\.sv)$")
 

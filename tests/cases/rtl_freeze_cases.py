@@ -9,7 +9,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 SCRIPT = ROOT / "scripts/rtl_sums.py"
-SUMS = ROOT / "signoff/rtl_1.6.sha256"
+SUMS = ROOT / "signoff/rtl_1.7.sha256"
 
 
 def change_line(rtl, sums):
@@ -64,7 +64,7 @@ def main():
     for name, damage, expected in CASES:
         with tempfile.TemporaryDirectory() as scratch:
             rtl = Path(scratch) / "rtl"
-            sums = Path(scratch) / "rtl_1.6.sha256"
+            sums = Path(scratch) / "rtl_1.7.sha256"
             shutil.copytree(ROOT / "rtl", rtl)
             shutil.copy(SUMS, sums)
             if damage:
