@@ -345,7 +345,7 @@ it.  Each has the test or run that covers it.
        once, outside sign-off.
      - medium
      - ``make rtl-freeze`` held ``rtl/`` to release 1.3's RTL through
-       releases 1.4 and 1.5, and holds it to release 1.6's RTL now.  Two sign-off faults plant a
+       releases 1.4 and 1.5, and holds it to release 1.7's RTL now.  Two sign-off faults plant a
        parity-error count that wraps and one that survives core reset.
      - the RTL freeze check and the faults check of the closing run (run
        C10)
@@ -475,7 +475,7 @@ sections Resets and Load pacing).
      - ``ld_ready`` is a register and the accept takes it alone.  It falls
        one cycle after the top's reset stage, and the load path takes a
        reset one stage later, so every load accepted while ``ld_ready`` is
-       high is written.
+       high is written.  Release 1.7 adds the gate of finding U5.
      - bench run ``core_reset`` (an L1 that sees ``ld_ready`` through 550 ps,
        six falls 50 to 880 ps before an edge, every slot read back)
    * - U4
@@ -488,3 +488,33 @@ sections Resets and Load pacing).
        fall is one timed path (509 ps and 6 ns).  The bound into
        ``ports_open`` is gone.
      - sign-off timing of both outlines' tops (runs C14 and C15)
+
+Findings on release 1.7
+-----------------------
+
+This finding concerns the load port at power-up, read against the interface
+specification (sections Resets and Resets in mid-traffic).  Its bench case
+fails on the RTL before the fix (Verification, section Power-up).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U5
+     - At power-up ``ld_ready_state`` and the load path's reset stage take
+       arbitrary values.  With the first at 1 and the second at 0, a load
+       offered before the first edge of ``clk`` is accepted at that edge and
+       cleared from its capture at the same edge, so the L1 counts a load
+       that is never written (7 of 40 random start states on release 1.6's
+       RTL).
+     - high
+     - ``ld_ready`` and the accept are gated by the load path's reset stage.
+       From the first edge on, ``ld_ready_state`` is never set without it,
+       so the gate changes nothing in operation.
+     - ``make power-up`` (the bench run ``power_up`` from 40 random start
+       states) and ``make power-up-cases``

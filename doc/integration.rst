@@ -97,14 +97,15 @@ core (``rst_n``)        The top's units leave reset one ``clk`` cycle after the
                         and ``rsp_valid`` fall as soon as ``rst_n`` falls.  Static
                         timing bounds that path at 509 ps, the ``clk`` period less
                         their 400 ps output budget, so the intersection unit sees
-                        them low within one ``clk`` period.  ``ld_ready`` is a
-                        register output, so the L1, which sees it across the core
+                        them low within one ``clk`` period.  ``ld_ready`` comes
+                        from two registers, so the L1, which sees it across the core
                         within its 550 ps budget, takes a load in the same cycles as
                         the block.  It falls after the second or the third rising
                         edge of ``clk`` after ``rst_n`` falls, because the first
                         reset stage samples a synchronizer output that falls without
                         a clock and may resolve a cycle late.  From power-up it is
-                        unknown until the second rising edge of ``clk``.  None of the
+                        unknown until the second rising edge of ``clk``, and a load
+                        accepted at either edge takes effect.  None of the
                         three rises again before the last bank has left reset.  The
                         ring keeps running.
 ring (``ring_rst_n``)   All five ring nodes leave reset in one ``ring_clk`` cycle,
@@ -337,6 +338,26 @@ up the rest of the total at the period of ``clk`` (909 ps).  The figures are the
 TT ones on the bench workload at that period, in the SS and FF views as well,
 and they are estimates for the SRAM reason given below.
 
+Release 1.7
+-----------
+
+Release 1.7 mends one fault at the load port and keeps everything else of
+release 1.6, in both outlines.  From power-up, ``ld_ready`` could read 1 at
+the first rising edge of ``clk`` while the load path was still in reset, and
+the load that the L1 counted as taken was lost.  ``ld_ready`` is now gated by
+the load path's reset stage, so a load accepted at any edge takes effect,
+power-up included.  From the first edge of ``clk`` on, ``ld_ready`` behaves
+as in release 1.6.  The ports, register map and reset values do not change, and both levels
+keep their dies and every pin.  The partition is release 1.6's, and so release
+1.5's, byte for byte in its netlist, SPEF, LEF abstract and GDS.
+
+For the integration, these change:
+
+* ``ld_ready`` is the AND of ``ld_ready_state`` and the load path's reset
+  stage, with one gate between the registers and the pin.
+* The top's netlist, SPEF, views and GDS are new.  Use the hand-off views of
+  release 1.7, and generate the top's scan patterns again from its netlist.
+
 Release 1.6
 -----------
 
@@ -348,7 +369,7 @@ because only the top's RTL changed.
 
 For the integration, these change:
 
-* ``ld_ready`` is a register output.  At a core reset it falls after the
+* ``ld_ready`` comes from registers.  At a core reset it falls after the
   second or third rising edge of ``clk``, and every load accepted while it is
   high takes effect (section Resets).  The L1 must not treat ``ld_ready`` as
   dropped at once by ``rst_n``.

@@ -203,8 +203,8 @@ Load port
 
 The L1 writes the descriptor table and the displacement store, and issues
 invalidate-all, through ``ld_``.  Loads are carried out in the order accepted.
-``ld_ready`` is a register output and changes only just after a rising edge of
-``clk``.  With no fill in the fill server, a load is accepted in every cycle.
+``ld_ready`` is the AND of two registers and changes only just after a rising
+edge of ``clk``.  With no fill in the fill server, a load is accepted in every cycle.
 A descriptor beat 2, displacement load or invalidate-all accepted while a fill
 is in the fill server is followed by one cycle with ``ld_ready`` low, so that a
 fill read waits at most one cycle for each load.
@@ -407,7 +407,8 @@ without waiting for an edge of ``clk``, and are low at every rising edge of
 ``clk`` at which ``rst_n`` is low.  ``ld_ready`` falls after the second or the
 third rising edge of ``clk`` after ``rst_n`` falls (the second in simulation)
 and stays low until the release.  From power-up with ``rst_n`` low it is
-unknown until the second rising edge of ``clk``.  ``req_ready`` and
+unknown until the second rising edge of ``clk``, and a load accepted at the
+first or second edge takes effect.  ``req_ready`` and
 ``ld_ready`` are high at the ninth rising edge of ``clk`` after ``rst_n``
 rises, or earlier.  The ring keeps running.  Its registers keep their values,
 ``STATUS`` bit 1 reads 1 from at most 4 ``ring_clk`` cycles after ``rst_n``

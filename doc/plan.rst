@@ -673,9 +673,9 @@ side one period after the fall:
     ring_rst_n to ring_out            10,000 - 4,000 = 6,000 ps
     in shift, all three               10,000 - 4,000 = 6,000 ps
 
-``ld_ready`` is a register, so the L1 sees it change only after a clock edge
-and takes a load in the cycles in which the block does.  It needs no bound of
-its own.
+``ld_ready`` comes from two registers through one gate, so the L1 sees it
+change only after a clock edge and takes a load in the cycles in which the
+block does.  It needs no bound of its own.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -811,9 +811,14 @@ path reset one stage later                 taken that the block had dropped, and
 ``ring_out`` gated by their reset input    functional path
 =========================================  ==========================================
 
+Release 1.7 gates ``ld_ready`` and the load accept with the load path's reset
+stage.  From power-up the two registers could disagree at the first edge of
+``clk``, and a load taken there was lost (Design review, section Findings on
+release 1.7).
+
 The partition's RTL is release 1.3's.  ``make rtl-freeze`` checks every file
 of ``rtl/`` against a checksum list written from git (``rtl/`` of commit
-5cf92cf).  An RTL change after release 1.6 needs a reason from a report or a
+b061d96).  An RTL change after release 1.7 needs a reason from a report or a
 failing test, and an equivalence proof against the frozen RTL where the
 function is meant to stay, because the bench checks exact cycles only for hits
 without contention.

@@ -17,7 +17,8 @@ Run                      What it covers
 =======================  =================================================================
 ``workload``             loads, warm-up, a sustained stream of distinct-bank hits, isolated
                          hits in each bank, mixed misses and loads; prints the figures
-``core_reset``           core reset alone three times in mid-traffic, a request and beat 2
+``core_reset``           a displacement load offered from power-up and read back, core
+                         reset alone three times in mid-traffic, a request and beat 2
                          held through each reset and taken in the first cycle of
                          ``req_ready`` and ``ld_ready``, memories kept, a partly gathered
                          descriptor dropped, loads in every cycle across six resets that
@@ -119,8 +120,8 @@ Resets
 The bench follows the reset section of the interface specification.  In every run it checks that
 ``req_ready`` and ``rsp_valid`` are low at each rising edge of ``clk`` at which
 ``rst_n`` is low, and that ``ring_out`` is 0 at each falling edge of
-``ring_clk`` at which ``ring_rst_n`` is low.  ``ld_ready`` is a register of
-``clk``.  It falls at the second rising edge after ``rst_n`` falls, and the
+``ring_clk`` at which ``ring_rst_n`` is low.  ``ld_ready`` falls at the
+second rising edge of ``clk`` after ``rst_n`` falls, and the
 bench checks that it changes only at rising edges of ``clk`` and that it is low
 at every later edge while ``rst_n`` stays low.  Every load taken up to that
 edge takes effect, so the reference model applies those loads before it clears
@@ -188,6 +189,33 @@ offsets 4 to 7, with the hit answered 2 cycles after B.  A register that takes
 a secondary miss after invalidate-all has closed it fails the closed-register
 case of ``loads``.  Invalidate-all sent 14 cycles after the twelfth miss, and
 300-load streams cut to 60, fail the bench's own timing checks of those cases.
+
+Power-up
+--------
+
+The runs ``core_reset`` and ``power_up`` offer a displacement load of pair 300
+from time 0, before the first rising edge of ``clk``.  The clocks are idle at
+power-up, so the bench's L1 takes its view of ``ld_ready`` at once rather
+than through its 550 ps delay.  It counts the load as taken at the first edge
+at which it sees ``ld_ready`` high, and once both resets are released it
+loads a reader slot whose level-0 triangle samples word 600 at all three
+corners.  A request for that triangle must return the loaded word.
+
+The simulator starts every register at 0 or unknown, so in the sign-off
+runs ``ld_ready`` is low at the first edge, and the load is taken after the
+release.  ``make power-up`` runs ``power_up`` instead from 40 start states of
+the top drawn at random (seeds 1 to 40), without the RTL's assertions, which
+judge the first edge before a reset has acted.  Every start must pass, and at
+least one must take the load at the first edge, or the sweep fails.  The
+sign-off command's gate-level runs start the twelve runs from three random
+states and from all ones, so ``core_reset`` also offers the load from those
+four states on the top's synthesized and final netlists.
+
+On the RTL of commit b061d96 all 40 starts pass, and 9 take the load at the
+first edge.  On release 1.6's RTL (commit 5cf92cf), 16 take it at the first
+edge and 7 of those fail with a wrong vertex of the reader slot, because the
+load path was in reset at that edge.  ``make power-up-cases`` runs the sweep on
+that RTL and on a missing simulator, and expects it to fail on both.
 
 Bank assertions
 ---------------
@@ -389,7 +417,7 @@ check's cases plant bad inputs and require it to fail on each (Test cases).
 ===================  ========================  ==============================================  ===========================
 Check                Target                    Holds                                           Cases (Test cases)
 ===================  ========================  ==============================================  ===========================
-RTL freeze           ``make rtl-freeze``       every file of ``rtl/`` to release 1.6's RTL     RTL freeze cases
+RTL freeze           ``make rtl-freeze``       every file of ``rtl/`` to release 1.7's RTL     RTL freeze cases
 core clock period    ``make period-check``     every statement of ``clk``'s period to          Core clock period cases
                                                ``constraints/core_clock.tcl``
 outline and pins     ``make outline-check``    the die box and every pin shape of both final   Outline check cases
@@ -402,9 +430,9 @@ parity-count faults  sign-off ``faults``       the bench fails on a count that w
 RTL freeze
 ~~~~~~~~~~
 
-``signoff/rtl_1.6.sha256`` holds a checksum for each file of release 1.6's
+``signoff/rtl_1.7.sha256`` holds a checksum for each file of release 1.7's
 RTL.  ``scripts/rtl_sums.py`` writes it from git (``make rtl-freeze-sums``),
-from ``rtl/`` of commit 5cf92cf.  ``make rtl-freeze`` fails on a changed,
+from ``rtl/`` of commit b061d96.  ``make rtl-freeze`` fails on a changed,
 missing or extra file in ``rtl/``, an include file too, and on a list that is
 missing, empty or holds a line that it can't read.  An RTL change therefore
 fails the check until it has its reason and, where the function is meant to
@@ -650,7 +678,7 @@ Known weaknesses
   Neither is part of the sign-off command.
 * The bench checks exact cycles only for hits without contention, so a change
   that moves a register could pass it and still change a cycle elsewhere.
-  ``rtl/`` is therefore held to release 1.6's RTL, and a change that is
+  ``rtl/`` is therefore held to release 1.7's RTL, and a change that is
   meant to keep the function needs an equivalence proof (section Checks of
   release 1.4).
 * For the top, the outline check reads the same list that the floorplan
