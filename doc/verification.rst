@@ -651,6 +651,14 @@ Known weaknesses
   RTL.  In silicon the reset pipeline's first stage may resolve late, so
   ``ld_ready`` may fall one edge later, as the interface specification allows.
   The bench checks the edge of the RTL only.
+* The power-up sweep draws 40 start states, and the sign-off command's
+  gate-level runs four, so not every combination of the top's reset-stage
+  registers is drawn on each netlist.  The fix rests on the argument of
+  finding U5 (Design review) for the states not drawn.
+* The sweep leaves out the RTL's assertions.  From an arbitrary start state
+  the flag ``reset_seen`` that arms the bank's assertions can start at 1, and
+  they then fire at the first edge of ``clk``, before the bank's reset has
+  acted (seen in starts 6, 8 and 11 with them left in).
 * The read of ``CTRL`` after the ``inject_parity`` cases of ``ring_reset`` was
   not seen to fail, because on the earlier RTL the node's own reset clears
   ``CTRL`` after the write, and only the parity errors show it.
