@@ -658,16 +658,19 @@ Known weaknesses
 * The sweep leaves out the RTL's assertions.  From an arbitrary start state
   the flag ``reset_seen`` that arms the bank's assertions can start at 1, and
   they then fire at the first edge of ``clk``, before the bank's reset has
-  acted (seen in starts 6, 8 and 11 with them left in).
+  acted (16 of the 40 starts with them left in, all at the first edge).
 * The read of ``CTRL`` after the ``inject_parity`` cases of ``ring_reset`` was
   not seen to fail, because on the earlier RTL the node's own reset clears
   ``CTRL`` after the write, and only the parity errors show it.
-* The draw over all modules in the mutant run of this bench left one survivor
-  at the top, which loses the reset of the fill server's ``ms_credit``
-  (``rtl/gmvc_fill_server.sv``).  The extra credit reaches the bank's
-  ``miss_credit`` register one cycle before the bank's own reset sets its
-  credit count to 4 again, so no port shows it, but the proof did not finish
-  in its time.
+* The draw over all modules in the top's mutant run of runs C16 and C17 left
+  one survivor, mutant 12, which holds bank 3's ``cmp_valid`` at 1 in the
+  load enable of its result fields (``rtl/gmvc_bank_result.sv``).  It is the
+  bank's own survivor above, seen from the top.  Run C14 proved that it
+  changes no output and drew another in its place, but in C16 and C17 the
+  proof did not finish in its time.  C14's replacement, which loses the reset
+  of the fill server's ``ms_credit``, also survived there, because the bank's
+  own reset sets its credit count to 4 again one cycle later, and it is not
+  drawn now.
 * Release 1.1's clock gates and fewer SRAM reads left the survivors as they
   were.  The mutants are drawn in the RTL, so the gates that synthesis inserts
   are not mutated.  A register gate held open changes power, not function.

@@ -93,6 +93,10 @@ R11    gmvc_bank        release, PASS       +35.4     0            +8.6    0    
 R11    gmvc             release, PASS       +22.1     0            +9.1    0         0    71,012 die
 R11    gmvc_bank_tall   release, PASS       +37.2     0            +7.2    0         0    10,262 die
 R11    gmvc_tall        release, PASS       +17.9     0            +9.6    0         0    71,099 die
+C16    gmvc_bank        sign-off, PASS      +35.4     0            +8.6    0         0    10,262 die
+C16    gmvc             sign-off, PASS      +30.7     0            +10.2   0         0    71,012 die
+C17    gmvc_bank_tall   sign-off, PASS      +37.2     0            +7.2    0         0    10,262 die
+C17    gmvc_tall        sign-off, PASS      +8.6      0            +10.5   0         0    71,099 die
 =====  ===============  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
@@ -178,4 +182,10 @@ C15    closing run of release 1.6, tall outline, both         pass, both; every
        sign-offs and the closing checks                       closing check passes
 R11    release run of 1.6, both outlines, hand-offs,          pass, all four; hand-off
        renaming and its check and proofs                      97 of 97 each; rename 23
+V6     power-up load from 40 random start states of the top,  1.6's RTL: 7 lost, fail;
+       on release 1.6's and 1.7's RTL                         1.7's: 40 of 40 pass
+C16    closing run of release 1.7, base outline, both         pass, both; every
+       sign-offs and the closing checks                       closing check passes
+C17    closing run of release 1.7, tall outline, both         pass, both; every
+       sign-offs and the closing checks                       closing check passes
 =====  =====================================================  ========================
