@@ -662,15 +662,17 @@ Known weaknesses
 * The read of ``CTRL`` after the ``inject_parity`` cases of ``ring_reset`` was
   not seen to fail, because on the earlier RTL the node's own reset clears
   ``CTRL`` after the write, and only the parity errors show it.
-* The draw over all modules in the top's mutant run of runs C16 and C17 left
-  one survivor, mutant 12, which holds bank 3's ``cmp_valid`` at 1 in the
-  load enable of its result fields (``rtl/gmvc_bank_result.sv``).  It is the
-  bank's own survivor above, seen from the top.  Run C14 proved that it
-  changes no output and drew another in its place, but in C16 and C17 the
-  proof did not finish in its time.  C14's replacement, which loses the reset
-  of the fill server's ``ms_credit``, also survived there, because the bank's
-  own reset sets its credit count to 4 again one cycle later, and it is not
-  drawn now.
+* The draw over all modules in the top's mutant run leaves one survivor,
+  and which one depends on a proof bounded by time.  Mutant 12 holds bank
+  3's ``cmp_valid`` at 1 in the load enable of its result fields
+  (``rtl/gmvc_bank_result.sv``), the bank's own survivor above seen from the
+  top.  Runs C14 and R12 proved that it changes no output and drew
+  mutant 31 in its place, which loses the reset of the fill server's
+  ``ms_credit`` (``rtl/gmvc_fill_server.sv``) and survived.  The extra credit
+  reaches the bank's ``miss_credit`` register one cycle before the bank's own
+  reset sets its credit count to 4 again, so no port shows it, but that proof
+  did not finish either.  In runs C16 and C17 the proof of mutant 12 did not
+  finish, and mutant 12 survived.
 * Release 1.1's clock gates and fewer SRAM reads left the survivors as they
   were.  The mutants are drawn in the RTL, so the gates that synthesis inserts
   are not mutated.  A register gate held open changes power, not function.

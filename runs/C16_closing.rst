@@ -89,7 +89,7 @@ in the load enable of its result fields) was proved to change no output in
 C14, and its proof did not finish in C16, so it survived and no other was
 drawn in its place.  C14's survivor, ``ms_credit`` without its reset, was
 therefore not drawn.  The proof is bounded by time, so its verdict can change
-from run to run.
+from run to run, and the release run R12 proved it again.
 
 What was not run
 ----------------

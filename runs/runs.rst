@@ -97,6 +97,10 @@ C16    gmvc_bank        sign-off, PASS      +35.4     0            +8.6    0    
 C16    gmvc             sign-off, PASS      +30.7     0            +10.2   0         0    71,012 die
 C17    gmvc_bank_tall   sign-off, PASS      +37.2     0            +7.2    0         0    10,262 die
 C17    gmvc_tall        sign-off, PASS      +8.6      0            +10.5   0         0    71,099 die
+R12    gmvc_bank        release, PASS       +35.4     0            +8.6    0         0    10,262 die
+R12    gmvc             release, PASS       +30.7     0            +10.2   0         0    71,012 die
+R12    gmvc_bank_tall   release, PASS       +37.2     0            +7.2    0         0    10,262 die
+R12    gmvc_tall        release, PASS       +8.6      0            +10.5   0         0    71,099 die
 =====  ===============  ==================  ========  ===========  ======  ========  ===  ===================
 
 Verification runs:
@@ -188,4 +192,7 @@ C16    closing run of release 1.7, base outline, both         pass, both; every
        sign-offs and the closing checks                       closing check passes
 C17    closing run of release 1.7, tall outline, both         pass, both; every
        sign-offs and the closing checks                       closing check passes
+R12    release run of 1.7, both outlines, hand-offs,          pass, all four; hand-off
+       renaming, its check, proofs and cases                  97 of 97 each; rename
+                                                              23, 12 cases
 =====  =====================================================  ========================
